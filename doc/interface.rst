@@ -1,0 +1,395 @@
+Hatysa-EQ interface specification
+=================================
+
+Hatysa-EQ adapts one complex tap per element and frequency bin for the
+16-element receive beamformer. The channelizer streams snapshot blocks into
+it, and after each integration it returns a fresh set of 1,024 taps to the
+channelizer's filter bank. A daisy-chained register ring on its own clock
+configures it. This document specifies everything that can be seen at the
+ports and in the ring registers, fully enough to verify the block from. The
+reference model in ``model/hatysa_model.py`` follows it bit for bit.
+
+Ports
+-----
+
+All ports are single-bit or packed vectors. The core side runs on ``clk``
+and the ring on ``ring_clk``. Inputs are sampled and outputs change on the
+rising edge of the port's clock.
+
+=================== ===== ======== ========= ==============================
+Port                Dir   Width    Clock     Function
+=================== ===== ======== ========= ==============================
+``clk``             in    1        \-        core clock, 137.5 MHz
+``rst_n``           in    1        async     core reset, active low
+``ring_clk``        in    1        \-        ring clock, 20 MHz
+``ring_rst_n``      in    1        async     ring reset, active low
+``ring_in_data``    in    1        ring_clk  serial data from the upstream node
+``ring_in_frame``   in    1        ring_clk  frame strobe from the upstream node
+``ring_out_data``   out   1        ring_clk  serial data to the downstream node
+``ring_out_frame``  out   1        ring_clk  frame strobe to the downstream node
+``test_mode``       in    1        static    1 in scan test, 0 in operation
+``scan_en``         in    1        static    scan shift enable
+``scan_in``         in    9        both      chain inputs, 0 to 7 on clk, 8 on ring_clk
+``scan_out``        out   9        both      chain outputs
+``snap_valid``      in    1        clk       beat offered
+``snap_ready``      out   1        clk       beat can be accepted
+``snap_first``      in    1        clk       beat 0 of a block
+``snap_elem0_i/q``  in    12 + 12  clk       element 2j bin, I and Q
+``snap_elem1_i/q``  in    12 + 12  clk       element 2j+1 bin, I and Q
+``snap_sum_i/q``    in    16 + 16  clk       beamformed sum of the bin, I and Q
+``tap_valid``       out   1        clk       taps on the tap port
+``tap_first``       out   1        clk       taps of beat 0 of a block
+``tap_elem0_i/q``   out   16 + 16  clk       new tap of element 2j
+``tap_elem1_i/q``   out   16 + 16  clk       new tap of element 2j+1
+=================== ===== ======== ========= ==============================
+
+In operation ``test_mode`` and ``scan_en`` are held at 0. ``scan_out`` is
+0 until the chains are stitched in the layout.
+
+Snapshot input
+--------------
+
+A block holds 64 bins of 16 elements and is sent bin-major as 512 beats.
+Beat k of a block (k = 0 to 511) carries bin b = k / 8 and element pair
+j = k mod 8: ``snap_elem0`` is element 2j and ``snap_elem1`` is element
+2j+1. A beat is accepted on a rising ``clk`` edge at which ``snap_valid``
+and ``snap_ready`` are both high. ``snap_first`` is high on beat 0 and
+low on every other beat.
+
+``snap_ready`` is high whenever the core is out of reset, so the engine
+never refuses a beat and takes one block every 512 cycles when beats come
+back to back. The channelizer may leave gaps of any length between beats,
+inside or between blocks.
+
+The sum is read only on the first beat of each bin (j = 0). The channelizer
+holds the same sum on the other seven beats, and what it drives there is
+ignored.
+
+Number formats
+--------------
+
+Every value is a two's-complement integer. The table gives the scale that
+relates the integer to the quantity it stands for.
+
+============ ====== ================== ====================================
+Quantity     Bits   Scale of one LSB   Note
+============ ====== ================== ====================================
+x (element)  12     2^-11              Q0.11, range [-1, 1)
+s (sum)      16     2^-11              Q4.11, same LSB as x
+w (tap)      16     2^-14              Q1.14, unity is 0x4000
+r (residual) 18     2^-11              same LSB as x
+p (product)  31     2^-22              x times r, exact
+c (cross)    16     2^-22 x 2^shift    scaled product, accumulated
+P (power)    24     2^-13 (of |s|^2)   per-bin beam power average
+e (exponent) 5      \-                 per bin, 0 to 11
+============ ====== ================== ====================================
+
+The channelizer forms the beam with the conjugate taps,
+s = sum over e of conj(w_e) x_e. The engine uses the same convention, so
+an element's own contribution to the sum is conj(w) x.
+
+Arithmetic
+----------
+
+For each beat, each unmasked element e with tap w and cross-spectrum c
+(both read from the element's word for bin b) is processed as follows. All
+divisions by powers of two round towards minus infinity (arithmetic right
+shift), and sat16 clamps to [-32768, 32767], I and Q separately.
+
+1. Own contribution, exact: ``a_i = w_i x_i + w_q x_q`` and
+   ``a_q = w_i x_q - w_q x_i`` (that is conj(w) x, scale 2^-25).
+2. Residual: ``r = floor((s * 2^14 - a) / 2^14)``, per component. The
+   result always fits in 18 bits.
+3. Product, exact: ``p_i = x_i r_i + x_q r_q`` and
+   ``p_q = x_q r_i - x_i r_q`` (that is x conj(r)).
+4. Scaling: ``p_s = sat16(floor((p + h) / 2^shift))`` with
+   ``h = 2^(shift-1)`` for shift > 0 and h = 0 for shift = 0, so the
+   rounding is half up.
+5. Accumulation: ``c' = sat16(c + p_s)``. In the first block of an
+   integration c is read as 0.
+6. On an update block only: ``n = min(step + e_b, 31)``,
+   ``inc = floor((c' + h_n) / 2^n)`` with ``h_n = 2^(n-1)`` for n > 0 and
+   0 for n = 0, and ``w' = sat16(w + inc)``. The accumulator is then
+   cleared (c' = 0 is written).
+
+A fresh element (see Masks and fresh elements) reads w = 0 and c = 0 in the
+first block of an integration.
+
+Beam power and step exponent
+----------------------------
+
+On the first beat of every bin (j = 0), in every block that the engine
+processes other than a start block, the beam-power unit updates the bin's
+average P[b] (24 bits, unsigned in use) from the beat's sum:
+
+* ``q = (s_i^2 + s_q^2) / 2^9``, rounded down, at most 2^22.
+* In the first block after a start block (the seed block), ``P[b] = q``.
+* In every later block, ``P[b] = P[b] + floor((q - P[b]) / 8)``.
+
+The step exponent of the bin is then ``e_b = max(0, msb(P[b]) - K)``,
+where msb is the position of the leading one, with ``e_b = 0`` for
+P[b] = 0, and the reference level K is 11. Every beat of bin b in a block
+uses the e_b that includes that block's update of P[b].
+
+K is fixed from the formats. P[b] has its leading one at bit 22 at most, so
+K = 11 keeps the largest exponent at 11, and at full-scale beam a step of 0
+to 4 still leaves increments of two or more bits out of the 16 of c'. Any
+smaller K would push the exponent of a strong beam past the point where
+every increment is zero. The table gives e_b for a steady beam of amplitude
+|s| on one component (dBFS relative to 2^15) and the steps that give
+non-zero increments at that level (n at most 15).
+
+========== ============ ===== ==================
+|s|        Level        e_b   Steps with n <= 15
+========== ============ ===== ==================
+1,024      -30 dBFS     0     0 to 15
+2,048      -24 dBFS     2     0 to 13
+4,096      -18 dBFS     4     0 to 11
+8,192      -12 dBFS     6     0 to 9
+16,384     -6 dBFS      8     0 to 7
+32,767     0 dBFS       9     0 to 6
+========== ============ ===== ==================
+
+A beam of -30 dBFS or weaker has e_b = 0, and its adaptation rate is set
+by the step alone.
+
+Blocks, integrations and the tap output
+---------------------------------------
+
+The engine is in one of three states: stopped, starting and running. It
+leaves the stopped state only through a start block.
+
+Every block that the engine processes is one of these kinds:
+
+* A start block, the first block after ``start`` is applied. It writes
+  every unmasked element's tap as unity (I = 0x4000, Q = 0) and its accumulator
+  as zero, and sends those initial taps on the tap port (zero for a masked
+  element). It does not touch the beam-power averages. When all 512 of its
+  beats have been accepted without a framing error, the engine is running
+  and the next block begins the first integration.
+* An integration block. An integration is ``integration + 1`` blocks
+  (1 to 64). Its first block reads every accumulator as zero. Its last
+  block is the update block: it computes the new taps, clears the
+  accumulators and sends the new taps on the tap port. With an integration
+  of one block, the first block is also the update block.
+
+The tap port carries taps only for start and update blocks. For the beat
+accepted at rising edge n, ``tap_valid`` is high for exactly one cycle,
+after rising edge n + 10, with ``tap_elem0`` the new tap of element 2j and
+``tap_elem1`` that of element 2j+1, and ``tap_first`` high for beat 0.
+Taps leave in the order their beats came in, and gaps between beats appear
+unchanged between taps. The latency of 10 cycles is within the filter
+bank's tap-load window of 12 cycles.
+
+Configuration and when it takes effect
+--------------------------------------
+
+The configuration image is 32 bits:
+
+======= ================ ==================================================
+Bits    Field            Meaning
+======= ================ ==================================================
+0       ``start``        1 runs the engine, 0 stops it
+5:1     ``shift``        right shift of the products, 0 to 31
+9:6     ``step``         step exponent of the tap update, 0 to 15
+15:10   ``integration``  integration length minus one, 0 to 63
+31:16   ``mask``         bit e set drops element e
+======= ================ ==================================================
+
+The core copies each new image into a pending register (see The register
+ring). Nothing in the pending register acts at once. The image is applied
+at the first beat of a block (a beat accepted with ``snap_first`` while the
+engine is in frame):
+
+* If ``start`` is 0, the engine stops. That block and every later one is
+  accepted and dropped until a start block. An integration that was running
+  is abandoned, and no taps are sent.
+* If ``start`` is 1 and the engine is stopped or starting, or the restart
+  flag is set, the block is a start block. The whole pending image
+  (``shift``, ``step``, ``integration`` and ``mask``) takes effect at its
+  first beat and is used for its taps and fresh flags. The restart flag is
+  cleared.
+* If ``start`` is 1 and the engine is running, the block continues the
+  integration. At the first block of an integration the pending ``shift``,
+  ``step``, ``integration`` and ``mask`` take effect. Inside an integration
+  they do not change, so an accumulator never mixes two scales or two masks.
+
+Each beat carries the settings it was accepted under to the end of the
+pipeline, so an image applied at a block's first beat never reaches a beat
+of an earlier block.
+
+The restart flag is set whenever an image with ``start`` = 0 is copied into
+the core. It makes a stop followed by a new start count as a restart even
+when no block arrives between the two images.
+
+An image copied into the core on rising edge t is applied by a first beat
+accepted on edge t + 1 or later. A first beat accepted on edge t uses the
+image that was pending before.
+
+A start block that is cut short by a framing error leaves the engine
+starting, so the next block in frame is a start block again, with the
+pending image. An update or first block cut short leaves any taps that it
+already sent in place, in the engine's memory and in the filter bank alike.
+
+Masks and fresh elements
+------------------------
+
+A masked element is left out of every stage. Its memory word is neither
+read nor written, and its tap port field is 0 on start and update blocks.
+The beam sum and the beam-power average do not depend on the mask.
+
+Each element has a fresh flag. The flags are set for every masked element
+when a start block begins, and for every element whose mask bit goes from 1
+to 0 when a new mask takes effect at the first block of an integration. In
+the first block of an integration a fresh element reads its tap and its
+accumulator as zero, which matches the zero tap that the filter bank holds
+for it. All flags are cleared when that first block has been accepted in
+full without a framing error. If the block is cut short they stay set, so
+the next integration's first block again reads zero.
+
+Framing
+-------
+
+After a core reset the engine is out of frame and drops beats until one
+carries ``snap_first``, which becomes beat 0. In frame it counts beats. A
+beat with ``snap_first`` that is not beat 0, or beat 0 without
+``snap_first``, is a framing error. It sets the sticky framing-error status
+bit, the erroring beat is dropped, any running integration is abandoned,
+and the engine is out of frame again. It then drops every beat accepted
+within 16 cycles of the erroring beat, so that the writes of beats already
+in the pipeline have landed, and resynchronizes on the next beat with
+``snap_first`` after that. A block begun by an early ``snap_first`` is
+therefore dropped whole.
+
+Abandoning an integration means that the next block in frame begins a new
+integration (or is a start block, if the engine is starting). Beats already
+accepted complete normally, and their taps, if any, are sent.
+
+The register ring
+-----------------
+
+Each node holds a 32-bit shift register. On a rising ``ring_clk`` edge
+with ``ring_in_frame`` low the register shifts one place towards bit 0 and
+takes ``ring_in_data`` into bit 31, so the first bit of a frame ends in bit
+0. On an edge with ``ring_in_frame`` high the register does not shift: its
+contents become the node's configuration image, and the node's status is
+loaded into it, as in a JTAG data register.
+
+``ring_out_data`` is bit 0 of the shift register delayed by one flop, and
+``ring_out_frame`` is ``ring_in_frame`` delayed by one flop. Each node thus
+delays both data and frame by one ring cycle, and all nodes of a chain load
+the bits meant for them. For a chain of N nodes the host shifts 32N bits and
+then raises ``ring_in_frame`` for one cycle. The first 32 bits shifted go to
+the node farthest from the host, and the last 32 to the nearest. After the
+frame, the next ring cycles shift the statuses out, LSB first, farthest node
+first. The first status bit reaches the chain's output N ring cycles after
+the frame edge, and the host can shift the next frame in meanwhile.
+
+Status image, loaded at each frame:
+
+======= ================== ===============================================
+Bits    Field              Meaning
+======= ================== ===============================================
+0       ``running``        the engine is running
+1       ``starting``       a start block is due or in progress
+2       ``framing_error``  sticky, cleared when a start block begins
+8:3     ``block``          index of the next block in the integration
+15:9    \-                 0
+31:16   ``updates``        update blocks completed since the last start
+                           block, modulo 2^16
+======= ================== ===============================================
+
+The status is refreshed continuously over the handshake below, and the
+copy loaded at a frame is at most about 4 ring cycles old.
+
+Ring to core handshake
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame load toggles an image flag in the ring domain. The core
+synchronizes the flag through two flops and, on each change, copies the
+image, which is stable by then, into its pending register. After a core
+reset the core raises a request level through its own synchronizer. While
+the ring sees the request and holds an image loaded since its last reset,
+it toggles the image flag on every ring cycle, and the core clears the
+request at its first copy. The core and the ring thus agree without a new
+frame, whatever the length of the reset. A copy of an unchanged image has no
+effect, except that an image with ``start`` = 0 sets the restart flag again.
+
+Status goes the other way with a toggle and an acknowledge. The core loads
+its status into a holding register and toggles a flag, the ring copies the
+holding register when it sees the change and returns the flag, and the core
+loads the next status once the acknowledge is back.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own clock domain. ``test_mode`` bypasses both
+synchronizers. Each reset must stay low for at least two cycles of its own
+clock, with that clock running. Nothing longer is needed, because every
+crossing is a level that the other side samples until it is served.
+
+================= ========================================================
+Reset             Effect
+================= ========================================================
+``rst_n``         Clears the whole core: engine stopped and out of frame,
+                  pending image all zero, fresh flags, restart flag,
+                  beam-power averages and exponents, status. ``snap_ready``
+                  and ``tap_valid`` are low during the reset. The memory
+                  contents are kept but never used before a start block
+                  rewrites them. After the release the core requests the
+                  ring's image, and if it holds ``start`` = 1 the first
+                  block in frame is a start block.
+``ring_rst_n``    Clears the ring node: shift register, output flops,
+                  status copy and the image-loaded flag. The configuration
+                  register and the core keep their contents, so a running
+                  engine is not disturbed. Frames are ignored during the
+                  reset. Until the next frame, a core reset leaves the
+                  engine stopped.
+both together     Engine stopped until a frame with ``start`` = 1 and
+                  then a start block.
+================= ========================================================
+
+First access after a reset:
+
+* ``rst_n``: ``snap_ready`` rises on the third rising ``clk`` edge after
+  ``rst_n`` rises, or the second if the release meets the first edge's
+  setup time. A beat accepted on the first edge with ``snap_ready`` high is
+  taken. It is dropped unless it carries ``snap_first`` and the engine has
+  an image with ``start`` = 1 by then, which the ring's handshake takes at
+  least 3 ring cycles to deliver.
+* ``ring_rst_n``: the node shifts from the third rising ``ring_clk`` edge
+  after ``ring_rst_n`` rises. A frame strobe on that edge loads the image.
+
+Requests that meet
+------------------
+
+================================================ ==========================
+Case                                             Outcome
+================================================ ==========================
+New image copied on the edge of a first beat     the first beat uses the
+                                                 image pending before
+Images with start 0 then 1 before any first beat restart flag forces a
+                                                 start block
+Image with start 0 while a start block runs      the block finishes; the
+                                                 next first beat stops the
+                                                 engine
+Framing error in a start block                   the next block in frame is
+                                                 a start block again
+Framing error in the first block of an           fresh flags stay set; the
+integration                                      seed of beam power repeats
+                                                 in the next block
+Frame strobe during ``ring_rst_n``               ignored
+Core reset during a ring frame                   the frame loads; the core
+                                                 requests the image after
+                                                 its release
+Memory read and write of one bank on one edge    internal only: the write
+                                                 waits one cycle; not
+                                                 visible at the ports
+Beats of two blocks in the pipeline at once      each keeps the settings it
+                                                 was accepted under
+================================================ ==========================
+
+The seed of the beam-power averages, like the fresh flags, is only
+complete when the seed block has been accepted in full. If it is cut
+short, the next block in frame seeds again.

@@ -1,0 +1,41 @@
+# Hatysa-EQ block settings, read by Yosys and OpenROAD
+
+set design hatysa_eq
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Views
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set macro_lefs [list $platform/lef/$sram_master.lef]
+set corner_libs [dict create \
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/${sram_master}_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/${sram_master}_fast_1p32V_m55C.lib]]
+
+# Synthesis
+set clock_period_ps 7270
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6
+
+# Floorplan
+set utilization 0.53
+set aspect_ratio 1.6
+set min_core_width 1630.0
+set core_margin {10.08 11.34}
+set bank_halo 20.0
+set south_strip_rows 11
+set pin_layer Metal2
+set pin_pitch 3.36
+set pin_size {0.26 0.9}
+
+# Power grid
+set grid_strap_pitch 75.6
+set macro_strap_pitch 21.0
+
+# Placement
+set place_density 0.60
+set setup_target_ns -0.36
