@@ -1,0 +1,221 @@
+Hatysa-EQ implementation plan
+=============================
+
+Hatysa-EQ is the blind element equalizer of a 16-element Ku-band receive
+array. For every element and frequency bin it keeps one complex tap, and it
+adapts the taps from the snapshots that the channelizer streams to it. We
+harden it flat as one level, ``hatysa_eq``, on IHP SG13G2 at 137.5 MHz
+(7.27 ns), with four single-port 256 x 64 SRAMs
+(RM_IHPSG13_1P_256x64_c2_bm_bist). This document is the specification of
+the structure, the clocks and the floorplan. What is seen at the ports and
+registers is specified in the interface specification, and the review
+findings that shaped both are in the design review table.
+
+Data flow
+---------
+
+A snapshot block is 64 bins of 16 elements, sent bin-major as 512 beats of
+two elements each. Lane 0 always takes the even element of a beat and lane 1
+the odd one. Element e is stored in bank e mod 4, so lane 0 only touches
+banks 0 and 2 and lane 1 only banks 1 and 3, and within a lane the bank
+alternates from one beat to the next. A single-port bank can therefore read
+on one cycle and write on another without ever refusing a beat.
+
+Each lane runs the same fixed pipeline for every beat, with or without an
+update. Edge n is the rising clock edge n cycles after the accept edge.
+
+===== ===================================================== ===============
+Edge  Step                                                  Placed at
+===== ===================================================== ===============
+0     port registers capture the beat and its control       port strip
+1     bank latches the read address; lane registers x, s    bank, lane
+      and the control; x is Booth-encoded
+2     read word (tap w, cross-spectrum c) captured beside   bank edge
+      the bank
+3     conj(w) x, partial products compressed together with  lane
+      s into carry-save form
+4     carry-propagate add, residual r (18 bits)             lane
+5     x conj(r), compressed to carry-save form              lane
+6     carry-propagate add, product p (31 bits)              lane
+7     shift, round half up, saturate to 16 bits             lane
+8     c' = sat(c + p); e_b of the beat's bin is captured    lane
+9     tap update on an update block; write word and tap     lane, bank
+      registered
+10    memory write; tap port registers                      bank, port strip
+===== ===================================================== ===============
+
+A beat's taps are on the tap port after edge 10, two cycles inside the
+12-cycle bound that the filter bank's tap-load window sets. The two spare
+cycles are timing reserve. We spend one only if a stage cannot close after
+placement.
+
+The write lands nine cycles after its read. With beats back to back, a
+bank's reads fall on edges of one parity and its writes on the other. A gap
+of odd length in the input can put a write of a bank on the same edge as a
+read of it. The bank port then keeps the write in its own register for one
+cycle. Reads of one bank are at least two cycles apart, and so are writes,
+so one cycle of delay is always enough and the read keeps its fixed place
+in the pipeline.
+
+The sum is the same on all eight beats of a bin, so its port register loads
+only on a bin's first beat. The beam-power unit takes it from there,
+squares it and updates the bin's 24-bit average in a 64-entry register
+array, one clock gate per entry. From the new average it writes the bin's
+5-bit exponent into a second array, about four cycles after the bin's first
+beat. The lanes read the exponent at edge 8, so every beat of the bin sees
+the new value.
+
+Beside the data, each lane carries a control pipeline with the beat's
+element, bin, block flags (start, first, update), fresh and mask bits,
+shift and step. It is enabled by beat valid and never by the mask, so a
+masked beat still carries its control to the end and a configuration that
+changes at a block boundary never reaches a beat of an earlier block.
+
+Arithmetic units
+~~~~~~~~~~~~~~~~
+
+Both complex multiplies use radix-4 modified Booth recoding of x (12 bits,
+six digits) with the multiplicand w (16 bits) or r (18 bits), following
+"An Energy-Efficient 32-bit Multiplier Architecture in 90-nm CMOS",
+section 1.4 for the recoding and section 5.2.2 for the sign extension of
+the partial-product rows. The two real products of each output component
+and, for the first multiply, the sum shifted by 14 places are reduced
+together by a tree of 3:2 compressors (sections 1.7 and 3.2.4 of the same
+document) to one carry-save pair. The carry-propagate add is the next
+stage. Keeping the add out of the compression stage leaves each multiply
+stage at about 3 ns at the slow corner, against about 5.5 ns available.
+
+Configuration and control
+-------------------------
+
+The register ring runs on ``ring_clk`` at 20 MHz, asynchronous to ``clk``.
+The ring node in the block is a 32-bit shift register with a configuration
+register behind it and one output flop on each of data and frame. The
+configuration reaches the core as a qualified crossing. A flag that toggles
+with each new image is synchronized into ``clk`` by two flops, and the core
+then copies the image, which has been stable for at least two ring cycles,
+into its pending register. After a core reset the core holds a request
+level high until it has an image, and the ring answers by toggling the flag
+again. Status goes back the same way, with a toggle and an acknowledge.
+
+The core applies the pending image only at a block's first beat, and only
+at the boundaries that the interface specification lists. Every beat then
+carries what it was accepted under. This is what keeps the accumulators
+consistent while a frame can arrive at any time.
+
+Clocks
+------
+
+========== ========= ================= =====================================
+Clock      Period    Mode              Source
+========== ========= ================= =====================================
+clk        7.27 ns   func              port ``clk``, north edge of the spine
+ring_clk   50 ns     func              port ``ring_clk``, north edge
+clk        40 ns     shift             port ``clk``
+ring_clk   40 ns     shift             port ``ring_clk``
+========== ========= ================= =====================================
+
+The two clocks are asynchronous. Every path between them goes through a
+two-flop synchronizer or a register that a synchronized flag qualifies,
+and is bounded by a maximum delay of one core period so that the image and
+status words settle well before they are sampled.
+
+``clk`` enters at the north end of the spine. Its trunk runs down the
+spine to the middle of the logic band, and branches west and east to the
+lanes. Clock gates sit near the trunk, one per lane stage group, bank port,
+port register group and beam-power entry, so that little of the tree
+toggles while the engine is idle. The SRAM clock pins are taken off the
+trunk ahead of the register leaves, to lead the registers by about 0.5 ns.
+The lead gives the read path (5.2 to 5.5 ns access at the slow corner) more
+room, and it covers most of the SRAM's input hold requirement without delay
+chains. ``ring_clk`` has a small tree of its own at the north end of the
+spine.
+
+Scan
+~~~~
+
+Every register is on a scan chain. The core has eight chains on ``clk``
+and the ring one on ``ring_clk``, stitched in placement order. In the
+``shift`` mode ``test_mode`` and ``scan_en`` are 1, ``test_mode`` bypasses
+both reset synchronizers, and ``scan_en`` opens every clock gate through
+its test enable.
+
+Floorplan
+---------
+
+The four banks are 784.48 x 118.78 um each, with all their pins on one long
+edge, and block Metal1 to Metal4. They form two rows with the logic band
+between them. Banks 0 and 1 sit flush with the north core edge in R0, pins
+facing south. Banks 2 and 3 sit in MX above a strip of rows about 40 um
+tall along the south edge, pins facing north. Each lane's logic lies in the
+band between its own two banks, lane 0 west and lane 1 east. The gap
+between the two banks of a row forms a spine down the middle. It holds the
+clock and ring entry at the north and the path between the lanes and the
+port strip at the south. A central column of the band holds the
+beam-power unit, control and the clock gates. The port strip holds the
+snapshot and tap port registers right above their pins.
+
+The outline is a rectangle of 1.6:1 with its long edge south, sized from
+the first synthesis at 53% starting utilization, and is fixed at RTL
+freeze. Its width follows the cell area, and two banks and a spine of at
+least 60 um need a core at least 1,630 um wide, that is at least 0.51 mm2
+of cells at 53%. Below that the rows are staggered, each row's second bank
+dropped by one bank height and a channel, so that the banks overlap in x.
+
+========================================== ================================
+Item                                       Planned
+========================================== ================================
+Standard cells at first synthesis          33,000 cells, about 0.60 mm2
+SRAMs                                      4 x 93,181 um2 = 0.373 mm2
+Core at 53% utilization                    1.84 mm2, about 1,715 x 1,072 um
+Logic band                                 about 1,715 x 754 um
+========================================== ================================
+
+Pins
+~~~~
+
+All snapshot and tap pins are on the south edge in the channelizer's bit
+order: element first, then I before Q, LSB west. The element-0 fields are
+on the west half, the element-1 fields on the east half, and the sum and
+the handshake in the middle. The pin order file of the flow lists them.
+Ring, clocks and test pins are on the north edge at the spine.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 followpins feed the rows. Metal5 straps run east-west across the
+band and over each bank, where they meet the banks' Metal4 supply pins
+(VDD!, VDDARRAY! and VSS!). TopMetal1 straps run north-south over the full
+core height and are the block's supply pins, with no ring. TopMetal2 is
+left to the chip, whose TopMetal2 rails feed the block where they cross our
+TopMetal1 pins. Signals route on Metal2 to Metal5. The static drop is held
+to 3% per rail.
+
+Budgets
+-------
+
+================================ =========================================
+Budget                           Derivation
+================================ =========================================
+SRAM read path                   7.27 - 0.22 - 5.5 x 1.05 - 0.35 (wire and
+                                 setup) + 0.5 (early SRAM clock) = about
+                                 1.4 ns of slack at the slow corner
+Snapshot and tap ports           2.9 ns outside, so 4.15 ns inside after
+                                 the 0.22 ns uncertainty; port registers
+                                 within about 100 um of their pins
+Lane stages                      about 5.5 ns of logic after clock to
+                                 output, setup, uncertainty and 5% derate
+Ring ports                       25 ns outside of the 50 ns ring period
+Latency                          10 cycles planned, 12 allowed
+Throughput                       one block every 512 cycles
+Idle power                       at most 15% of full load: only the trunk,
+                                 the gates' clock pins, the counters and
+                                 the ring run
+Eight elements masked            at most 65% of full load: the per-element
+                                 part is gated by the mask and the shared
+                                 part is planned below 30% of full load
+================================ =========================================
+
+The sizing parameter is ``LANES``, 2 or 1, with 2 planned. One lane takes
+each beat in two cycles at half the block rate and is the fallback only if
+the first synthesis runs far above 33,000 cells.
