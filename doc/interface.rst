@@ -238,14 +238,18 @@ A masked element is left out of every stage. Its memory word is neither
 read nor written, and its tap port field is 0 on start and update blocks.
 The beam sum and the beam-power average do not depend on the mask.
 
-Each element has a fresh flag. The flags are set for every masked element
-when a start block begins, and for every element whose mask bit goes from 1
-to 0 when a new mask takes effect at the first block of an integration. In
+Each element has a fresh flag. When a start block begins, the flags are
+loaded with its mask, so they are set for every masked element and cleared
+for every other one. A flag is also set for every element whose mask bit
+goes from 1 to 0 when a new mask takes effect at the first block of an
+integration. In
 the first block of an integration a fresh element reads its tap and its
 accumulator as zero, which matches the zero tap that the filter bank holds
 for it. All flags are cleared when that first block has been accepted in
 full without a framing error. If the block is cut short they stay set, so
-the next integration's first block again reads zero.
+the next integration's first block again reads zero. With an integration
+of one block, taps that a cut-short first block already sent for a fresh
+element are therefore recomputed from zero by the next block.
 
 Framing
 -------
@@ -255,8 +259,8 @@ carries ``snap_first``, which becomes beat 0. In frame it counts beats. A
 beat with ``snap_first`` that is not beat 0, or beat 0 without
 ``snap_first``, is a framing error. It sets the sticky framing-error status
 bit, the erroring beat is dropped, any running integration is abandoned,
-and the engine is out of frame again. It then drops every beat accepted
-within 16 cycles of the erroring beat, so that the writes of beats already
+and the engine is out of frame again. If the erroring beat was accepted on
+edge t, it then drops every beat accepted on edges t + 1 to t + 16, so that the writes of beats already
 in the pipeline have landed, and resynchronizes on the next beat with
 ``snap_first`` after that. A block begun by an early ``snap_first`` is
 therefore dropped whole.
@@ -291,9 +295,11 @@ Status image, loaded at each frame:
 Bits    Field              Meaning
 ======= ================== ===============================================
 0       ``running``        the engine is running
-1       ``starting``       a start block is due or in progress
+1       ``starting``       a start block is due, in progress or cut short
 2       ``framing_error``  sticky, cleared when a start block begins
-8:3     ``block``          index of the next block in the integration
+8:3     ``block``          index in the integration of the block in
+                           progress; advances when a block's last beat
+                           is accepted
 15:9    \-                 0
 31:16   ``updates``        update blocks completed since the last start
                            block, modulo 2^16
