@@ -80,7 +80,7 @@ w (tap)      16     2^-14              Q1.14, unity is 0x4000
 r (residual) 18     2^-11              same LSB as x
 p (product)  31     2^-22              x times r, exact
 c (cross)    16     2^-22 x 2^shift    scaled product, accumulated
-P (power)    24     2^-13 (of |s|^2)   per-bin beam power average
+P (power)    24     2^-13 of abs(s)^2  per-bin beam power average
 e (exponent) 5      \-                 per bin, 0 to 11
 ============ ====== ================== ====================================
 
@@ -136,11 +136,11 @@ K = 11 keeps the largest exponent at 11, and at full-scale beam a step of 0
 to 4 still leaves increments of two or more bits out of the 16 of c'. Any
 smaller K would push the exponent of a strong beam past the point where
 every increment is zero. The table gives e_b for a steady beam of amplitude
-|s| on one component (dBFS relative to 2^15) and the steps that give
+abs(s) on one component (dBFS relative to 2^15) and the steps that give
 non-zero increments at that level (n at most 15).
 
 ========== ============ ===== ==================
-|s|        Level        e_b   Steps with n <= 15
+abs(s)     Level        e_b   Steps with n <= 15
 ========== ============ ===== ==================
 1,024      -30 dBFS     0     0 to 15
 2,048      -24 dBFS     2     0 to 13
