@@ -1,0 +1,129 @@
+// Register ring node on ring_clk, ring side of the configuration crossing
+//
+// The node shifts the frame through a 32-bit register and, on the frame
+// strobe, loads the register into the configuration image and the latest core
+// status into the register, as a JTAG data register does. The image reaches
+// the core with a toggle that the core synchronizes, and the status comes back
+// over a toggle and acknowledge pair.
+module hatysa_ring_node (
+    input  logic        ring_clk,
+    input  logic        ring_rst_n,
+    input  logic        test_mode,
+    input  logic        test_enable,
+    input  logic        ring_in_data,
+    input  logic        ring_in_frame,
+    output logic        ring_out_data,
+    output logic        ring_out_frame,
+    output logic [31:0] config_image,
+    output logic        image_toggle,
+    input  logic        core_request,
+    input  logic [31:0] status_hold,
+    input  logic        status_toggle,
+    output logic        status_ack
+);
+
+    logic        rst_n;
+    logic [31:0] shift_register;
+    logic [31:0] status_copy;
+    logic        image_loaded;
+    logic        request_seen;
+    logic        status_seen;
+    logic        status_load;
+    logic        config_clk;
+    logic        status_clk;
+
+    hatysa_reset_sync u_reset_sync (
+        .clk      (ring_clk),
+        .rst_n_in (ring_rst_n),
+        .test_mode(test_mode),
+        .rst_n_out(rst_n)
+    );
+
+    // Shift register and output flops
+    always_ff @(posedge ring_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift_register <= 32'd0;
+            ring_out_data <= 1'b0;
+            ring_out_frame <= 1'b0;
+        end else begin
+            if (ring_in_frame) begin
+                shift_register <= status_copy;
+            end else begin
+                shift_register <= {ring_in_data, shift_register[31:1]};
+            end
+            ring_out_data <= shift_register[0];
+            ring_out_frame <= ring_in_frame;
+        end
+    end
+
+    // Configuration image
+    // The image register has no reset, so that a ring reset leaves the core's
+    // configuration alone. The synchronized reset keeps it from loading while
+    // the node is held in reset.
+    hatysa_clock_gate u_config_gate (
+        .clk        (ring_clk),
+        .enable     (ring_in_frame & rst_n),
+        .test_enable(test_enable),
+        .gated_clk  (config_clk)
+    );
+
+    always_ff @(posedge config_clk) begin
+        config_image <= shift_register;
+    end
+
+    // Image toggle, also driven by a core request after a core reset
+    hatysa_sync u_request_sync (
+        .clk     (ring_clk),
+        .rst_n   (rst_n),
+        .async_in(core_request),
+        .sync_out(request_seen)
+    );
+
+    always_ff @(posedge ring_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            image_loaded <= 1'b0;
+            image_toggle <= 1'b0;
+        end else begin
+            if (ring_in_frame) begin
+                image_loaded <= 1'b1;
+            end
+            if (ring_in_frame | (request_seen & image_loaded)) begin
+                image_toggle <= ~image_toggle;
+            end
+        end
+    end
+
+    // Status copy
+    hatysa_sync u_status_sync (
+        .clk     (ring_clk),
+        .rst_n   (rst_n),
+        .async_in(status_toggle),
+        .sync_out(status_seen)
+    );
+
+    assign status_load = status_seen ^ status_ack;
+
+    hatysa_clock_gate u_status_gate (
+        .clk        (ring_clk),
+        .enable     (status_load),
+        .test_enable(test_enable),
+        .gated_clk  (status_clk)
+    );
+
+    always_ff @(posedge status_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_copy <= 32'd0;
+        end else begin
+            status_copy <= status_hold;
+        end
+    end
+
+    always_ff @(posedge ring_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_ack <= 1'b0;
+        end else begin
+            status_ack <= status_seen;
+        end
+    end
+
+endmodule
