@@ -9,9 +9,11 @@ set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_lefs [list $platform/lef/$sram_master.lef]
+# The SRAM's Liberty comes through a copy with its output load limit in pF (make views).
+set view_dir $::env(VIEW_DIR)
 set corner_libs [dict create \
-    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/${sram_master}_slow_1p08V_125C.lib] \
-    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/${sram_master}_fast_1p32V_m55C.lib]]
+    slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $view_dir/${sram_master}_slow_1p08V_125C.lib] \
+    fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $view_dir/${sram_master}_fast_1p32V_m55C.lib]]
 
 # Synthesis
 set clock_period_ps 7270
@@ -28,6 +30,7 @@ set min_core_width 1630.0
 set core_margin {10.08 11.34}
 set bank_halo 20.0
 set south_strip_rows 11
+set signal_layers {Metal2 Metal5}
 set pin_layer Metal2
 set pin_pitch 3.36
 set pin_size {0.26 0.9}
@@ -38,4 +41,3 @@ set macro_strap_pitch 21.0
 
 # Placement
 set place_density 0.60
-set setup_target_ns -0.36

@@ -19,8 +19,9 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # Generic synthesis
-synth -flatten -top $design -booth -noabc -run :fine
-synth -top $design -booth -noabc -run fine:check
+set adder_map $::env(FLOW_LIB)/adder_map.v
+synth -flatten -top $design -booth -noabc -extra-map $adder_map -run :fine
+synth -top $design -booth -noabc -extra-map $adder_map -run fine:check
 opt_clean -purge
 
 # Registers keep the RTL's names, one bit each, for the equivalence check

@@ -1,0 +1,129 @@
+# Hatysa-EQ build
+
+DESIGN := hatysa_eq
+THREADS ?= 4
+DESIGN_JSON ?= design.json
+OUT := build/flow/$(DESIGN)
+VIEW_DIR := build/flow/views
+BLOCK_DIR := flow/$(DESIGN)
+FLOW_LIB := flow/lib
+FUNC_SDC := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# An outline from a given cell area, for a netlist that is not the block's own
+CELL_AREA_UM2 ?=
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"] or []))')
+
+export THREADS OUT VIEW_DIR BLOCK_DIR FLOW_LIB CELL_AREA_UM2
+export SDC := constraints/$(DESIGN).flow.sdc
+export QT_QPA_PLATFORM := offscreen
+
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+TOOLS = $(shell yosys -V) $(shell openroad -version)
+
+.PHONY: all views synth floorplan place place-report place-picture ci ci-flow check-flow check-floorplan check-floorplan-fails \
+        signoff-early pin-order clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# A stage reruns only when the digest of its inputs changes. The digest file is
+# rewritten only then, so checkouts with new file dates rebuild nothing.
+define digest
+	@mkdir -p $(@D)
+	@{ echo "$(TOOLS) $(CELL_AREA_UM2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SRAM views
+# The kit's Liberty gives the read port's load limit as 6.4e-14 in a pF library,
+# which stops repair_design. The copy states the intended 0.064 pF.
+views: $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(VIEW_DIR)/$(SRAM)_$(corner).lib)
+
+$(VIEW_DIR)/$(SRAM)_%.lib:
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $(PLATFORM_DIR)/lib/$(SRAM)_$*.lib > $@
+	grep -q 'max_capacitance  : 0.064' $@
+
+# Synthesis
+synth: $(OUT)/synth.v
+
+$(OUT)/synth.digest: $(DESIGN_JSON) FORCE | views
+	$(call digest,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_LIB)/synth.tcl $(FLOW_LIB)/abc.script $(FLOW_LIB)/adder_map.v \
+	    $(BLOCK_DIR)/setup.tcl)
+
+$(OUT)/synth.v: $(OUT)/synth.digest
+	@mkdir -p $(OUT)/logs
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+	    yosys -q -l $(OUT)/logs/synth.log -c $(FLOW_LIB)/synth.tcl
+
+# Floorplan, pins and grid
+floorplan: $(OUT)/floorplan.odb
+
+$(OUT)/floorplan.digest: $(OUT)/synth.v FORCE
+	$(call digest,$< $(VIEW_DIR)/*.lib $(FLOW_LIB)/common.tcl $(FLOW_LIB)/floorplan.tcl $(BLOCK_DIR)/setup.tcl \
+	    $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pin_order.cfg $(BLOCK_DIR)/pdn.tcl $(SDC) $(FUNC_SDC))
+
+$(OUT)/floorplan.odb: $(OUT)/floorplan.digest
+	@mkdir -p $(OUT)/logs
+	$(OPENROAD) -log $(OUT)/logs/floorplan.log $(FLOW_LIB)/floorplan.tcl
+
+pin-order:
+	tclsh $(BLOCK_DIR)/pin_order.tcl
+
+# Placement
+place: $(OUT)/place.odb
+
+$(OUT)/place.digest: $(OUT)/floorplan.odb FORCE
+	$(call digest,$< $(VIEW_DIR)/*.lib $(FLOW_LIB)/common.tcl $(FLOW_LIB)/place.tcl $(BLOCK_DIR)/setup.tcl \
+	    $(wildcard $(BLOCK_DIR)/scan.tcl) $(SDC) $(FUNC_SDC))
+
+$(OUT)/place.odb: $(OUT)/place.digest
+	$(OPENROAD) -log $(OUT)/logs/place.log $(FLOW_LIB)/place.tcl
+
+place-report: $(OUT)/place.odb
+	STAGE=place $(OPENROAD) -log $(OUT)/logs/place_report.log $(FLOW_LIB)/report.tcl
+
+# The GUI exits by itself, so the picture needs no display. The copy under
+# runs/ is reduced to 16 colours to stay small.
+place-picture: $(OUT)/place.odb
+	STAGE=place PICTURE=$(OUT)/reports/place.png openroad -no_init -gui $(FLOW_LIB)/picture.tcl \
+	    > $(OUT)/logs/place_picture.log 2>&1
+	convert $(OUT)/reports/place.png -colors 16 runs/place_trial.png
+
+# Checks on the placed block
+check-flow: $(OUT)/place.odb
+	for sdc in $(SDC) $(FUNC_SDC) $(SHIFT_SDC); do \
+	    CHECK_SDC=$$sdc $(OPENROAD) -log $(OUT)/logs/check_$$(basename $$sdc .sdc).log $(FLOW_LIB)/check.tcl || exit 1; \
+	done
+
+check-floorplan: $(OUT)/place.odb
+	$(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# The damaged copy of the placed block must fail the floorplan check.
+check-floorplan-fails: $(OUT)/place.odb
+	$(OPENROAD) -log $(OUT)/logs/floorplan_case.log tests/cases/floorplan_damage.tcl
+	if CHECK_DB=$(OUT)/floorplan_case.odb $(OPENROAD) -log $(OUT)/logs/check_floorplan_case.log \
+	    scripts/check_floorplan.tcl; then \
+	    echo "check_floorplan passed a damaged floorplan"; exit 1; fi
+	grep -q 'FLOORPLAN FAIL: bank 2 is R0' $(OUT)/logs/check_floorplan_case.log
+	grep -q 'FLOORPLAN FAIL: pin tap_elem0_i\[0\] is not on the west half' $(OUT)/logs/check_floorplan_case.log
+	grep -q 'FLOORPLAN FAIL: scan chain 3 ' $(OUT)/logs/check_floorplan_case.log
+	@echo "check_floorplan refused the damaged floorplan"
+
+signoff-early: $(OUT)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/place.odb
+
+ci-flow: place check-flow check-floorplan check-floorplan-fails signoff-early
+
+ci: ci-flow
+
+clean-flow:
+	rm -rf build/flow
+
+FORCE:

@@ -1,0 +1,18 @@
+Runs
+====
+
+Timing is at the slow corner with 5% derates and the SDC's uncertainty,
+with ideal clocks before the clock tree. Hold before the tree is only a
+guide. Cell area counts standard cells without the banks.
+
+=== ================================ ============ ========== ========== ========== ========== ======= =============
+Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns)  Overflow   DRC     Area (um2)
+=== ================================ ============ ========== ========== ========== ========== ======= =============
+1   :doc:`01_first_synthesis`        synthesis    \-         \-         \-         \-         \-      508,474
+2   :doc:`02_synthesis_for_timing`   placement    -1.866     -14.76     -0.591     not run    not run 654,637
+3   :doc:`02_synthesis_for_timing`   placement    -0.495     -3.70      -0.559     not run    not run 638,186
+4   :doc:`04_placement_trial`        placement    -0.325     -1.84      -0.563     0          not run 638,781
+=== ================================ ============ ========== ========== ========== ========== ======= =============
+
+The floorplan and grid decisions that runs 2 to 4 share are in
+:doc:`03_floorplan_and_grid`.
