@@ -121,7 +121,9 @@ signoff-early: $(OUT)/place.odb
 
 ci-flow: place check-flow check-floorplan check-floorplan-fails signoff-early
 
-ci: ci-flow
+include verify.mk
+
+ci: model-test lane-unit signoff-function ci-flow
 
 clean-flow:
 	rm -rf build/flow

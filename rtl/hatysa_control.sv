@@ -63,6 +63,8 @@ module hatysa_control (
     logic          framing_error;
     logic [5:0]    block_index;
     logic [15:0]   updates;
+    logic          update_done;
+    logic          start_begun;
 
     logic          first_position;
     logic          last_position;
@@ -243,7 +245,6 @@ module hatysa_control (
             state <= STOPPED;
             block_index <= 6'd0;
             seed <= 1'b0;
-            updates <= 16'd0;
             framing_error <= 1'b0;
         end else if (framing_slip) begin
             block_index <= 6'd0;
@@ -255,7 +256,6 @@ module hatysa_control (
             state <= STARTING;
             block_index <= 6'd0;
             seed <= 1'b1;
-            updates <= 16'd0;
             framing_error <= 1'b0;
         end else if (block_end & block_take & block_start) begin
             state <= RUNNING;
@@ -264,10 +264,33 @@ module hatysa_control (
             seed <= 1'b0;
             if (block_update) begin
                 block_index <= 6'd0;
-                updates <= updates + 16'd1;
             end else begin
                 block_index <= block_index + 6'd1;
             end
+        end
+    end
+
+    // Update count
+    // The count follows its events by one cycle, so that the 16 count flops
+    // see no path from the snap_first pin. The status is read over the ring,
+    // many cycles later, so the delay cannot be seen.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_done <= 1'b0;
+            start_begun <= 1'b0;
+        end else begin
+            update_done <= block_end & block_take & ~block_start & block_update;
+            start_begun <= begin_block & begin_start;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            updates <= 16'd0;
+        end else if (start_begun) begin
+            updates <= 16'd0;
+        end else if (update_done) begin
+            updates <= updates + 16'd1;
         end
     end
 

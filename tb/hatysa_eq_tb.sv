@@ -657,6 +657,7 @@ module hatysa_eq_tb;
             if (rst_n === 1'b1 && snap_ready === 1'b1) begin
                 take_beat(beat, clk_edge + 1, $realtime + period_ns / 2.0);
                 @(negedge clk);
+                drive_idle();
                 break;
             end
             @(negedge clk);
