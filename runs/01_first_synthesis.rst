@@ -41,6 +41,15 @@ the 1,630 um minimum, so the plan's floorplan stands and the staggered
 alternative is not needed. The count is under the planned 33,000 cells,
 and the area per register is close to the plan's 63.5 um2.
 
+Lanes
+-----
+
+``LANES`` is set at 2. A synthesis of the same RTL with ``LANES`` = 1 gave
+17,477 cells (0.365 mm2) and with ``LANES`` = 2 27,107 cells (0.510 mm2),
+both with the same Yosys steps and counted with the ABC buffers. Two lanes
+come nearer the planned 33,000 cells, and one lane would halve the block
+rate, so the plan's value stands.
+
 Not checked here: the RTL was still changing, so the figures move with
 each synthesis. ``build/flow/hatysa_eq/reports/floorplan.summary`` holds
 the figures of the latest run.
