@@ -22,11 +22,13 @@ bench: build/bench/sim/Vhatysa_eq_tb
 	done
 
 build/bench/sim/Vhatysa_eq_tb: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p build/bench
 	$(VERILATOR_SIM) --top-module hatysa_eq_tb -Mdir build/bench/sim -Itb -Irtl \
 	    $(RTL_FILES) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) > build/bench/build.log 2>&1
 
 # The lane's own bench against an integer reference of the arithmetic
 lane-unit:
+	@mkdir -p build/lane
 	$(VERILATOR_SIM) --top-module hatysa_lane_unit_tb -Mdir build/lane/unit -Irtl \
 	    tb/unit/hatysa_lane_unit.vlt tb/unit/hatysa_lane_unit_tb.sv rtl/hatysa_lane.sv rtl/hatysa_clock_gate.sv \
 	    tb/models/sg13g2_slgcp_1.v > build/lane/unit.log 2>&1
