@@ -72,7 +72,10 @@ Verilog, KLayout and Python 3, with the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make bench` | every bench run on the RTL with the project's own Verilator build |
 | `make model-test` | the reference model's tests |
 
-`.ci/run` installs what it needs and calls `make ci`.
+`.ci/run` installs what it needs and runs the test command, `make ci`, one
+prerequisite at a time (`model-test`, `lane-unit`, `signoff-function`,
+`ci-flow`), so that it can count the steps that passed. A fresh clone took
+about 8 minutes.
 
 ## Layout of the repository
 
