@@ -35,6 +35,6 @@ lane-unit:
 	build/lane/unit/Vhatysa_lane_unit_tb +seed=1 > build/lane/unit_run.log 2>&1
 	grep -B2 -x PASS build/lane/unit_run.log
 
-# Sign-off's function group on the sources: lock, design, bench and mutants
+# Sign-off's function group on the sources: lock, design, bench, coverage and mutants
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
