@@ -26,8 +26,8 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 TOOLS = $(shell yosys -V) $(shell openroad -version)
 
-.PHONY: all views synth floorplan place place-report place-picture ci ci-flow check-flow check-floorplan check-floorplan-fails \
-        signoff-early pin-order clean-flow FORCE
+.PHONY: all views synth floorplan place place-report place-picture cts grt route final gds signoff-full ci ci-flow \
+        check-flow check-floorplan check-floorplan-fails signoff-early pin-order clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -95,6 +95,74 @@ place-picture: $(OUT)/place.odb
 	STAGE=place PICTURE=$(OUT)/reports/place.png openroad -no_init -gui $(FLOW_LIB)/picture.tcl \
 	    > $(OUT)/logs/place_picture.log 2>&1
 	convert $(OUT)/reports/place.png -colors 16 runs/place_trial.png
+
+# Clock tree and repair at both corners
+cts: $(OUT)/cts.odb
+
+$(OUT)/cts.digest: $(OUT)/place.odb FORCE
+	$(call digest,$< $(VIEW_DIR)/*.lib $(FLOW_LIB)/common.tcl $(FLOW_LIB)/cts.tcl $(BLOCK_DIR)/setup.tcl \
+	    $(BLOCK_DIR)/clock.tcl $(SDC) $(FUNC_SDC))
+
+$(OUT)/cts.odb: $(OUT)/cts.digest
+	$(OPENROAD) -log $(OUT)/logs/cts.log $(FLOW_LIB)/cts.tcl
+
+# Global route
+grt: $(OUT)/grt.odb
+
+$(OUT)/grt.digest: $(OUT)/cts.odb FORCE
+	$(call digest,$< $(FLOW_LIB)/common.tcl $(FLOW_LIB)/grt.tcl $(BLOCK_DIR)/setup.tcl $(SDC) $(FUNC_SDC))
+
+$(OUT)/grt.odb: $(OUT)/grt.digest
+	$(OPENROAD) -log $(OUT)/logs/grt.log $(FLOW_LIB)/grt.tcl
+
+# Detailed route, with the router's own thread count from setup.tcl
+route: $(OUT)/route.odb
+
+$(OUT)/route.digest: $(OUT)/grt.odb FORCE
+	$(call digest,$< $(FLOW_LIB)/common.tcl $(FLOW_LIB)/route.tcl $(BLOCK_DIR)/setup.tcl)
+
+$(OUT)/route.odb: $(OUT)/route.digest
+	$(OPENROAD) -log $(OUT)/logs/route.log $(FLOW_LIB)/route.tcl
+
+# Fill and the final database
+final: $(OUT)/final.odb
+
+$(OUT)/final.digest: $(OUT)/route.odb FORCE
+	$(call digest,$< $(FLOW_LIB)/common.tcl $(FLOW_LIB)/finish.tcl $(BLOCK_DIR)/setup.tcl)
+
+$(OUT)/final.odb: $(OUT)/final.digest
+	$(OPENROAD) -log $(OUT)/logs/final.log $(FLOW_LIB)/finish.tcl
+
+# GDS, streamed by KLayout from the final DEF. The technology file names the
+# LEFs relative to the DEF's folder, so both stay in $(OUT).
+gds: $(OUT)/final.gds
+
+$(OUT)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	        $(PLATFORM_DIR)/lef/$(SRAM).lef \
+	    --reference-dir $(OUT) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+# The SRAM's GDS holds a few empty placeholder cells, which the merge
+# would otherwise count as missing.
+$(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(OUT)/final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/gds.log 2>&1 || { tail $(OUT)/logs/gds.log; exit 1; }
+	! grep -q '^\[ERROR\]\|WARNING.*[Vv]ia' $(OUT)/logs/gds.log
+
+# Stage reports and pictures
+stage-report-%: $(OUT)/%.odb
+	STAGE=$* $(OPENROAD) -log $(OUT)/logs/$*_report.log $(FLOW_LIB)/report.tcl
+
+stage-picture-%: $(OUT)/%.odb
+	STAGE=$* PICTURE=$(OUT)/reports/$*.png openroad -no_init -gui $(FLOW_LIB)/picture.tcl \
+	    > $(OUT)/logs/$*_picture.log 2>&1
+
+signoff-full: $(OUT)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
 
 # Checks on the placed block
 check-flow: $(OUT)/place.odb

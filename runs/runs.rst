@@ -3,7 +3,9 @@ Runs
 
 Timing is at the slow corner with 5% derates and the SDC's uncertainty,
 with ideal clocks before the clock tree. Hold before the tree is only a
-guide. Cell area counts standard cells without the banks.
+guide, and after it the worst of the slow and fast corners. Routed timing
+is the flow's own extraction. DRC counts the router's markers. Cell area
+counts standard cells without the banks and fill.
 
 === ================================ ============ ========== ========== ========== ========== ======= =============
 Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns)  Overflow   DRC     Area (um2)
@@ -12,6 +14,8 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 2   :doc:`02_synthesis_for_timing`   placement    -1.866     -14.76     -0.591     not run    not run 654,637
 3   :doc:`02_synthesis_for_timing`   placement    -0.495     -3.70      -0.559     not run    not run 638,186
 4   :doc:`04_placement_trial`        placement    -0.325     -1.84      -0.563     0          not run 638,781
+5   :doc:`05_clock_tree_trial`       global route -0.575     -3.11      +0.026     0          not run 740,241
+6   :doc:`06_first_route`            GDS          +0.321     0          +0.017     0          0       739,575
 === ================================ ============ ========== ========== ========== ========== ======= =============
 
 The floorplan and grid decisions that runs 2 to 4 share are in

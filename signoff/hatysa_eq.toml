@@ -2,10 +2,17 @@
 include = "signoff/hatysa_eq.limits.toml"
 design = "design.json"
 
+# The decks and extraction run long on a die of this size
+patience = 3
+
+# The flow's build folder; -D flow=build/flow/NAME judges another run's layout
+[vars]
+flow = "build/flow/hatysa_eq"
+
 [files]
-synth = "build/flow/hatysa_eq/synth.v"
-odb = "build/flow/hatysa_eq/final.odb"
-gds = "build/flow/hatysa_eq/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"

@@ -41,3 +41,19 @@ set macro_strap_pitch 21.0
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set sram_clock_lead 0.5
+set sram_clock_buffer sg13g2_buf_8
+set hold_margin 0.05
+
+# Routing
+set route_threads 8
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

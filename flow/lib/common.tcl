@@ -53,6 +53,12 @@ proc report_stage {stage} {
     puts $summary "tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
     puts $summary "worst_setup_slack_ns [format %.3f [sta::time_sta_ui $slack]]"
     puts $summary "worst_hold_slack_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+    foreach corner {slow fast} {
+        foreach side {max min} label {setup hold} {
+            puts $summary "${label}_wns_${corner}_ns [format %.3f [sta::worst_slack -corner $corner -$side]]"
+            puts $summary "${label}_tns_${corner}_ns [format %.3f [sta::total_negative_slack -corner $corner -$side]]"
+        }
+    }
     puts $summary "cell_area_um2 [format %.0f [cell_area]]"
     puts $summary "instances [llength [get_cells *]]"
     close $summary
