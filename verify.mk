@@ -7,7 +7,7 @@ BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p[1:].replace(" ", 
 VERILATOR_SIM = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
     --output-split-cfuncs 1000 -j $(THREADS)
 
-.PHONY: model-test bench lane-unit function-signoff signoff-function
+.PHONY: model-test bench lane-unit signoff-function
 
 # Reference model and its vectors
 model-test:
@@ -38,3 +38,41 @@ lane-unit:
 # Sign-off's function group on the sources: lock, design, bench, coverage and mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+# Gate-level checks on the final database, for verify.mk.
+# GATE_FLOW names the flow folder that holds final.odb and final.spef
+# (build/flow/run6 for the routed run 6).
+GATE_FLOW ?= $(OUT)
+POWER_RUNS := workload idle masked8
+
+.PHONY: power-ratio power-ratio-fails scan-shift scan-shift-fails
+
+# Standard-cell power at idle and with eight elements masked, against the workload
+power-ratio:
+	python3 scripts/power_ratio.py --flow $(GATE_FLOW)
+
+# The VCDs of power-ratio under a 1% idle target, and a VCD of the wrong scope, must both fail.
+power-ratio-fails:
+	@mkdir -p build/gate/cases
+	if POWER_IDLE_MAX=0.01 python3 scripts/power_ratio.py --flow $(GATE_FLOW) --out build/gate/cases \
+	    $(foreach run,$(POWER_RUNS),--vcd $(run)=build/gate/power/$(run).vcd) > build/gate/cases/power_target.log; then \
+	    echo "power_ratio passed an idle target of 1%"; exit 1; fi
+	grep -q '^idle / workload = .*: FAIL' build/gate/cases/power_target.log
+	if python3 scripts/power_ratio.py --flow $(GATE_FLOW) --out build/gate/cases \
+	    $(foreach run,$(POWER_RUNS),--vcd $(run)=tests/cases/power_wrong_scope.vcd) > build/gate/cases/power_scope.log; then \
+	    echo "power_ratio passed a VCD of the wrong scope"; exit 1; fi
+	grep -q '^POWER FAIL: only 0.0% of the pins of workload' build/gate/cases/power_scope.log
+	@echo "power_ratio refused both bad inputs"
+
+# Flush and pattern shift through all nine chains of the final netlist
+scan-shift:
+	python3 scripts/scan_shift.py --flow $(GATE_FLOW)
+
+# A copy with the scan inputs of two registers swapped must fail on chains 2 and 3.
+scan-shift-fails: scan-shift
+	python3 tests/cases/scan_swap.py build/gate/final.v build/gate/cases/scan_swap.v
+	if python3 scripts/scan_shift.py --flow $(GATE_FLOW) --netlist build/gate/cases/scan_swap.v \
+	    --lengths-from build/gate/final.v > build/gate/cases/scan_swap.log; then \
+	    echo "scan_shift passed a netlist with two scan inputs swapped"; exit 1; fi
+	grep -q '^chain 2: [0-9]* registers, .* wrong' build/gate/cases/scan_swap.log
+	grep -q '^chain 3: [0-9]* registers, .* wrong' build/gate/cases/scan_swap.log
+	@echo "scan_shift refused the swapped chains"
