@@ -10,29 +10,35 @@ filter bank. Two lanes of chained complex multipliers, four 256 x 64 SRAMs
 and a beam-power unit are hardened flat as one block, `hatysa_eq`, on IHP
 SG13G2 at 137.5 MHz. A register ring on its own 20 MHz clock configures it.
 
-![Placed trial, run 4](runs/place_trial.png)
+![Routed block, run 6](runs/route_final.png)
 
-The block is **not signed off**. The RTL, its bench and the flow through
-placement are in place, and the placed trial meets the placement target.
-The clock tree, routing, GDS and the whole sign-off run are still open.
+The block is **not signed off**. A whole `signoff run` on the routed
+database of run 6 passed every check but three: DRC (Metal5 spacing in the
+grid at the spine), electrical (slew and capacitance on a few pins) and
+record. Those stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless a row names another run.
+Figures are from the whole sign-off run on run 6 (commit `2af6670`), unless
+a row names another source.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.22 ns uncertainty | 7.27 ns, slack >= 0 | placed WNS -0.325 ns, TNS -1.84 ns (ideal clocks) | runs/ run 4 |
-| Hold, fast and slow corners | slack >= 0 | not yet measured (no clock tree) | open |
+| Setup, slow corner, 5% OCV, 0.22 ns uncertainty | 7.27 ns, slack >= 0 | +0.096 ns (func), +1.39 ns (shift) | signoff, run 6 |
+| Hold, fast and slow corners, 50 ps uncertainty | slack >= 0 | +0.016 ns (fast), +0.067 ns (slow) | signoff, run 6 |
 | Throughput | one block in 512 cycles | 512 cycles | bench `test=workload` |
 | Latency, input port to tap port | at most 12 cycles | 10 cycles | bench, every run with taps |
-| Size | about 33,000 cells | 25,599 cells, 0.509 mm2 (0.586 mm2 with scan) | runs/ run 1 |
-| Outline | 1.6:1, long edge south, 53% | core 1,701.6 x 1,065.96 um (1.596:1), 52.9% | runs/ run 1 |
-| Port budgets | 2.9 ns channelizer, 50% ring | in the SDC; `signoff --early` passes | runs/ run 4 |
-| Static IR drop | 3% per rail | not yet measured | open |
-| Idle power / full load | at most 15% | not yet measured | open |
-| Eight elements masked / full load | at most 65% | not yet measured | open |
-| DRC, LVS, antennas | clean | not yet run | open |
+| Size | about 33,000 cells | 25,591 logic cells at synthesis, 37,868 placed | signoff, run 6 |
+| Outline | 1.6:1, long edge south, 53% | die 1,722.24 x 1,088.64 um, core 1,702.08 x 1,065.96 um (1.597:1), 52.9% at start | runs 1 and 6 |
+| Port budgets and port-register skew | 2.9 ns channelizer, 50% ring, 500 ps window | met; port skew 0.19 ns | signoff, run 6 |
+| Static IR drop | 3% per rail | 0.16% (ideal feeds on the TopMetal1 pins) | signoff, run 6 |
+| Idle standard-cell power / full load | at most 15% | 9.4% (6.2 of 65.7 mW, typical corner) | `make power-ratio`, run 6 |
+| Eight elements masked / full load | at most 65% | 63.8% (42.0 of 65.7 mW) | `make power-ratio`, run 6 |
+| DRC | no marker | 467 markers of M5.b | signoff, run 6 |
+| LVS, antennas, routing | clean | clean | signoff, run 6 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 9 slew and 4 capacitance pins over | signoff, run 6 |
+| Coverage | 90% lines and branches | 100% lines, 99.4% branches | signoff |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff |
 
 ## What is closed and what is open
 
@@ -42,19 +48,22 @@ Closed:
 - Bit-exact reference model with 31 tests (model/), and the vectors it
   writes for the bench (tests/cases/).
 - Full-size RTL in SystemVerilog (rtl/), with `LANES` = 2.
-- Self-checking top-level bench with nine runs. `signoff run --only
-  lock,design,bench` passes.
-- Flow through placement with scan chains, the designed floorplan and the
-  power grid (flow/, constraints/), placed within 5% of the period.
+- Self-checking top-level bench with nine runs, passing on the RTL and on
+  the routed netlist. Coverage and mutants pass.
+- Flow to GDS with the designed floorplan, scan chains, clock tree with the
+  SRAM clock lead, power grid and routing (flow/, constraints/).
+- Timing in both modes at both corners, LVS, equivalence, gate-level
+  simulation, crossings, IR drop and the two power ratios.
+- Scan shift simulation through all nine chains of the routed netlist.
 
 Open, each listed in `signoff/pending`:
 
-- Mutants: see `signoff/pending` for the last count.
-- Clock tree, routing, fill, GDS, the hand-off views and every sign-off
-  check that needs a routed database.
-- Power ratios, static IR drop, the scan shift simulation through every
-  chain, and the four-state simulation.
-- Coverage, which joins CI at RTL freeze.
+- DRC: 467 Metal5 spacing markers where the band straps meet at the spine.
+- Electrical: 9 slew and 4 capacitance pins over their limits.
+- Record: `runs/signoff.csv` waits for a passing whole run.
+- The hand-off views (LEF, Liberty, SPEF, SDC) are not yet written by the
+  Makefile.
+- One mutant survives (a low bit of the beam-power squarer stuck at 0).
 
 ## Tools
 
