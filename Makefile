@@ -191,7 +191,7 @@ ci-flow: place check-flow check-floorplan check-floorplan-fails signoff-early
 
 include verify.mk
 
-ci: model-test lane-unit signoff-function ci-flow
+ci: model-test lane-unit four-state four-state-fails signoff-function ci-flow
 
 clean-flow:
 	rm -rf build/flow

@@ -62,17 +62,17 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=masked8",
-      "+test=review",
-      "+test=config",
-      "+test=resets",
-      "+test=handshake",
-      "+test=ring_chain",
-      "+test=cases"
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=masked8 +seed=3",
+      "+test=review +seed=4",
+      "+test=config +seed=5",
+      "+test=resets +seed=6",
+      "+test=handshake +seed=7",
+      "+test=ring_chain +seed=8",
+      "+test=cases +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -76,3 +76,28 @@ scan-shift-fails: scan-shift
 	grep -q '^chain 2: [0-9]* registers, .* wrong' build/gate/cases/scan_swap.log
 	grep -q '^chain 3: [0-9]* registers, .* wrong' build/gate/cases/scan_swap.log
 	@echo "scan_shift refused the swapped chains"
+
+# Four-state simulation: no control output is unknown after reset
+.PHONY: four-state four-state-fails bench-random
+four-state:
+	scripts/four_state_sim.sh > /dev/null
+
+# Leaving the ring reset out must leave ring_out_data unknown, and fail.
+four-state-fails:
+	if scripts/four_state_sim.sh +omit_reset=ring > build/four_state_omit.log 2>&1; then \
+	    echo "four_state_sim passed with the ring reset left out"; exit 1; fi
+	@echo "four_state_sim refused the run without a ring reset"
+
+# The review and reset runs from a random power-up state of every register.
+# Both fail on the RTL today (listed in signoff/pending).
+bench-random: build/bench/sim/Vhatysa_eq_tb
+	for run in "test=review +seed=4" "test=resets +seed=6"; do \
+	    build/bench/sim/Vhatysa_eq_tb +$$run +verilator+seed+1 +verilator+rand+reset+2 +period_ns=7.27 \
+	        > build/bench/random.log 2>&1; \
+	    tail -n 5 build/bench/random.log | grep -q '^BENCH PASS' || { echo "$$run: BENCH FAIL"; exit 1; }; \
+	done
+
+# The whole sign-off from a clean checkout: flow to GDS, the sign-off command
+# and the project's own checks on the routed netlist. It takes hours.
+.PHONY: signoff
+signoff: signoff-full power-ratio scan-shift four-state

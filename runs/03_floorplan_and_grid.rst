@@ -25,7 +25,10 @@ A Metal5 strap lying over a rail's via stack to TopMetal1 makes pdngen
 drop the stack, and with straps running the full width that cuts whole
 rails off. Straps centred between two rails pass at widths of 1.0, 1.2 and
 1.4 um and fail at 1.6 and 2.0 um. We kept 1.4 um at a 75.6-um pitch
-(20 rows), offset 1.19 um so that each strap sits midway between rails.
+(20 rows), offset 1.19 um, meant to put each strap midway between rails.
+Run 6's sign-off showed that pdngen takes the offset to the strap's centre,
+which left the straps 0.18 um from the rails' via stacks (M5.b), so the
+offset is 1.89 um from run 8 on.
 Over the banks the Metal5 straps are 2 um wide at 21 um and connect to the
 banks' Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``. TopMetal1 straps
 (2.2 um, 75.6 um) run the full core height and are the block's pins.

@@ -78,10 +78,54 @@ Cell area                 637,990 um2  730,278 um2  739,493 um2  739,575 um2
 Hold at placement is with ideal clocks. The routed figures come from the
 flow's own extraction, not from sign-off.
 
+Sign-off
+--------
+
+``signoff run signoff/hatysa_eq.toml -D flow=build/flow/run6 --out
+build/signoff_full`` took 25 minutes, 20 of them in the DRC decks with the
+extra rules. Timing, LVS, routing, antennas, grid, IR drop, crossings,
+equivalence and the gate-level bench passed. Sign-off's extraction (max RC
+at the slow corner) reads 0.23 ns less setup slack than the flow's:
+
+================================ ========== ========== ==========
+Mode, corner                     slow       typical    fast
+================================ ========== ========== ==========
+func setup slack                 +0.096 ns  +1.926 ns  +2.777 ns
+func hold slack                  +0.067 ns  +0.039 ns  +0.016 ns
+shift setup slack                +1.394 ns  +3.442 ns  +3.794 ns
+shift hold slack                 +0.067 ns  +0.039 ns  +0.016 ns
+================================ ========== ========== ==========
+
+Other figures: clock latency 2.13 ns and skew 0.50 ns (slow), clock slew
+130 ps, port skew 0.19 ns, 81.3 mW in the workload, IR drop 0.16%, 467
+DRC markers and no router violation. Three checks failed on the layout
+itself:
+
+.. code-block:: text
+
+   fail rule/M5.b: 467 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 um.' at (855.28, 49.54) ...
+   fail slew/func/slow_1p08V_125C: 9 pins over; worst _41381_/A 3.212 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 4 pins over; worst bank_write_data[39]$_SDFF_PP0_/Q 340.1 fF (at most 300)
+
+Every M5.b marker is a pair of edges 0.18 um apart under a TopMetal1
+strap, one on each band strap: pdngen's offset is to the strap's centre,
+so the 1.19-um offset put the 1.4-um strap 0.18 um from the Metal5 pad of
+the rail via stack below it. The offset is now 1.89 um, midway between
+the rails. The slew and load misses are on three nets into
+``u_lane_0.digits_2`` and on four ``bank_write_data`` registers that
+drive the banks' write data, which global-route repair passed at a 10%
+margin and sign-off's max RC does not. The margins are now 25%. Both
+fixes are tried in run 8.
+
+The other failures in the summary are rows of ``signoff/pending`` under
+which nothing fails any more (size, placement, structure, grid, antenna,
+parasitics, crossings, corners, slack, macros, equiv, constrained, clocks,
+exceptions, sdc, gatesim, routing, power, rtl, ir, lvs, goals), and the
+``record`` check, which wants a run with ``--record``.
+
 Open
 ----
 
-The ``ring_clk`` tree is still not local to the ring node (see run 5),
-and the clock gates are not kept near the trunk, which gives ``clk`` 2.2 ns
-of insertion delay and 93 balancing buffers. The full sign-off run on this
-layout is recorded in the table when it ends.
+The ``ring_clk`` tree is still not local to the ring node (see run 5 and
+run 7), and the clock gates are not kept near the trunk, which gives
+``clk`` 2.2 ns of insertion delay and 93 balancing buffers.

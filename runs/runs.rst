@@ -16,7 +16,11 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 4   :doc:`04_placement_trial`        placement    -0.325     -1.84      -0.563     0          not run 638,781
 5   :doc:`05_clock_tree_trial`       global route -0.575     -3.11      +0.026     0          not run 740,241
 6   :doc:`06_first_route`            GDS          +0.321     0          +0.017     0          0       739,575
+7   :doc:`07_ring_region`            GDS          +0.237     0          -0.001     0          0       741,099
+8   :doc:`08_grid_and_margins`       GDS          +0.212     0          -0.007     0          0       741,021
 === ================================ ============ ========== ========== ========== ========== ======= =============
 
 The floorplan and grid decisions that runs 2 to 4 share are in
-:doc:`03_floorplan_and_grid`.
+:doc:`03_floorplan_and_grid`. The DRC column counts the router's own
+markers. Sign-off's decks found 467 on run 6 (M5.b in the grid) and none
+on run 8.

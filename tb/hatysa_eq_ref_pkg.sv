@@ -145,6 +145,7 @@ package hatysa_eq_ref_pkg;
     int product_saturations;
     int cross_saturations;
     int tap_saturations;
+    int low_tap_saturations[4];
     int unknown_reads;
     int residual_overflows;
     int seeds;
@@ -165,6 +166,9 @@ package hatysa_eq_ref_pkg;
       product_saturations = 0;
       cross_saturations = 0;
       tap_saturations = 0;
+      for (int index = 0; index < 4; index++) begin
+        low_tap_saturations[index] = 0;
+      end
       unknown_reads = 0;
       residual_overflows = 0;
       seeds = 0;
@@ -376,6 +380,12 @@ package hatysa_eq_ref_pkg;
         if (new_i != saturate16(new_i) || new_q != saturate16(new_q)) begin
           tap_saturations++;
         end
+        if (new_i < -32768) begin
+          low_tap_saturations[2 * (element % 2)]++;
+        end
+        if (new_q < -32768) begin
+          low_tap_saturations[2 * (element % 2) + 1]++;
+        end
         new_i = saturate16(new_i);
         new_q = saturate16(new_q);
         tap_i[element][bin] = int'(new_i);
@@ -469,7 +479,7 @@ package hatysa_eq_ref_pkg;
       return sends;
     endfunction
 
-    // Status as loaded into the ring, and which of its bits the specification fixes at this point.
+    // Status as loaded into the ring, with a mask of the bits that are defined at this point
     function void status(output status_t value, output status_t known);
       value = '0;
       known = '1;

@@ -27,8 +27,8 @@ module hatysa_eq_tb;
     end
 
     // design under test
-    logic        rst_n = 1'b0;
-    logic        ring_rst_n = 1'b0;
+    logic        rst_n = 1'b1;
+    logic        ring_rst_n = 1'b1;
     logic        test_mode = 1'b0;
     logic        scan_en = 1'b0;
     logic [8:0]  scan_in = '0;
@@ -167,12 +167,14 @@ module hatysa_eq_tb;
     int           status_checks = 0;
     int           frames_loaded = 0;
 
+    int error_limit = 30;
+
     function automatic void fail(string message);
         error_count++;
         if (error_count == 1) begin
             first_error = message;
         end
-        if (error_count <= 30) begin
+        if (error_count <= error_limit) begin
             $display("error at %0.3f ns: %s", $realtime, message);
         end
     endfunction
@@ -189,8 +191,13 @@ module hatysa_eq_tb;
         end
     end
 
+    int ring_edges_since_load = 1000;
+
     always @(posedge ring_clk) begin
         last_ring_edge_time = $realtime;
+        if (ring_edges_since_load < 1000) begin
+            ring_edges_since_load++;
+        end
     end
 
     // image copies from the ring into the core, each with the window in which it can land
@@ -393,6 +400,7 @@ module hatysa_eq_tb;
 
     // taken at the load itself, since a ring reset right after it clears the pulse
     always @(posedge shadow_load_pulse) begin
+        ring_edges_since_load = 0;
         frame_loaded(last_ring_edge_time, shadow_image);
     end
 
@@ -402,7 +410,8 @@ module hatysa_eq_tb;
                 fail($sformatf("ring_out_frame is %b, want %b", ring_out_frame, shadow_out_frame));
             end
             if (shadow_out_known && ring_out_data !== shadow_out_data) begin
-                fail($sformatf("ring_out_data is %b, want %b", ring_out_data, shadow_out_data));
+                fail($sformatf("ring_out_data is %b, want %b (status bit %0d if a status is shifting out)",
+                               ring_out_data, shadow_out_data, ring_edges_since_load - 1));
             end
             update_expected_status();
         end
@@ -418,6 +427,8 @@ module hatysa_eq_tb;
     bit  stress_data = 0;
     bit  sum_garbage = 0;
     bit  idle_junk = 0;
+    bit  boundary_sums = 0;
+    int  sum_limit = 0;
     int  gap_percent = 0;
     int  bank_i[ELEMENTS][BINS];
     int  bank_q[ELEMENTS][BINS];
@@ -505,9 +516,60 @@ module hatysa_eq_tb;
         end
         bin_sum_i = int'(saturate16(sum_i >>> 14));
         bin_sum_q = int'(saturate16(sum_q >>> 14));
-        if (stress_data && $urandom % 2 == 0) begin
+        if (boundary_sums) begin
+            boundary_sum(bin);
+        end else if (sum_limit > 0) begin
+            bin_sum_i = int'($urandom % (2 * sum_limit + 1)) - sum_limit;
+            bin_sum_q = int'($urandom % (2 * sum_limit + 1)) - sum_limit;
+        end else if (stress_data && $urandom % 2 == 0) begin
             bin_sum_i = random_field(16);
             bin_sum_q = random_field(16);
+        end
+    endfunction
+
+    // A sum whose |s|^2 lies within 128 of 2^(k+9), just above or below, puts the seeded power on an exponent step.
+    function automatic void boundary_sum(int bin);
+        longint target;
+        longint square;
+        int     side;
+        int     first_i;
+        bit     found;
+        target = longint'(1) <<< (21 + bin % 10);
+        side = (bin / 10) % 2;
+        first_i = int'($sqrt(real'(target)) * (0.3 + 0.6 * uniform()));
+        if (first_i > 32767) begin
+            first_i = 32767;
+        end
+        found = 0;
+        for (int value_i = first_i; value_i > 0 && !found; value_i--) begin
+            longint rest;
+            int     value_q;
+            rest = target - 1 - longint'(value_i) * value_i;
+            value_q = int'($sqrt(real'(rest)));
+            while (longint'(value_q) * value_q > rest) begin
+                value_q--;
+            end
+            while (longint'(value_q + 1) * (value_q + 1) <= rest) begin
+                value_q++;
+            end
+            if (side == 0) begin
+                value_q++;
+            end
+            square = longint'(value_i) * value_i + longint'(value_q) * value_q;
+            if (value_q <= 32767 && square >= target - 128 && square < target + 128) begin
+                bin_sum_i = value_i;
+                bin_sum_q = value_q;
+                found = 1;
+            end
+        end
+        if (!found) begin
+            fail("testbench: no sum found on an exponent step");
+        end
+        if (uniform() < 0.5) begin
+            bin_sum_i = -bin_sum_i;
+        end
+        if (uniform() < 0.5) begin
+            bin_sum_q = -bin_sum_q;
         end
     endfunction
 
@@ -601,7 +663,7 @@ module hatysa_eq_tb;
     endfunction
 
     // Drivers act while clk is low, so that a beat set up now is sampled at the next rising edge.
-    task automatic idle(int cycles);
+    task automatic do_idle(int cycles);
         if (clk === 1'b1) begin
             @(negedge clk);
         end
@@ -672,14 +734,47 @@ module hatysa_eq_tb;
         return lengths[$urandom % 14];
     endfunction
 
-    task automatic send_block(int beats = BEATS, bit first = 1);
+    task automatic do_send_block(int beats, bit first);
         for (int index = 0; index < beats; index++) begin
             if (gap_percent > 0 && int'($urandom % 100) < gap_percent) begin
-                idle(gap_length());
+                do_idle(gap_length());
             end
             offer(make_beat(index, first && index == 0));
         end
         drive_idle();
+    endtask
+
+    // Driver requests are served by one process each, so that Verilator builds every driver task once.
+    int drive_requests = 0;
+    int drive_served = 0;
+    int drive_beats = 0;
+    bit drive_first = 0;
+    int drive_idle_cycles = 0;
+
+    initial begin
+        forever begin
+            wait (drive_served != drive_requests);
+            if (drive_beats > 0) begin
+                do_send_block(drive_beats, drive_first);
+            end else begin
+                do_idle(drive_idle_cycles);
+            end
+            drive_served++;
+        end
+    end
+
+    task automatic send_block(int beats = BEATS, bit first = 1);
+        drive_beats = beats;
+        drive_first = first;
+        drive_requests++;
+        wait (drive_served == drive_requests);
+    endtask
+
+    task automatic idle(int cycles);
+        drive_beats = 0;
+        drive_idle_cycles = cycles;
+        drive_requests++;
+        wait (drive_served == drive_requests);
     endtask
 
     task automatic send_blocks(int count);
@@ -692,7 +787,7 @@ module hatysa_eq_tb;
     logic [31:0] ring_image = '0;
     logic [31:0] partner_next = 32'h0;
 
-    task automatic ring_frame(logic [31:0] image, bit readback = 0);
+    task automatic do_ring_frame(logic [31:0] image, bit readback);
         int          nodes;
         logic [63:0] frame_bits;
         logic [63:0] returned;
@@ -759,16 +854,42 @@ module hatysa_eq_tb;
         end
     endtask
 
-    // Start shifting so that the frame edge falls within one ring period after the given time.
-    task automatic ring_frame_at(logic [31:0] image, realtime strobe_time);
-        int      nodes;
-        realtime wait_time;
-        nodes = (chain_mode == 0) ? 1 : 2;
-        wait_time = strobe_time - $realtime - (32.0 * nodes + 0.5) * ring_period_ns;
-        if (wait_time > 0.0) begin
-            #(wait_time);
+    int          ring_requests = 0;
+    int          ring_served = 0;
+    logic [31:0] ring_request_image = '0;
+    bit          ring_request_readback = 0;
+    realtime     ring_request_strobe = 0.0;
+
+    // A requested frame edge time is met within one ring period after it.
+    initial begin
+        forever begin
+            int      nodes;
+            realtime wait_time;
+            wait (ring_served != ring_requests);
+            nodes = (chain_mode == 0) ? 1 : 2;
+            wait_time = ring_request_strobe - $realtime - (32.0 * nodes + 0.5) * ring_period_ns;
+            if (wait_time > 0.0) begin
+                #(wait_time);
+            end
+            do_ring_frame(ring_request_image, ring_request_readback);
+            ring_served++;
         end
-        ring_frame(image, 0);
+    end
+
+    task automatic ring_frame(logic [31:0] image, bit readback = 0);
+        ring_request_image = image;
+        ring_request_readback = readback;
+        ring_request_strobe = 0.0;
+        ring_requests++;
+        wait (ring_served == ring_requests);
+    endtask
+
+    task automatic ring_frame_at(logic [31:0] image, realtime strobe_time);
+        ring_request_image = image;
+        ring_request_readback = 0;
+        ring_request_strobe = strobe_time;
+        ring_requests++;
+        wait (ring_served == ring_requests);
     endtask
 
     task automatic wait_copies();
@@ -825,6 +946,15 @@ module hatysa_eq_tb;
         #(period_ns / 4.0);
         rst_n = 1'b0;
         core_reset_asserted();
+        check_reset_outputs();
+    endtask
+
+    // The reset acts asynchronously, so both outputs must fall before the next clock edge.
+    task automatic check_reset_outputs();
+        #(period_ns / 8.0);
+        if (snap_ready !== 1'b0 || tap_valid !== 1'b0) begin
+            fail($sformatf("snap_ready %b and tap_valid %b right after the core reset fell", snap_ready, tap_valid));
+        end
     endtask
 
     task automatic release_core_reset();
@@ -857,6 +987,7 @@ module hatysa_eq_tb;
         ring_rst_n = 1'b0;
         core_reset_asserted();
         ring_reset_asserted();
+        check_reset_outputs();
     endtask
 
     task automatic release_ring_reset();
@@ -875,8 +1006,11 @@ module hatysa_eq_tb;
         @(negedge clk);
     endtask
 
-    // Both resets are low from time zero, from whatever state the design powers up in.
+    // Both resets fall just after time zero, before the first clock edge, from whatever state the design powers up in.
     task automatic power_up();
+        #0.5;
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
         fork
             release_core_reset();
             release_ring_reset();
@@ -1193,6 +1327,28 @@ module hatysa_eq_tb;
         send_blocks(4);
         void'(coverage_needs(model.tap_saturations > 0, "saturated taps"));
         beam_level = 320.0;
+
+        // full-scale elements against a weak sum, so that shift 17 still moves taps and shift 0 saturates them both ways
+        stress_data = 1;
+        sum_limit = 1400;
+        restart(make_image(1, 17, 0, 2, 16'h0000));
+        send_blocks(5);
+        configure(make_image(1, 0, 0, 1, 16'h0000));
+        send_blocks(8);
+        void'(coverage_needs(model.low_tap_saturations[0] > 0 && model.low_tap_saturations[1] > 0
+                             && model.low_tap_saturations[2] > 0 && model.low_tap_saturations[3] > 0,
+                             "taps saturated low in both lanes, I and Q"));
+        stress_data = 0;
+        sum_limit = 0;
+
+        // seeded power on both sides of every exponent step
+        boundary_sums = 1;
+        beam_level = 500.0;
+        restart(make_image(1, 12, 0, 1, 16'h0000));
+        send_blocks(2);
+        boundary_sums = 0;
+        beam_level = 320.0;
+        send_block();
 
         // integration of 64 blocks of full-scale data with shift 0
         stress_data = 1;
@@ -1654,6 +1810,7 @@ module hatysa_eq_tb;
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("test=%s", test));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("errors=%d", error_limit));
         void'($urandom(seed));
         model = new();
         channelizer_defaults();

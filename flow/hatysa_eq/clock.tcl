@@ -73,8 +73,8 @@ proc centre {box} {
 # Each bank gets a buffer beside its clock pin, fed from the ungated net
 # whose arrival leaves the bank about sram_clock_lead ahead of the mean
 # register arrival at the slow corner. Nets at the fanout limit are left
-# alone. The guess from the driver's arrival and the distance is checked by
-# timing the candidates and keeping the closest.
+# alone. report_wns brings the timing graph up to date first, because
+# get_property on an arrival crashes without it.
 report_wns
 set register_arrival [mean_clock_arrival clk slow]
 set target [expr {$register_arrival - $sram_clock_lead}]

@@ -50,6 +50,32 @@ dict for {index place} $placement {
 set spine_width [expr {$east_x - $west_x - $bank_width}]
 puts [format "Spine %.1f um wide" $spine_width]
 
+# Ring node at the north end of the spine
+# Its registers are held in the spine under the ring pins, so that ring_clk
+# gets a small tree of its own. Left free, the placer pulls them up to 700 um
+# west towards the control unit. Other cells may share the region.
+set ring_region [odb::dbRegion_create $block ring_node]
+$ring_region setRegionType INCLUSIVE
+odb::dbBox_create $ring_region \
+    [expr {int(($west_x + $bank_width + $bank_halo) * $dbu)}] \
+    [expr {int(($north_y - $ring_region_depth) * $dbu)}] \
+    [expr {int(($east_x - $bank_halo) * $dbu)}] \
+    [expr {int($core_ury * $dbu)}]
+set ring_group [odb::dbGroup_create $ring_region ring_node]
+set ring_count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_ring_node.* $name] || [string match config_image* $name] ||
+        [string match image_toggle* $name] || [string match status_ack* $name]} {
+        $ring_group addInst $inst
+        incr ring_count
+    }
+}
+if {$ring_count == 0} {
+    error "no ring node cells found for the ring region"
+}
+puts "Ring region holds $ring_count cells"
+
 # Pins from the order file, centred on the die, west to east
 set pins {north {} south {}}
 set order_file [open $::env(BLOCK_DIR)/pin_order.cfg]

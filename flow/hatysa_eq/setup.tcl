@@ -34,6 +34,7 @@ set signal_layers {Metal2 Metal5}
 set pin_layer Metal2
 set pin_pitch 3.36
 set pin_size {0.26 0.9}
+set ring_region_depth 60.0
 
 # Power grid
 set grid_strap_pitch 75.6

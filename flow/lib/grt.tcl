@@ -63,7 +63,7 @@ report_stage grt_first
 
 # Repair on global-route parasitics
 # Each round moves cells, so the router reroutes what legalization touched.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt

@@ -63,7 +63,9 @@ Open, each listed in `signoff/pending`:
 - Record: `runs/signoff.csv` waits for a passing whole run.
 - The hand-off views (LEF, Liberty, SPEF, SDC) are not yet written by the
   Makefile.
-- One mutant survives (a low bit of the beam-power squarer stuck at 0).
+- The review and reset runs fail from a random power-up state in RTL
+  simulation (`make bench-random`); the cause and why the gate-level runs
+  pass are in `signoff/pending`.
 
 ## Tools
 
@@ -80,11 +82,16 @@ Verilog, KLayout and Python 3, with the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make place` | synthesis, floorplan, grid and placement into `build/flow/hatysa_eq/` |
 | `make bench` | every bench run on the RTL with the project's own Verilator build |
 | `make model-test` | the reference model's tests |
+| `make four-state` | Icarus simulation: no control output is unknown after reset |
+| `make gds` | the flow to GDS, with clock tree, routing and fill |
+| `make power-ratio GATE_FLOW=build/flow/hatysa_eq` | idle and half-masked standard-cell power against full load, on the routed netlist |
+| `make scan-shift GATE_FLOW=build/flow/hatysa_eq` | flush and pattern shift through all nine chains of the routed netlist |
+| `make bench-random` | the review and reset runs from a random power-up state (a listed miss) |
 
 `.ci/run` installs what it needs and runs the test command, `make ci`, one
-prerequisite at a time (`model-test`, `lane-unit`, `signoff-function`,
-`ci-flow`), so that it can count the steps that passed. A fresh clone took
-about 8 minutes.
+prerequisite at a time (`model-test`, `lane-unit`, `four-state`,
+`four-state-fails`, `signoff-function`, `ci-flow`), so that it can count the
+steps that passed. A fresh clone took about 9 minutes.
 
 ## Layout of the repository
 
