@@ -8,8 +8,10 @@ register ring and the clock and reset network on its north edge.
 Views
 -----
 
-``make views`` writes the hand-off set from the final database under
-``build/views/``.
+The hand-off set below is planned from the final database. In this
+release the Makefile writes the GDS (``make gds``) and the sign-off run
+writes the netlist and the SPEF; LEF, Liberty and the power report are not
+yet written.
 
 =================== ======================================================
 View                Content

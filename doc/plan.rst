@@ -219,3 +219,13 @@ Eight elements masked            at most 65% of full load: the per-element
 The sizing parameter is ``LANES``, 2 or 1, with 2 planned. One lane takes
 each beat in two cycles at half the block rate and is the fallback only if
 the first synthesis runs far above 33,000 cells.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit fc7acd6, after the first whole sign-off run
+(run 6) called for no RTL change. The outline is fixed with it: a die of
+1,722.24 x 1,088.64 um and a core of 1,702.08 x 1,065.96 um, from 53%
+starting utilization on a 1.6:1 rectangle with its long edge south. From
+then on an RTL change needs a reason from a report, a review or a failing
+test.
