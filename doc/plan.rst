@@ -126,7 +126,7 @@ lanes. Clock gates sit near the trunk, one per lane stage group, bank port,
 port register group and beam-power entry, so that little of the tree
 toggles while the engine is idle. The SRAM clock pins are taken off the
 trunk ahead of the register leaves, to lead the registers by about 0.5 ns.
-The lead gives the read path (5.2 to 5.5 ns access at the slow corner) more
+The early clock gives the read path (5.2 to 5.5 ns access at the slow corner) more
 room, and it covers most of the SRAM's input hold requirement without delay
 chains. ``ring_clk`` has a small tree of its own at the north end of the
 spine.
