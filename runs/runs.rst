@@ -23,4 +23,6 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 The floorplan and grid decisions that runs 2 to 4 share are in
 :doc:`03_floorplan_and_grid`. The DRC column counts the router's own
 markers. Sign-off's decks found 467 on run 6 (M5.b in the grid) and none
-on run 8.
+on run 8. Sign-off's own timing, with its maximum and minimum RC, read
+setup +0.096 ns and hold +0.016 ns on run 6, and setup -0.105 ns and hold
+-0.002 ns on run 8.
