@@ -82,3 +82,15 @@ max = 512
 [[goal]]
 figure = "bench_max_tap_latency"
 max = 12
+
+# outline frozen at RTL freeze: 53% starting utilization on a 1.6:1 core,
+# long edge south (die 1,722.24 x 1,088.64 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1875000
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 1.58
+max = 1.62
