@@ -78,7 +78,7 @@ scan-shift-fails: scan-shift
 	@echo "scan_shift refused the swapped chains"
 
 # Four-state simulation: no control output is unknown after reset
-.PHONY: four-state four-state-fails bench-random
+.PHONY: four-state four-state-fails bench-random bench-random-fails
 four-state:
 	scripts/four_state_sim.sh > /dev/null
 
@@ -88,16 +88,59 @@ four-state-fails:
 	    echo "four_state_sim passed with the ring reset left out"; exit 1; fi
 	@echo "four_state_sim refused the run without a ring reset"
 
-# The review and reset runs from a random power-up state of every register.
-# Both fail on the RTL today (listed in signoff/pending).
-bench-random: build/bench/sim/Vhatysa_eq_tb
-	for run in "test=review +seed=4" "test=resets +seed=6"; do \
-	    build/bench/sim/Vhatysa_eq_tb +$$run +verilator+seed+1 +verilator+rand+reset+2 +period_ns=7.27 \
-	        > build/bench/random.log 2>&1; \
-	    tail -n 5 build/bench/random.log | grep -q '^BENCH PASS' || { echo "$$run: BENCH FAIL"; exit 1; }; \
-	done
+# The review and reset runs from a random power-up state of every register,
+# each seed setting both the bench's stimulus and Verilator's power-up values
+BENCH_RANDOM_DIR ?= build/bench_random
+BENCH_RANDOM_RTL ?= $(RTL_FILES)
+BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+
+bench-random: $(BENCH_RANDOM_DIR)/sim/Vhatysa_eq_tb
+	failed=0; \
+	for seed in $(BENCH_RANDOM_SEEDS); do \
+	    for test in review resets; do \
+	        log=$(BENCH_RANDOM_DIR)/$$test.seed$$seed.log; \
+	        $(BENCH_RANDOM_DIR)/sim/Vhatysa_eq_tb +test=$$test +seed=$$seed +verilator+seed+$$seed \
+	            +verilator+rand+reset+2 +period_ns=7.27 > $$log 2>&1; \
+	        if tail -n 5 $$log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	            echo "test=$$test seed=$$seed: BENCH PASS"; \
+	        else \
+	            echo "test=$$test seed=$$seed: BENCH FAIL: $$(grep -m 1 '^error\|%Error' $$log)"; failed=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$failed
+
+$(BENCH_RANDOM_DIR)/sim/Vhatysa_eq_tb: $(DESIGN_JSON) $(BENCH_RANDOM_RTL) $(BENCH_FILES)
+	@mkdir -p $(BENCH_RANDOM_DIR)
+	$(VERILATOR_SIM) --top-module hatysa_eq_tb -Mdir $(BENCH_RANDOM_DIR)/sim -Itb -Irtl \
+	    $(BENCH_RANDOM_RTL) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) > $(BENCH_RANDOM_DIR)/build.log 2>&1
+
+# A copy of the RTL whose pending image has lost its reset passes the review
+# run from a zero start and must fail it from a random one.
+BENCH_BROKEN_DIR = $(BENCH_RANDOM_DIR)/pending_image_no_reset
+
+bench-random-fails:
+	@mkdir -p $(BENCH_BROKEN_DIR)
+	patch -s -o - rtl/hatysa_core_config.sv tests/cases/pending_image_no_reset.patch > $(BENCH_BROKEN_DIR)/hatysa_core_config.sv
+	if $(MAKE) --no-print-directory bench-random BENCH_RANDOM_DIR=$(BENCH_BROKEN_DIR) \
+	    BENCH_RANDOM_RTL="$(subst rtl/hatysa_core_config.sv,$(BENCH_BROKEN_DIR)/hatysa_core_config.sv,$(RTL_FILES))" \
+	    > $(BENCH_BROKEN_DIR)/bench_random.log 2>&1; then \
+	    echo "bench-random passed the RTL with the pending image's reset removed"; exit 1; fi
+	grep '^test=review seed=[0-9]*: BENCH FAIL' $(BENCH_BROKEN_DIR)/bench_random.log
+	$(BENCH_BROKEN_DIR)/sim/Vhatysa_eq_tb +test=review +seed=1 +period_ns=7.27 > $(BENCH_BROKEN_DIR)/zero_start.log 2>&1
+	tail -n 5 $(BENCH_BROKEN_DIR)/zero_start.log | grep -q '^BENCH PASS'
+	@echo "bench-random refused the RTL with the pending image's reset removed"
 
 # The whole sign-off from a clean checkout: flow to GDS, the sign-off command
 # and the project's own checks on the routed netlist. It takes hours.
+# Every part runs, and the target fails at the end if any part failed.
+SIGNOFF_PARTS := signoff-full check-floorplan-final scan-shift four-state power-ratio bench-random
+
 .PHONY: signoff
-signoff: signoff-full power-ratio scan-shift four-state
+signoff: $(OUT)/final.gds
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"

@@ -1007,10 +1007,16 @@ module hatysa_eq_tb;
     endtask
 
     // Both resets fall just after time zero, before the first clock edge, from whatever state the design powers up in.
+    // test_mode is held high across that fall and dropped before the first edge. Verilator runs an asynchronous
+    // reset only on its falling edge, and a synchronizer that powers up at 0 never gives one, so flops on stopped
+    // gated clocks would keep their power-up values where the cells' level-sensitive reset clears them.
     task automatic power_up();
+        test_mode = 1'b1;
         #0.5;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
+        #0.5;
+        test_mode = 1'b0;
         fork
             release_core_reset();
             release_ring_reset();
