@@ -4,7 +4,7 @@ DESIGN := hatysa_eq
 THREADS ?= 4
 DESIGN_JSON ?= design.json
 OUT := build/flow/$(DESIGN)
-VIEW_DIR := build/flow/views
+VIEW_DIR := build/flow/sram_libs
 BLOCK_DIR := flow/$(DESIGN)
 FLOW_LIB := flow/lib
 FUNC_SDC := constraints/$(DESIGN).func.sdc
@@ -13,20 +13,17 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 
-# An outline from a given cell area, for a netlist that is not the block's own
-CELL_AREA_UM2 ?=
-
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"] or []))')
 
-export THREADS OUT VIEW_DIR BLOCK_DIR FLOW_LIB CELL_AREA_UM2
+export THREADS OUT VIEW_DIR BLOCK_DIR FLOW_LIB
 export SDC := constraints/$(DESIGN).flow.sdc
 export QT_QPA_PLATFORM := offscreen
 
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 TOOLS = $(shell yosys -V) $(shell openroad -version)
 
-.PHONY: all views synth floorplan place place-report place-picture cts grt route final gds signoff-full ci ci-flow \
+.PHONY: all sram-libs synth floorplan place place-report place-picture cts grt route eco final final-modes gds signoff-full ci ci-flow \
         check-flow check-floorplan check-floorplan-fails signoff-early pin-order clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -36,14 +33,14 @@ all: place
 # rewritten only then, so checkouts with new file dates rebuild nothing.
 define digest
 	@mkdir -p $(@D)
-	@{ echo "$(TOOLS) $(CELL_AREA_UM2)"; sha256sum $(1); } > $@.new
+	@{ echo "$(TOOLS)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
 # SRAM views
 # The kit's Liberty gives the read port's load limit as 6.4e-14 in a pF library,
 # which stops repair_design. The copy states the intended 0.064 pF.
-views: $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(VIEW_DIR)/$(SRAM)_$(corner).lib)
+sram-libs: $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(VIEW_DIR)/$(SRAM)_$(corner).lib)
 
 $(VIEW_DIR)/$(SRAM)_%.lib:
 	@mkdir -p $(@D)
@@ -53,7 +50,7 @@ $(VIEW_DIR)/$(SRAM)_%.lib:
 # Synthesis
 synth: $(OUT)/synth.v
 
-$(OUT)/synth.digest: $(DESIGN_JSON) FORCE | views
+$(OUT)/synth.digest: $(DESIGN_JSON) FORCE | sram-libs
 	$(call digest,$(DESIGN_JSON) $(RTL_FILES) $(FLOW_LIB)/synth.tcl $(FLOW_LIB)/abc.script $(FLOW_LIB)/adder_map.v \
 	    $(BLOCK_DIR)/setup.tcl)
 
@@ -124,14 +121,31 @@ $(OUT)/route.digest: $(OUT)/grt.odb FORCE
 $(OUT)/route.odb: $(OUT)/route.digest
 	$(OPENROAD) -log $(OUT)/logs/route.log $(FLOW_LIB)/route.tcl
 
+# ECO on the routed database: repair on extracted parasitics, incremental route
+eco: $(OUT)/eco.odb
+
+$(OUT)/eco.digest: $(OUT)/route.odb FORCE
+	$(call digest,$< $(VIEW_DIR)/*.lib $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco_extract.tcl $(FLOW_LIB)/eco.tcl \
+	    $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/eco.tcl $(SDC) $(FUNC_SDC))
+
+$(OUT)/eco.odb: $(OUT)/eco.digest
+	$(OPENROAD) -log $(OUT)/logs/eco_extract.log $(FLOW_LIB)/eco_extract.tcl
+	$(OPENROAD) -log $(OUT)/logs/eco.log $(FLOW_LIB)/eco.tcl
+
 # Fill and the final database
 final: $(OUT)/final.odb
 
-$(OUT)/final.digest: $(OUT)/route.odb FORCE
+$(OUT)/final.digest: $(OUT)/eco.odb FORCE
 	$(call digest,$< $(FLOW_LIB)/common.tcl $(FLOW_LIB)/finish.tcl $(BLOCK_DIR)/setup.tcl)
 
 $(OUT)/final.odb: $(OUT)/final.digest
 	$(OPENROAD) -log $(OUT)/logs/final.log $(FLOW_LIB)/finish.tcl
+
+# Final timing in each sign-off mode on the flow's extraction, to set beside sign-off's
+final-modes: $(OUT)/final.odb
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    MODE_SDC=$$sdc $(OPENROAD) -log $(OUT)/logs/final_$$(basename $$sdc .sdc).log $(FLOW_LIB)/mode_report.tcl || exit 1; \
+	done
 
 # GDS, streamed by KLayout from the final DEF. The technology file names the
 # LEFs relative to the DEF's folder, so both stay in $(OUT).
@@ -161,8 +175,14 @@ stage-picture-%: $(OUT)/%.odb
 	STAGE=$* PICTURE=$(OUT)/reports/$*.png openroad -no_init -gui $(FLOW_LIB)/picture.tcl \
 	    > $(OUT)/logs/$*_picture.log 2>&1
 
-signoff-full: $(OUT)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full
+# The sign-off command on the final database. SIGNOFF_ARGS=--record writes
+# runs/signoff.csv.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_CORES ?= 12
+SIGNOFF_ARGS ?=
+
+signoff-full: $(OUT)/final.gds final-modes
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # Checks on the placed block
 check-flow: $(OUT)/place.odb
@@ -173,12 +193,16 @@ check-flow: $(OUT)/place.odb
 check-floorplan: $(OUT)/place.odb
 	$(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
+check-floorplan-final: $(OUT)/final.odb
+	CHECK_DB=$(OUT)/final.odb $(OPENROAD) -log $(OUT)/logs/check_floorplan_final.log scripts/check_floorplan.tcl
+
 # The damaged copy of the placed block must fail the floorplan check.
 check-floorplan-fails: $(OUT)/place.odb
 	$(OPENROAD) -log $(OUT)/logs/floorplan_case.log tests/cases/floorplan_damage.tcl
 	if CHECK_DB=$(OUT)/floorplan_case.odb $(OPENROAD) -log $(OUT)/logs/check_floorplan_case.log \
 	    scripts/check_floorplan.tcl; then \
 	    echo "check_floorplan passed a damaged floorplan"; exit 1; fi
+	grep -q 'FLOORPLAN FAIL: die is .* not the frozen' $(OUT)/logs/check_floorplan_case.log
 	grep -q 'FLOORPLAN FAIL: bank 2 is R0' $(OUT)/logs/check_floorplan_case.log
 	grep -q 'FLOORPLAN FAIL: pin tap_elem0_i\[0\] is not on the west half' $(OUT)/logs/check_floorplan_case.log
 	grep -q 'FLOORPLAN FAIL: scan chain 3 ' $(OUT)/logs/check_floorplan_case.log
@@ -191,7 +215,7 @@ ci-flow: place check-flow check-floorplan check-floorplan-fails signoff-early
 
 include verify.mk
 
-ci: model-test lane-unit four-state four-state-fails signoff-function ci-flow
+ci: model-test lane-unit four-state four-state-fails bench-random bench-random-fails signoff-function ci-flow
 
 clean-flow:
 	rm -rf build/flow

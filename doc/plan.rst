@@ -226,6 +226,10 @@ RTL freeze
 The RTL is frozen from commit fc7acd6, after the first whole sign-off run
 (run 6) called for no RTL change. The outline is fixed with it: a die of
 1,722.24 x 1,088.64 um and a core of 1,702.08 x 1,065.96 um, from 53%
-starting utilization on a 1.6:1 rectangle with its long edge south. From
-then on an RTL change needs a reason from a report, a review or a failing
-test.
+starting utilization on a 1.6:1 rectangle with its long edge south. The
+core is 3,546 sites of 0.48 um by 282 rows of 3.78 um, with margins of
+10.08 um east and west and 11.34 um north and south. The flow now takes
+these corners as constants instead of sizing the core from the cell area,
+and the floorplan check holds the placed and the final database to them.
+From then on an RTL change needs a reason from a report, a review or a
+failing test.

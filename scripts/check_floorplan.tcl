@@ -1,5 +1,5 @@
 # Holds the placed block and the flow's settings to the floorplan and scan targets
-set ::env(VIEW_DIR) [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/flow/views"}]
+set ::env(VIEW_DIR) [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/flow/sram_libs"}]
 source flow/hatysa_eq/setup.tcl
 set build build/flow/hatysa_eq
 set placed [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/place.odb"}]
@@ -16,8 +16,8 @@ proc near {a b tolerance} {
 }
 
 # Settings
-if {$utilization != 0.53 || $aspect_ratio != 1.6 || $bank_halo != 20.0} {
-    fail "settings: utilization $utilization, aspect ratio $aspect_ratio, halo $bank_halo"
+if {$die_area ne {0 0 1722.24 1088.64} || $core_area ne {10.08 11.34 1712.16 1077.30} || $bank_halo != 20.0} {
+    fail "settings: die $die_area, core $core_area, halo $bank_halo"
 }
 if {$signal_layers ne {Metal2 Metal5}} {
     fail "signal layers are $signal_layers, not Metal2 to Metal5"
@@ -48,7 +48,18 @@ set core_ury [expr {[$core yMax] / $dbu}]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / $dbu}]
 
-# Outline: 1.6 to 1, long edge south
+# Outline: the frozen die and core corners
+set die_box [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] \
+    [expr {[$die yMax] / $dbu}]]
+foreach name {die core} placed [list $die_box [list $core_llx $core_lly $core_urx $core_ury]] \
+    frozen [list $die_area $core_area] {
+    foreach value $placed target $frozen {
+        if {![near $value $target 0.005]} {
+            fail "$name is [join $placed { }] um, not the frozen [join $frozen { }]"
+            break
+        }
+    }
+}
 set width [expr {$core_urx - $core_llx}]
 set height [expr {$core_ury - $core_lly}]
 if {![near [expr {$width / $height}] 1.6 0.016]} {

@@ -23,11 +23,14 @@ set tie_low {sg13g2_tielo L_LO}
 set abc_driver sg13g2_buf_4
 set abc_load_ff 6
 
+# Parasitics: capacitance scale by corner, as sign-off extracts
+set rc_scale {slow 1.12 fast 0.88}
+
 # Floorplan
-set utilization 0.53
-set aspect_ratio 1.6
-set min_core_width 1630.0
-set core_margin {10.08 11.34}
+# The outline was frozen with the RTL: 53% starting utilization on a 1.6:1
+# core. Die and core corners in um.
+set die_area {0 0 1722.24 1088.64}
+set core_area {10.08 11.34 1712.16 1077.30}
 set bank_halo 20.0
 set south_strip_rows 11
 set signal_layers {Metal2 Metal5}
@@ -42,6 +45,9 @@ set macro_strap_pitch 21.0
 
 # Placement
 set place_density 0.60
+# Nets longer than this get repeaters, the writes across the band to the far
+# banks among them.
+set max_wire_length 800
 
 # Clock tree
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
@@ -53,8 +59,15 @@ set cts_buffer_distance 100
 set sram_clock_lead 0.5
 set sram_clock_buffer sg13g2_buf_8
 set hold_margin 0.05
+set setup_margin 0.1
 
 # Routing
 set route_threads 8
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# ECO on the routed database
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
+set eco_slew_margin 10
+set eco_cap_margin 10

@@ -18,10 +18,66 @@ proc read_views {} {
     }
 }
 
-# Layer parasitics from the platform's correlation
+# Layer parasitics from the platform's correlation, at each corner's scale
+# Sign-off extracts once at nominal RC and times the slow corner with 1.12
+# times the capacitance and the fast corner with 0.88 times. Estimates and
+# extraction here follow the same scale, so that repair sees sign-off's loads.
 proc set_parasitics {} {
-    global platform
-    source $platform/setRC.tcl
+    global platform rc_scale
+    set file [open $platform/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    set count 0
+    foreach line $lines {
+        if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
+        dict for {corner scale} $rc_scale {
+            set scaled {}
+            set next_is_cap 0
+            foreach word $arguments {
+                if {$next_is_cap} {
+                    set word [expr {$word * $scale}]
+                    set next_is_cap 0
+                } elseif {$word eq "-capacitance"} {
+                    set next_is_cap 1
+                }
+                lappend scaled $word
+            }
+            $command {*}$scaled -corner $corner
+        }
+        incr count
+    }
+    if {$count < 10} {
+        error "read only $count layer settings from $platform/setRC.tcl"
+    }
+}
+
+# Extraction at nominal RC
+# The extractor leaves its own segments in the routed wires, which the
+# detailed router then refuses, so a database is saved before extraction and
+# a session that extracts routes nothing more.
+proc extract_spef {name} {
+    global build platform
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/$name.spef
+}
+
+# Parasitics read back at each corner's scale
+proc read_corners {name} {
+    global build rc_scale
+    dict for {corner scale} $rc_scale {
+        set copy $build/$name.$corner.spef
+        exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $build/$name.spef > $copy
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $copy}]} {
+            error "$copy has no C_UNIT line of $scale PF"
+        }
+        read_spef -corner $corner $copy
+    }
+}
+
+proc extract_corners {name} {
+    extract_spef $name
+    read_corners $name
 }
 
 proc load_stage {stage} {

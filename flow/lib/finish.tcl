@@ -1,6 +1,6 @@
 # Fill, final database and its DEF, then timing on extracted parasitics
 source $::env(FLOW_LIB)/common.tcl
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -15,8 +15,5 @@ global_connect
 save_stage final
 write_def $build/final.def
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+extract_corners final
 report_stage final

@@ -12,7 +12,7 @@ set_parasitics
 set_dft_config -max_chains 8 -clock_mixing no_mix
 scan_replace
 
-# Outline from the cell area
+# Frozen outline
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_area 0.0
@@ -22,28 +22,13 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
-set logic_area [cell_area]
-if {[info exists ::env(CELL_AREA_UM2)] && $::env(CELL_AREA_UM2) ne ""} {
-    puts "Outline from a given cell area of $::env(CELL_AREA_UM2) um2 in place of $logic_area"
-    set logic_area $::env(CELL_AREA_UM2)
-}
-set core_area [expr {($logic_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set core_height [expr {$core_width / $aspect_ratio}]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $logic_area $macro_area $core_width $core_height]
-if {$core_width < $min_core_width} {
-    error [format "core width %.1f um is below the %.0f um that two banks and the spine need" \
-        $core_width $min_core_width]
-}
-
-lassign $core_margin margin_x margin_y
-set site_width 0.48
-set row_height 3.78
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-initialize_floorplan -site CoreSite \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-    -core_area [list $margin_x $margin_y [expr {$core_width + $margin_x}] [expr {$core_height + $margin_y}]]
+lassign $die_area - - die_width die_height
+lassign $core_area core_llx core_lly core_urx core_ury
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.1f%% used" [cell_area] $macro_area \
+    $core_width $core_height [expr {100 * ([cell_area] + $macro_area) / ($core_width * $core_height)}]]
+initialize_floorplan -site CoreSite -die_area $die_area -core_area $core_area
 
 # Tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -63,13 +63,13 @@ report_stage grt_first
 
 # Repair on global-route parasitics
 # Each round moves cells, so the router reroutes what legalization touched.
-repair_design -slew_margin 25 -cap_margin 25
+repair_design -max_wire_length $max_wire_length -slew_margin 25 -cap_margin 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_utilization 85
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 global_route -start_incremental
 detailed_placement

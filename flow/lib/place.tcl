@@ -16,7 +16,7 @@ if {[file exists $::env(BLOCK_DIR)/scan.tcl]} {
 
 # Electrical repair
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tiehi/L_HI]
 
@@ -28,7 +28,7 @@ check_placement -verbose
 
 # Setup repair on the legal placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_utilization 85
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
 detailed_placement
 check_placement -verbose
 

@@ -1,5 +1,5 @@
 # Damaged copy of the placed block, which check_floorplan must refuse
-set ::env(VIEW_DIR) build/flow/views
+set ::env(VIEW_DIR) build/flow/sram_libs
 source flow/hatysa_eq/setup.tcl
 read_lef $tech_lef
 read_lef $cell_lef
@@ -8,6 +8,10 @@ foreach lef $macro_lefs {
 }
 read_db build/flow/hatysa_eq/place.odb
 set block [ord::get_db_block]
+
+# Die one row taller than the frozen outline
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 3780}]]
 
 # Bank 2 turned back to R0
 foreach inst [$block getInsts] {

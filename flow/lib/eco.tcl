@@ -1,0 +1,142 @@
+# ECO on the routed database: repair on extracted parasitics, incremental routing
+source $::env(FLOW_LIB)/common.tcl
+source $::env(BLOCK_DIR)/eco.tcl
+load_stage route
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_thread_count $route_threads
+set block [ord::get_db_block]
+
+# Parasitics of the routed layout, extracted in a session of their own
+read_corners eco_before
+report_stage eco_before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_before_electrical.rpt
+
+# Cells and connections before repair
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc net_state {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
+
+array set cells_before {}
+foreach inst [$block getInsts] {
+    set cells_before([$inst getName]) [cell_state $inst]
+}
+array set nets_before {}
+foreach net [$block getNets] {
+    set nets_before([$net getName]) [net_state $net]
+}
+
+# Repair
+# Nets that the repair touches get global-route estimates until they are
+# routed and extracted again, so the margins cover that step.
+global_route -start_incremental
+
+# Drivers over their load or slew limit on the extracted parasitics
+# repair_design leaves some of these nets alone, so each such driver gets a
+# strong buffer beside it for its loads more than eco_near_um away.
+set overloaded {}
+sta::redirect_string_begin
+report_check_types -max_capacitance -max_slew -violators
+set text [sta::redirect_string_end]
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        lappend overloaded [get_full_name $driver]
+    }
+}
+set eco_buffers 0
+foreach name [lsort -unique $overloaded] {
+    set driver [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
+    lassign [$driver getAvgXY] - x y
+    set far {}
+    foreach iterm [[$driver getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] - load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) > $eco_near_um * [$block getDbUnitsPerMicron]} {
+            lappend far [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        }
+    }
+    if {[llength $far] == 0} continue
+    insert_buffer -buffer_cell $eco_buffer -load_pins $far -buffer_name eco_load_$eco_buffers \
+        -net_name eco_load_net_$eco_buffers \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    puts "ECO buffer eco_load_$eco_buffers on $name for [llength $far] far loads"
+    incr eco_buffers
+}
+
+repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 90
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 90
+
+# Legal placement for new and resized cells only
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cells_before($name)] && $cells_before($name) eq [cell_state $inst] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose cells or pins changed
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cells_before($name)] || $cells_before($name) ne [cell_state $inst]} {
+        incr changed_cells
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set changed [expr {![info exists nets_before($name)] || $nets_before($name) ne [net_state $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![info exists cells_before([$inst getName])] || $cells_before([$inst getName]) ne [cell_state $inst]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "ECO changed $changed_cells cells and unrouted $rerouted nets"
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# Detailed route of the changed nets, then antennas as in the route stage
+set route_args [list -output_drc $build/reports/eco_drc.rpt -output_maze $build/reports/eco_maze.log -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas -report_file $build/reports/eco_antennas.rpt] && $round < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr round
+}
+
+save_stage eco
+extract_corners eco
+report_stage eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.rpt
