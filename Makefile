@@ -214,6 +214,8 @@ signoff-early: $(OUT)/place.odb
 ci-flow: place check-flow check-floorplan check-floorplan-fails signoff-early
 
 include verify.mk
+include picture.mk
+include views.mk
 
 ci: model-test lane-unit four-state four-state-fails bench-random bench-random-fails signoff-function ci-flow
 

@@ -202,7 +202,7 @@ foreach name {VDD VSS} {
     }
 }
 
-# Scan chains: from each scan_in through buffers and scan inputs to its scan_out
+# Scan chains: from each scan_in through buffers, delay cells and scan inputs to its scan_out
 proc next_in_chain {net} {
     set queue [list $net]
     while {[llength $queue]} {
@@ -219,7 +219,9 @@ proc next_in_chain {net} {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 return [list register $inst]
             }
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            # Hold repair puts delay cells into the chains too
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 lappend queue [[$inst findITerm X] getNet]
             }
         }

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 
 # Die one row taller than the frozen outline
 set die [$block getDieArea]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 3780}]]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 3780}]]
 
 # Bank 2 turned back to R0
 foreach inst [$block getInsts] {

@@ -1,0 +1,160 @@
+# Hand-off views of the routed block for the chip top
+
+FLOW ?= $(OUT)
+VIEWS_OUT ?= build/views
+VIEWS_WORK = $(VIEWS_OUT)/work
+VIEWS_CASES = $(VIEWS_WORK)/cases
+VIEWS_ENV = FLOW=$(FLOW) VIEWS_OUT=$(VIEWS_OUT)
+VIEWS_VCD = $(VIEWS_OUT)/gate/power
+VIEWS_MAP = $(PLATFORM_DIR)/sg13g2.map
+VIEWS_SLOW_SRAM = $(VIEW_DIR)/$(SRAM)_slow_1p08V_125C.lib
+VIEWS_TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEW_DIR)/$(SRAM)_typ_1p20V_25C.lib
+VIEWS_LIB = $(FLOW_LIB)/views
+V = $(VIEWS_OUT)/$(DESIGN)
+
+# An OpenROAD script with its log under work/, whose tail is shown on failure
+define views_openroad
+$(VIEWS_ENV) $(OPENROAD) $(2) > $(VIEWS_WORK)/$(1).log 2>&1 || { tail -n 5 $(VIEWS_WORK)/$(1).log; exit 1; }
+endef
+
+VIEW_FILES = $(V).gds $(V).lef $(V)_slow.lib $(V)_fast.lib $(V).v $(V).pg.v $(V).max.spef $(V).min.spef \
+    $(V).func.sdc $(V).shift.sdc $(V).pin_order.cfg $(V).power.rpt
+VIEW_CHECKS = $(VIEWS_WORK)/abstract.check $(VIEWS_WORK)/liberty.check $(VIEWS_WORK)/netlist.check \
+    $(VIEWS_WORK)/sdc.check
+
+.PHONY: views views-fails
+
+views: $(VIEW_FILES) $(VIEW_CHECKS)
+	@echo "views of $(FLOW) in $(VIEWS_OUT)"
+
+# The final stage writes its SPEF beside the database.
+$(OUT)/final.spef: $(OUT)/final.odb
+
+# GDS as streamed for sign-off
+$(V).gds: $(FLOW)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SPEF at both corners
+# Sign-off extracts at nominal RC and scales capacitance through the unit:
+# 1.12 for the slow corner (max RC) and 0.88 for the fast (min RC).
+$(V).max.spef: $(FLOW)/final.spef
+	@mkdir -p $(@D)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $< > $@.part
+	grep -q '^\*C_UNIT 1.12 PF$$' $@.part
+	mv $@.part $@
+
+$(V).min.spef: $(FLOW)/final.spef
+	@mkdir -p $(@D)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $< > $@.part
+	grep -q '^\*C_UNIT 0.88 PF$$' $@.part
+	mv $@.part $@
+
+# Netlists, with and without supply pins
+$(V).v $(V).pg.v &: $(FLOW)/final.odb $(VIEWS_LIB)/netlist.tcl $(VIEWS_LIB)/session.tcl
+	@mkdir -p $(VIEWS_WORK)
+	$(call views_openroad,netlist,$(VIEWS_LIB)/netlist.tcl)
+
+# Standalone SDC of each mode, with port delays as numbers
+$(V).%.sdc: constraints/$(DESIGN).%.sdc constraints/standalone/standalone_sdc.tcl $(FLOW)/final.odb \
+        $(V).max.spef $(V).min.spef $(VIEWS_LIB)/session.tcl | sram-libs
+	@mkdir -p $(VIEWS_WORK)
+	MODE=$* SDC_OUT=$@ $(call views_openroad,sdc_$*,constraints/standalone/standalone_sdc.tcl)
+
+# Timing models, one corner a session
+$(VIEWS_WORK)/$(DESIGN).func.model.sdc: $(V).func.sdc scripts/views/model_sdc.sh
+	@mkdir -p $(@D)
+	scripts/views/model_sdc.sh $< $@
+
+$(V)_%.lib: $(VIEWS_WORK)/$(DESIGN).func.model.sdc $(FLOW)/final.odb $(V).max.spef $(V).min.spef \
+        $(VIEWS_LIB)/liberty.tcl $(VIEWS_LIB)/session.tcl | sram-libs
+	CORNER=$* MODEL_SDC=$< $(call views_openroad,liberty_$*,$(VIEWS_LIB)/liberty.tcl)
+
+# Abstract
+$(V).lef: $(FLOW)/final.odb $(VIEWS_LIB)/abstract.tcl scripts/views/abstract_lef.py
+	@mkdir -p $(VIEWS_WORK)
+	$(call views_openroad,abstract,$(VIEWS_LIB)/abstract.tcl)
+
+# Pin order, read from the database and held to the committed file
+$(V).pin_order.cfg: $(FLOW)/final.odb $(BLOCK_DIR)/pin_order.cfg $(VIEWS_LIB)/pin_order.tcl
+	@mkdir -p $(VIEWS_WORK)
+	$(call views_openroad,pin_order,$(VIEWS_LIB)/pin_order.tcl)
+
+# Power report from the VCDs of power-ratio's bench runs on this netlist.
+# power_ratio.py also judges the ratios, and a missed ratio still leaves
+# its VCDs, so only its other failures stop the report.
+$(VIEWS_VCD)/workload.vcd $(VIEWS_VCD)/idle.vcd $(VIEWS_VCD)/masked8.vcd &: $(FLOW)/final.odb
+	@mkdir -p $(VIEWS_WORK)
+	python3 scripts/power_ratio.py --flow $(FLOW) --out $(VIEWS_OUT)/gate > $(VIEWS_WORK)/power_ratio.log \
+	    || grep -q '^POWER FAIL: [0-9] of 2 ratios$$' $(VIEWS_WORK)/power_ratio.log \
+	    || { tail -n 3 $(VIEWS_WORK)/power_ratio.log; exit 1; }
+	test -s $(VIEWS_VCD)/workload.vcd -a -s $(VIEWS_VCD)/idle.vcd -a -s $(VIEWS_VCD)/masked8.vcd
+
+$(V).power.rpt: $(VIEWS_VCD)/workload.vcd $(VIEWS_VCD)/idle.vcd $(VIEWS_VCD)/masked8.vcd $(V).v $(V).func.sdc \
+        $(V).max.spef scripts/views/power_report.py scripts/views/power_report.tcl | sram-libs
+	python3 scripts/views/power_report.py --flow $(FLOW) --views $(VIEWS_OUT) --vcd-dir $(VIEWS_VCD) --out $@ \
+	    > $(VIEWS_WORK)/power_report.log || { tail -n 3 $(VIEWS_WORK)/power_report.log; exit 1; }
+
+# Readback of each view
+$(VIEWS_WORK)/abstract.check: $(V).lef $(V).gds scripts/views/check_abstract.py
+	$(PYTHON_EXE) scripts/views/check_abstract.py $(V).lef $(V).gds --map $(VIEWS_MAP) > $@.log \
+	    || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+$(VIEWS_WORK)/liberty.check: $(V)_slow.lib $(V)_fast.lib $(V).v $(V).func.sdc $(V).max.spef $(V).min.spef \
+        scripts/views/check_liberty.py scripts/views/check_liberty.tcl
+	python3 scripts/views/check_liberty.py --views $(VIEWS_OUT) --out $(VIEWS_WORK)/liberty > $@.log \
+	    || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+$(VIEWS_WORK)/netlist.check: $(V).v $(V).pg.v scripts/views/check_netlist.py | sram-libs
+	python3 scripts/views/check_netlist.py --netlist $(V).v --pg-netlist $(V).pg.v \
+	    $(foreach lib,$(VIEWS_TYP_LIBS),--liberty $(lib)) \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef \
+	    --out $(VIEWS_WORK)/netlist > $@.log || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+# Both standalone SDCs in plain OpenSTA, without the sign-off procedures
+$(VIEWS_WORK)/sdc.check: $(V).func.sdc $(V).shift.sdc $(V).v scripts/views/check_sdc.tcl | sram-libs
+	for mode in func shift; do \
+	    CHECK_SRAM_LIB=$(VIEWS_SLOW_SRAM) CHECK_NETLIST=$(V).v CHECK_SDC=$(V).$$mode.sdc \
+	        sta -no_init -exit scripts/views/check_sdc.tcl > $(VIEWS_WORK)/sdc_$$mode.check.log 2>&1 \
+	        || { grep FAIL $(VIEWS_WORK)/sdc_$$mode.check.log; exit 1; }; \
+	done
+	grep -h '^SDC PASS' $(VIEWS_WORK)/sdc_func.check.log $(VIEWS_WORK)/sdc_shift.check.log > $@
+
+# Each readback must refuse a damaged copy of its view.
+views-fails: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_CASES)
+	python3 scripts/views/damage.py lef $(V).lef $(VIEWS_CASES)/damaged.lef
+	if $(PYTHON_EXE) scripts/views/check_abstract.py $(VIEWS_CASES)/damaged.lef $(V).gds --map $(VIEWS_MAP) \
+	    > $(VIEWS_CASES)/lef.log; then echo "check_abstract passed a damaged LEF"; exit 1; fi
+	grep -q '^ABSTRACT FAIL: pin tap_elem0_i\[0\]: GDS label on Metal2, LEF pin on Metal3$$' $(VIEWS_CASES)/lef.log
+	grep -q '^ABSTRACT FAIL: pin snap_valid is in the GDS but not in the LEF$$' $(VIEWS_CASES)/lef.log
+	$(PYTHON_EXE) scripts/views/damage.py gds $(V).gds $(VIEWS_CASES)/damaged.gds
+	if $(PYTHON_EXE) scripts/views/check_abstract.py $(V).lef $(VIEWS_CASES)/damaged.gds --map $(VIEWS_MAP) \
+	    > $(VIEWS_CASES)/gds.log; then echo "check_abstract passed a GDS with TopMetal2"; exit 1; fi
+	grep -q '^ABSTRACT FAIL: the GDS has TopMetal2 shapes (drawn)$$' $(VIEWS_CASES)/gds.log
+	python3 scripts/views/damage.py liberty $(V)_slow.lib $(VIEWS_CASES)/damaged_slow.lib
+	if python3 scripts/views/check_liberty.py --views $(VIEWS_OUT) --lib slow=$(VIEWS_CASES)/damaged_slow.lib \
+	    --out $(VIEWS_CASES)/liberty > $(VIEWS_CASES)/liberty.log; then \
+	    echo "check_liberty passed a model with 1 ns more setup"; exit 1; fi
+	grep -q '^LIBERTY FAIL: slow snap_sum_i\[0\] max: model slack' $(VIEWS_CASES)/liberty.log
+	python3 scripts/views/damage.py netlist $(V).v $(VIEWS_CASES)/damaged.v
+	if python3 scripts/views/check_netlist.py --netlist $(VIEWS_CASES)/damaged.v --pg-netlist $(V).pg.v \
+	    $(foreach lib,$(VIEWS_TYP_LIBS),--liberty $(lib)) \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef \
+	    --out $(VIEWS_CASES)/netlist > $(VIEWS_CASES)/netlist.log; then \
+	    echo "check_netlist passed a netlist without one buffer"; exit 1; fi
+	grep -q '^NETLIST FAIL: sg13g2_buf_1: ' $(VIEWS_CASES)/netlist.log
+	python3 scripts/views/damage.py sdc $(V).func.sdc $(VIEWS_CASES)/damaged.func.sdc
+	if CHECK_SRAM_LIB=$(VIEWS_SLOW_SRAM) CHECK_NETLIST=$(V).v CHECK_SDC=$(VIEWS_CASES)/damaged.func.sdc \
+	    sta -no_init -exit scripts/views/check_sdc.tcl > $(VIEWS_CASES)/sdc.log 2>&1; then \
+	    echo "check_sdc passed an SDC naming a missing port"; exit 1; fi
+	grep -q "^SDC FAIL: Warning.*port 'snap_valid_n' not found" $(VIEWS_CASES)/sdc.log
+	python3 scripts/views/damage.py pin-order $(BLOCK_DIR)/pin_order.cfg $(VIEWS_CASES)/pin_order.cfg
+	if FLOW=$(FLOW) VIEWS_OUT=$(VIEWS_CASES) PIN_ORDER=$(VIEWS_CASES)/pin_order.cfg $(OPENROAD) \
+	    $(VIEWS_LIB)/pin_order.tcl > $(VIEWS_CASES)/pin_order.log 2>&1; then \
+	    echo "pin_order.tcl passed a swapped order file"; exit 1; fi
+	grep -q 'places "south snap_elem0_i\[0\]" where .* has "south snap_elem0_i\[1\]"' $(VIEWS_CASES)/pin_order.log
+	@echo "every view check refused its damaged copy"
