@@ -2,86 +2,166 @@ Integration notes
 =================
 
 These notes are for the team that places ``hatysa_eq`` in the receive
-ASIC. The block abuts the channelizer on its south edge and joins the
-register ring and the clock and reset network on its north edge.
+ASIC. The block is a hard macro of 1,722.24 x 1,088.64 um on IHP SG13G2.
+It abuts the channelizer on its south edge and joins the register ring and
+the clock and reset network on its north edge. Figures below come from the
+final database and its sign-off run, named in the README.
 
 Views
 -----
 
-The hand-off set below is planned from the final database. In this
-release the Makefile writes the GDS (``make gds``) and the sign-off run
-writes the netlist and the SPEF; LEF, Liberty and the power report are not
-yet written.
+``make views`` writes every view from the final database into
+build/views and reads each one back, so that a broken view stops make.
+``make views-fails`` shows each readback refusing a damaged copy. The
+views are not kept in the repository, except the pin order.
 
 =================== ======================================================
 View                Content
 =================== ======================================================
-GDS                 the block's layout, streamed by KLayout
-LEF                 abstract with pins on Metal2 to Metal5 and supply pins
-                    on TopMetal1
-Liberty             timing models at the slow (1.08 V, 125 C) and fast
-                    (1.32 V, -40 C) corners, each written in a session of
-                    its own
-Netlist             the final Verilog netlist with scan
-SPEF                parasitics at the slow and fast corners
-SDC                 the constraints of both modes, ``func`` and ``shift``
-Pin order           ``flow/hatysa_eq/pin_order.cfg``
-Power report        standard-cell power of the workload, idle and
-                    half-masked runs
+hatysa_eq.gds       the block with fill, the GDS that sign-off judged
+hatysa_eq.lef       abstract: die outline, signal pins on Metal2 at the
+                    north and south edges, obstructions on Metal1 to
+                    Metal5 over the whole die except at the pins, the
+                    TopMetal1 straps as ``VDD`` and ``VSS`` pins, nothing
+                    on TopMetal2
+hatysa_eq_slow.lib  timing model at 1.08 V, 125 C with max RC
+hatysa_eq_fast.lib  timing model at 1.32 V, -40 C with min RC
+hatysa_eq.v         routed netlist without supply pins
+hatysa_eq.pg.v      routed netlist with supply pins and fill
+hatysa_eq.max.spef  parasitics with capacitance x 1.12 (slow corner)
+hatysa_eq.min.spef  parasitics with capacitance x 0.88 (fast corner)
+hatysa_eq.func.sdc  functional mode, standalone
+hatysa_eq.shift.sdc scan shift mode, standalone
+hatysa_eq.pin_order.cfg
+                    pin order, equal to ``flow/hatysa_eq/pin_order.cfg``
+hatysa_eq.power.rpt power by group at the typical and slow corners
 =================== ======================================================
+
+Each timing model is written in an OpenROAD session with only its own
+corner loaded, from an SDC without a driving cell, with the functional
+mode's case analysis (``test_mode`` and ``scan_en`` at 0). There is no
+model of the shift mode. The readback times every port from the model and
+from the flat block and requires them to agree within 5% of the clock
+period. On the final database the largest difference was an input setup
+slack 0.23 ns larger in the model at the slow corner, because
+``write_timing_model`` leaves the 5% derate out of its setup and hold
+arcs. Output arcs agree within 0.09 ns. The chip should therefore keep
+about 0.25 ns of margin on the block's input setup and hold when it times
+from the models, or time the block flat with the netlist and SPEF.
+
+The standalone SDCs need no project script. Their port delays are numbers
+against ``clk`` and ``ring_clk``: a maximum delay counts from the mean
+clock arrival at the registers at the slow corner, and a minimum delay
+from the arrival at the fast corner, where each check binds. They are
+meant for timing the block alone. At the chip level the budgets below are
+what the channelizer must meet.
+
+Pins
+----
+
+There are 177 signal pins, all on Metal2 at a pitch of 3.36 um, centred on
+the die. The pin order file lists them west to east for each edge.
+
+========== ==========================================================
+Edge       Pins
+========== ==========================================================
+South      ``snap_*`` and ``tap_*`` in the channelizer's bit order:
+           element first, then I before Q, LSB west, element 0 on the
+           west half, element 1 on the east half, the sum and the
+           handshake in the middle
+North      ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,
+           ``ring_in_*``, ``ring_out_*``, ``test_mode``, ``scan_en``,
+           ``scan_in[8:0]``, ``scan_out[8:0]``, at the spine between
+           the two north banks
+========== ==========================================================
+
+The port budget at the snapshot and tap pins is 2.9 ns outside the block
+for inputs and outputs, counted from the mean clock arrival at the block's
+registers. The channelizer's matching budget holds only if its own port
+registers are balanced to the same arrival. Ring inputs and outputs have
+half the ring period outside the block. The tap port has no ready. The
+filter bank must load every tap beat in its 12-cycle window, and the
+block's latency is 10 cycles from the accept edge.
 
 Clocks and resets
 -----------------
 
 ``clk`` (137.5 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each
 other, and the block needs no phase relation between them. Both enter on
-the north edge. In scan shift both run at 25 MHz, with ``test_mode`` and
-``scan_en`` at 1.
+the north edge and each has its own tree inside the block. The chip's
+tree should be balanced to these mean arrivals at the block's registers:
 
-``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently.
-Each must stay low for at least two cycles of its own clock, with the clock
-running. The interface specification lists what each does alone.
+========== ============ ============ ============
+Clock      Slow         Typical      Fast
+========== ============ ============ ============
+clk        2.241 ns     1.427 ns     0.975 ns
+ring_clk   0.933 ns     0.591 ns     0.395 ns
+========== ============ ============ ============
 
-Channelizer interface
----------------------
+The SRAM clock pins are tapped from the clk tree about 0.5 ns ahead of the
+register leaves, which the SRAMs' read path uses. The skew between
+register leaves of clk is 0.52 ns at the slow corner, most of it between
+the gated and the free branches, and it is inside the block's own timing.
 
-The snapshot and tap pins sit on the south edge in the channelizer's bit
-order, element first, then I before Q, LSB west, with element 0 on the
-west half, element 1 on the east half and the sum and handshake in the
-middle. The timing budget at these pins is 2.9 ns outside the block for
-inputs and outputs, counted from the mean clock arrival at the block's
-registers. The channelizer's matching budget therefore holds only if its
-own port registers are balanced to the same clock arrival.
-
-The tap port has no ready. The filter bank must load every tap beat in
-its 12-cycle window, and the block's latency is 10 cycles from the accept
-edge.
+``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently
+and asynchronously. Each must stay low for at least two cycles of its own
+clock with the clock running, and is released through a two-flop
+synchronizer inside the block. The interface specification lists what
+each reset does alone.
 
 Register ring
 -------------
 
 The block is one node of the ring. It delays frame and data by one ring
 cycle each, so nodes can be chained in any number, and the host shifts 32
-bits a node before each frame strobe. Ring inputs and outputs have half
-the ring period outside the block.
+bits a node before each frame strobe.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, running north-south over
-the full core height. The chip's TopMetal2 rails must cross them and
-connect by vias at each crossing, which are the feed points that the
-static IR drop of the block was computed for. TopMetal2 is not used inside
-the block. The static drop inside the block is budgeted at 3% per rail,
-and the chip's own grid drop adds to it.
+The block's supply pins are its TopMetal1 straps, 2.2 um wide, with
+``VDD`` and ``VSS`` each at a pitch of 75.6 um (23 and 24 straps), running
+north-south over the full core height. The chip's TopMetal2 rails must cross them and connect by
+vias at every crossing. Those crossings are the feed points that the
+block's static IR drop was computed for. The block takes 3% of the supply
+as its share of static drop, and sign-off measured 0.13% on the final
+database with the workload's power. The chip's own grid drop adds to it.
 
-The SRAMs' BIST ports are tied inactive inside the block, and their
-``A_DLY`` pins are tied to 1 as the memory's datasheet asks. The memories
-are not tested by BIST in this block.
+Power at the typical corner from the workload's gate-level activity is
+about 92 mW, 27 mW of it in the four SRAMs and 30 mW in the clock tree.
+Idle is 9% of that and eight masked elements 64%. The SRAM figures rest on
+the memory's Liberty power tables and are estimates.
+
+Routing over the block
+----------------------
+
+The chip must not route on Metal1 to Metal5 over the block, which the LEF
+obstructs, and must not place TopMetal1 shapes on the block other than its
+connection to the straps. TopMetal2 over the block is the chip's, for its
+supply rails and for signals that cross the block.
+
+SRAMs
+-----
+
+The four 256x64 SRAMs sit inside the block, and none of their pins reach
+the block's boundary. Their BIST ports are tied inactive and their
+``A_DLY`` pins tied to 1, as the memory's datasheet asks. The chip needs to
+tie nothing for them, and the memories are not tested by BIST in this
+block.
 
 Scan
 ----
 
-There are nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk``
-and ``scan_in[8]`` to ``scan_out[8]`` on ``ring_clk``. Shift runs at 25 MHz.
-Capture is not constrained in this release.
+There are nine chains, stitched by location after placement:
+
+======== ============== ============== ===========
+Chain    Input          Output         Registers
+======== ============== ============== ===========
+0 to 7   ``scan_in[n]`` ``scan_out[n]`` 658 each, on ``clk``
+8        ``scan_in[8]`` ``scan_out[8]`` 100, on ``ring_clk``
+======== ============== ============== ===========
+
+Shift runs at 25 MHz on both clocks, with ``test_mode`` and ``scan_en`` at
+1. ``test_mode`` also bypasses both reset synchronizers, so that the
+tester controls the resets directly. Capture at speed is not constrained
+in this release.

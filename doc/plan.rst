@@ -122,9 +122,12 @@ status words settle well before they are sampled.
 
 ``clk`` enters at the north end of the spine. Its trunk runs down the
 spine to the middle of the logic band, and branches west and east to the
-lanes. Clock gates sit near the trunk, one per lane stage group, bank port,
-port register group and beam-power entry, so that little of the tree
-toggles while the engine is idle. The SRAM clock pins are taken off the
+lanes. There is one clock gate per lane stage group, bank port, port
+register group and beam-power entry, so that little of the tree toggles
+while the engine is idle. The tree builder places each gate beside its
+registers rather than at the trunk, so the gated branches carry their own
+buffers behind the gate, and the mean clock arrival at the registers is
+2.24 ns at the slow corner in the final layout. The SRAM clock pins are taken off the
 trunk ahead of the register leaves, to lead the registers by about 0.5 ns.
 The early clock gives the read path (5.2 to 5.5 ns access at the slow corner) more
 room, and it covers most of the SRAM's input hold requirement without delay
@@ -233,3 +236,35 @@ these corners as constants instead of sizing the core from the cell area,
 and the floorplan check holds the placed and the final database to them.
 From then on an RTL change needs a reason from a report, a review or a
 failing test.
+
+As built
+--------
+
+The final layout (run 10 in the runs table, built from a clean checkout
+by ``make signoff``) keeps the floorplan above. Its figures, from its
+sign-off run:
+
+==================================== ======================================
+Item                                 Final layout
+==================================== ======================================
+Logic cells at synthesis             25,591
+Placed cells                         39,063, with 123 clock gates and the
+                                     tree, repair, hold and antenna cells
+Cell area                            752,974 um2, 62% of the rows
+Clock, mean arrival at registers     clk 2.241 ns slow, 0.975 ns fast;
+                                     ring_clk 0.933 ns slow, 0.395 ns fast
+Skew between clk register leaves     0.52 ns at the slow corner
+SRAM clock lead at the slow corner   0.44, 0.53, 0.49 and 0.58 ns for
+                                     banks 0 to 3
+Grid                                 Metal5 straps 1.4 um and TopMetal1
+                                     straps 2.2 um, both at 75.6 um, and
+                                     Metal5 over each bank at 21 um
+Static IR drop                       0.13% with the workload's power
+Setup and hold slack                 +0.075 ns and +0.030 ns
+==================================== ======================================
+
+The worst setup paths run from the ``snap_first`` pin to the status
+registers of the control unit at the north of the band, and the lane
+stages have at least 0.25 ns left. Each bank's clock buffer is tapped from
+the ungated clk net whose arrival gives the lead closest to 0.5 ns, so the
+leads differ by the step between taps.

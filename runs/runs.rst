@@ -18,11 +18,16 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 6   :doc:`06_first_route`            GDS          +0.321     0          +0.017     0          0       739,575
 7   :doc:`07_ring_region`            GDS          +0.237     0          -0.001     0          0       741,099
 8   :doc:`08_grid_and_margins`       GDS          +0.212     0          -0.007     0          0       741,021
+9   :doc:`10_closure`                GDS          +0.075     0          +0.030     0          0       752,974
 === ================================ ============ ========== ========== ========== ========== ======= =============
 
 The floorplan and grid decisions that runs 2 to 4 share are in
 :doc:`03_floorplan_and_grid`. The DRC column counts the router's own
 markers. Sign-off's decks found 467 on run 6 (M5.b in the grid) and none
 on run 8. Sign-off's own timing, with its maximum and minimum RC, read
-setup +0.096 ns and hold +0.016 ns on run 6, and setup -0.105 ns and hold
--0.002 ns on run 8.
+setup +0.096 ns and hold +0.016 ns on run 6, setup -0.105 ns and hold
+-0.002 ns on run 8, and setup +0.075 ns and hold +0.030 ns on run 9.
+Up to run 8 the routed figures are the flow's nominal extraction, which
+read 0.32 ns kinder than sign-off's. From run 9 the flow scales its
+parasitics by corner as sign-off does (:doc:`09_correlation`), and its
+routed figures are its functional-mode timing, equal to sign-off's.
