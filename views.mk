@@ -140,6 +140,11 @@ views-fails: $(VIEW_FILES)
 	    --out $(VIEWS_CASES)/liberty > $(VIEWS_CASES)/liberty.log; then \
 	    echo "check_liberty passed a model with 1 ns more setup"; exit 1; fi
 	grep -q '^LIBERTY FAIL: slow snap_sum_i\[0\] max: model slack' $(VIEWS_CASES)/liberty.log
+	sed 's/^\( *nom_voltage *: *\)1.08;/\11.32;/' $(V)_slow.lib > $(VIEWS_CASES)/fast_voltage_slow.lib
+	if python3 scripts/views/check_liberty.py --views $(VIEWS_OUT) --lib slow=$(VIEWS_CASES)/fast_voltage_slow.lib \
+	    --out $(VIEWS_CASES)/liberty_voltage > $(VIEWS_CASES)/liberty_voltage.log; then \
+	    echo "check_liberty passed a slow model at the fast corner's voltage"; exit 1; fi
+	grep -q '^LIBERTY FAIL: slow model .*: nom_voltage is 1.32, not 1.08' $(VIEWS_CASES)/liberty_voltage.log
 	python3 scripts/views/damage.py netlist $(V).v $(VIEWS_CASES)/damaged.v
 	if python3 scripts/views/check_netlist.py --netlist $(VIEWS_CASES)/damaged.v --pg-netlist $(V).pg.v \
 	    $(foreach lib,$(VIEWS_TYP_LIBS),--liberty $(lib)) \

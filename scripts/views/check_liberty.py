@@ -15,6 +15,41 @@ TOLERANCE = 0.05
 # block, while the model has the clock latency folded into its recovery arcs,
 # so the two are not comparable and the resets are left out.
 RESETS = {"rst_n", "ring_rst_n"}
+CONDITIONS = {"slow": (1.08, 125.0), "fast": (1.32, -40.0)}
+DIE_AREA_UM2 = 1722.24 * 1088.64
+
+
+def header(corner, path):
+    """Conditions, supplies and area of one model, as the chip's tools read them."""
+    text = open(path).read()
+    problems = []
+    voltage, temperature = CONDITIONS[corner]
+    for key, want in (("nom_voltage", voltage), ("nom_temperature", temperature)):
+        found = re.search(rf"^\s*{key}\s*:\s*([-0-9.]+)\s*;", text, re.M)
+        if not found or abs(float(found.group(1)) - want) > 1e-6:
+            problems.append(f"{key} is {found.group(1) if found else 'missing'}, not {want}")
+    conditions = re.search(r"operating_conditions\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", text, re.S)
+    if not conditions:
+        problems.append("no operating_conditions")
+    else:
+        body = conditions.group(2)
+        for key, want in (("voltage", voltage), ("temperature", temperature)):
+            found = re.search(rf"\b{key}\s*:\s*([-0-9.]+)\s*;", body)
+            if not found or abs(float(found.group(1)) - want) > 1e-6:
+                problems.append(f"operating_conditions {key} is {found.group(1) if found else 'missing'}, not {want}")
+        if not re.search(rf"default_operating_conditions\s*:\s*{conditions.group(1)}\s*;", text):
+            problems.append("no default_operating_conditions naming them")
+    area = re.search(r"^\s*area\s*:\s*([0-9.]+)\s*;", text, re.M)
+    if not area or abs(float(area.group(1)) - DIE_AREA_UM2) > 1.0:
+        problems.append(f"area is {area.group(1) if area else 'missing or unterminated'}, not the die's {DIE_AREA_UM2:.3f}")
+    for supply in ("VDD", "VSS"):
+        if re.search(rf'\bpin\("{supply}"\)', text):
+            problems.append(f"{supply} is a signal pin")
+        if not re.search(rf'pg_pin\("{supply}"\)', text):
+            problems.append(f"no pg_pin {supply}")
+    for problem in problems:
+        print(f"LIBERTY FAIL: {corner} model {path}: {problem}")
+    return len(problems)
 
 
 def wrapper(netlist, path):
@@ -106,10 +141,12 @@ def main():
         if process.wait(timeout=1800) != 0:
             sys.exit(f"LIBERTY FAIL: sta exited with {process.returncode} (log {log})")
 
+    header_failures = sum(header(corner, models[corner]) for corner in SPEF)
+
     clocks = clock_of(sdc)
     periods = {name: float(value) for name, value in
                re.findall(r"^create_clock -name (\w+) -period (\S+)", open(sdc).read(), re.M)}
-    failures = 0
+    failures = header_failures
     compared = 0
     for corner in SPEF:
         flat = slacks(sessions["flat", corner][1], True)
@@ -145,7 +182,7 @@ def main():
         print("LIBERTY FAIL: no port path compared")
         failures += 1
     print(f"{compared} port slacks compared, within {TOLERANCE:.0%} of the clock period")
-    print("LIBERTY PASS" if failures == 0 else f"LIBERTY FAIL: {failures} port slacks")
+    print("LIBERTY PASS" if failures == 0 else f"LIBERTY FAIL: {failures} problems")
     return 0 if failures == 0 else 1
 
 

@@ -25,6 +25,33 @@ set comment "$design functional mode ([join $settings {, }]), $corner corner, fr
 if {![regsub {comment\s*:\s*"";} $text "comment : \"$comment\";" text]} {
     error "no library comment in the written model"
 }
+
+# Operating conditions, supplies and area
+# write_timing_model gives no operating conditions, lists the supplies as
+# signal inputs and leaves the semicolon off the area, so these are put right
+# here. The area is the die's.
+if {![regexp {nom_process\s*:\s*([-0-9.]+);\s*nom_temperature\s*:\s*([-0-9.]+);\s*nom_voltage\s*:\s*([-0-9.]+);} \
+        $text -> process temperature voltage]} {
+    error "no nominal conditions in the written model"
+}
+set conditions "  operating_conditions (${design}_$corner) {\n    process : $process;\n    temperature : $temperature;\n"
+append conditions "    voltage : $voltage;\n  }\n  default_operating_conditions : ${design}_$corner;\n"
+append conditions "  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n"
+if {![regsub {(nom_voltage\s*:\s*[-0-9.]+;\n)} $text "\\1$conditions" text]} {
+    error "cannot place the operating conditions"
+}
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+if {![regsub {area : [0-9.]+ *\n} $text "area : $die_area;\n" text]} {
+    error "no cell area in the written model"
+}
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+    set pg "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }"
+    if {![regsub "pin\\(\"$supply\"\\) \\{\[^\}\]*\\}" $text $pg text]} {
+        error "no $supply pin in the written model"
+    }
+}
 set file [open $lib.part w]
 puts -nonewline $file $text
 close $file
