@@ -18,7 +18,8 @@ views are not kept in the repository, except the pin order.
 =================== ======================================================
 View                Content
 =================== ======================================================
-hatysa_eq.gds       the block with fill, the GDS that sign-off judged
+hatysa_eq.gds       the block with filler cells (no metal fill), the GDS
+                    that sign-off judged
 hatysa_eq.lef       abstract: die outline, signal pins on Metal2 at the
                     north and south edges, obstructions on Metal1 to
                     Metal5 over the whole die except at the pins, the
@@ -39,21 +40,34 @@ hatysa_eq.power.rpt power by group at the typical and slow corners
 
 Each timing model is written in an OpenROAD session with only its own
 corner loaded, from an SDC without a driving cell, with the functional
-mode's case analysis (``test_mode`` and ``scan_en`` at 0). There is no
-model of the shift mode. The readback times every port from the model and
+mode's case analysis (``test_mode`` and ``scan_en`` at 0). It carries its
+corner's operating conditions, the supplies as ``pg_pin`` groups and the
+die area. There is no model of the shift mode. The scan ports keep their
+timing in the functional model, but in operation the chip holds
+``test_mode`` and ``scan_en`` at 0 and the scan ports carry nothing. The
+resets have a setup arc to the clock and no removal arc, because their
+release is synchronized inside the block. The chip only has to meet their
+minimum length. The readback times every port from the model and
 from the flat block and requires them to agree within 5% of the clock
 period. On the final database the largest difference was an input setup
-slack 0.23 ns larger in the model at the slow corner, because
+slack 0.24 ns larger in the model at the slow corner, because
 ``write_timing_model`` leaves the 5% derate out of its setup and hold
-arcs. Output arcs agree within 0.09 ns. The chip should therefore keep
-about 0.25 ns of margin on the block's input setup and hold when it times
-from the models, or time the block flat with the netlist and SPEF.
+arcs. Output arcs agreed within 0.09 ns on run 8's views. On the worst
+input path (``snap_first`` into the status registers) the model with the
+standalone SDC reads +0.425 ns where sign-off reads +0.075 ns: 0.24 ns is
+the missing derate and about 0.11 ns the fixed clock arrival of the
+standalone SDC. The chip should therefore keep 0.4 ns of margin on the
+block's input setup and hold when it times from the models, or time the
+block flat with the netlist and SPEF.
 
 The standalone SDCs need no project script. Their port delays are numbers
 against ``clk`` and ``ring_clk``: a maximum delay counts from the mean
 clock arrival at the registers at the slow corner, and a minimum delay
-from the arrival at the fast corner, where each check binds. They are
-meant for timing the block alone. At the chip level the budgets below are
+from the arrival at the fast corner, where each check binds. Hold with
+these SDCs is therefore meaningful only at the fast corner: at the slow
+corner the input hold checks read up to 0.73 ns pessimistic, because the
+minimum delays are too large there. They are meant for timing the block
+alone. At the chip level the budgets below are
 what the channelizer must meet.
 
 Pins
@@ -89,7 +103,10 @@ Clocks and resets
 ``clk`` (137.5 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each
 other, and the block needs no phase relation between them. Both enter on
 the north edge and each has its own tree inside the block. The chip's
-tree should be balanced to these mean arrivals at the block's registers:
+tree should be balanced to these mean arrivals at the block's registers,
+measured by sign-off from the clock pin with a ``sg13g2_buf_4`` driving
+it (the timing models, written without a driving cell, give about
+0.25 ns less at the slow corner):
 
 ========== ============ ============ ============
 Clock      Slow         Typical      Fast
@@ -120,25 +137,33 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, 2.2 um wide, with
-``VDD`` and ``VSS`` each at a pitch of 75.6 um (23 and 24 straps), running
-north-south over the full core height. The chip's TopMetal2 rails must cross them and connect by
-vias at every crossing. Those crossings are the feed points that the
-block's static IR drop was computed for. The block takes 3% of the supply
-as its share of static drop, and sign-off measured 0.13% on the final
-database with the workload's power. The chip's own grid drop adds to it.
+``VDD`` and ``VSS`` each at a pitch of 75.6 um (22 and 23 straps), running
+north-south over the full core height. The chip's TopMetal2 rails must
+cross them and connect by vias at every crossing. Sign-off computed the
+block's static drop with the supply fed along the whole length of every
+strap and measured 0.13% with the workload's power. Fed only at the
+crossings, the drop along the straps adds to that, and the chip's own grid
+drop comes on top. The 3% limit covers the block and the chip's grid
+together, so the chip should compute the drop to the block's cells with
+its own feeds.
 
 Power at the typical corner from the workload's gate-level activity is
-about 92 mW, 27 mW of it in the four SRAMs and 30 mW in the clock tree.
-Idle is 9% of that and eight masked elements 64%. The SRAM figures rest on
-the memory's Liberty power tables and are estimates.
+about 92 mW, 27 mW of it in the four SRAMs and 30 mW in the clock tree
+(the power report). The standard cells alone draw 65 mW. Their idle power
+is 9% of that, and with eight elements masked 64% (64.1% at the slow
+corner). Sign-off's own workload figure is 81 mW, with the SRAMs' power
+from its own activity. The SRAM figures rest on the memory's Liberty power
+tables and are estimates.
 
 Routing over the block
 ----------------------
 
 The chip must not route on Metal1 to Metal5 over the block, which the LEF
-obstructs, and must not place TopMetal1 shapes on the block other than its
-connection to the straps. TopMetal2 over the block is the chip's, for its
-supply rails and for signals that cross the block.
+obstructs. On TopMetal1 the block has only its straps, which the LEF gives
+as pins, so the chip may route TopMetal1 between them at the layer's
+spacing. TopMetal2 over the block is the chip's, for its supply rails and
+for signals that cross the block. No keep-out beyond the die edge is
+needed.
 
 SRAMs
 -----

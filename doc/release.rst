@@ -1,0 +1,97 @@
+Hatysa-EQ release 1.0
+=====================
+
+Release 1.0 is the hard block ``hatysa_eq`` for the chip top, built from
+commit fe43858 by ``make signoff`` from a clean checkout (run 10 in the
+runs table). It is signed off: that run ended in SIGNOFF PASS at
+``hatysa_eq`` with every project check passing, and the release run on the
+same database passed all 30 of sign-off's checks with the release bars and
+nothing open.
+
+Contents
+--------
+
+- The RTL (rtl/), frozen from commit fc7acd6, with ``LANES`` = 2.
+- The interface specification, plan, design review table and integration
+  notes (doc/).
+- The reference model and its tests (model/), the self-checking bench with
+  its nine runs (tb/) and the vectors the model writes (tests/cases/).
+- The flow from synthesis to GDS with the ECO stage (flow/, constraints/),
+  and ``make views``, which writes the hand-off views from the final
+  database: GDS, LEF, Liberty at the slow and fast corners, netlists with
+  and without supply pins, SPEF at max and min RC, standalone SDC for the
+  ``func`` and ``shift`` modes, the pin order and the power report. The
+  views themselves are rebuilt, not kept, except the pin order
+  (flow/hatysa_eq/pin_order.cfg).
+- The sign-off configuration (signoff/), the figures of the release run in
+  runs/signoff.csv, and report excerpts in runs/.
+
+Targets
+-------
+
+================================= ======================== =====================
+Target                            Specification            Release 1.0
+================================= ======================== =====================
+Clock                             137.5 MHz (7.27 ns)      met, setup +0.075 ns
+Hold, slow and fast corners       slack >= 0               +0.030 ns
+Throughput                        one block in 512 cycles  512 cycles
+Latency, input port to tap port   at most 12 cycles        10 cycles
+Size                              about 33,000 cells       39,063 placed
+Die                               at most 1.875 mm2        1.8749 mm2
+Core aspect ratio                 1.58 to 1.62             1.597
+Static IR drop                    3% per rail              0.13%
+Idle power / full load            at most 15%              8.9%
+Eight masked / full load          at most 65%              63.9%
+DRC, LVS, antennas                clean                    clean
+================================= ======================== =====================
+
+What was run
+------------
+
+``make signoff`` ran the flow from a clean checkout, then
+``signoff run signoff/hatysa_eq.toml --record``, which checks the RTL and
+netlist benches, coverage, mutants, equivalence, crossings, timing in both
+modes at three corners with extracted parasitics, electrical limits, the
+grid and IR drop, routing, antennas, DRC and LVS. The same target then ran
+the project's own checks on the same database: the floorplan check, scan
+shift through all nine chains, the four-state simulation, both power
+ratios and the review and reset runs from eight random power-up states.
+``signoff run signoff/hatysa_eq.toml --release`` then judged the same
+database with the release bars. ``make views`` wrote and read back every
+view, and a review of the views and the integration notes, read as the
+chip team would, led to the fixes and open points in
+runs/12_handoff_review.rst. The release run's verdict lines are in
+runs/signoff_release.txt, run 10's in runs/signoff_run10.txt. In the
+release run sign-off left out the kit's extra DRC rules, as it does for a
+release of over 10,000 cells. Run 10 ran them (862 rules) and found no
+marker.
+
+What was not run
+----------------
+
+- At-speed capture in the scan mode is not constrained, and no ATPG was
+  run. Only shift is checked.
+- The SRAMs' BIST is not used and not tested.
+- The IR drop is computed with the supply fed along the whole TopMetal1
+  straps. The chip's drop with its own TopMetal2 feeds was not computed.
+- No timing model of the shift mode was written, and the standalone SDCs
+  are not written per corner.
+- The GDS has no metal fill, and density was not checked.
+- The power figures of the SRAMs come from the memory's Liberty tables and
+  are estimates.
+
+Open items
+----------
+
+signoff/pending is empty. These weaknesses are known and stated in the
+README and the integration notes:
+
+- The timing models read input slack up to 0.35 ns kinder than sign-off on
+  the worst input path, so the chip keeps 0.4 ns of margin or times the
+  block flat.
+- The static IR drop of 0.13% assumes feeds along the whole TopMetal1
+  straps.
+- The eight-masked power ratio is 63.9% against 65%.
+- The view readbacks are coarse in the ways runs/12_handoff_review.rst
+  lists.
+- One branch of the lane (the total-shift clamp at 31) is unreachable.

@@ -1,0 +1,29 @@
+Clean checkout
+==============
+
+Run 10 is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` in a fresh
+clone of commit fe43858, with an empty build folder. The scripts are run
+9's, with the floorplan check's fix for delay cells in the chains and the
+pending rows removed. The flow took 25 minutes from synthesis to GDS, the
+sign-off command 18 minutes and the project's own checks about 5.
+
+Synthesis, every stage's database and the final database came out with the
+same SHA-256 digests as run 9's (final.odb ``2693689701e6d203...``), so
+the flow repeats exactly at this thread count. The streamed GDS differs in
+its header dates only.
+
+.. code-block:: text
+
+   SIGNOFF PASS hatysa_eq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   FLOORPLAN CHECK PASSED
+   SCAN PASS
+   idle / workload = 8.9% (at most 15%): PASS
+   masked8 / workload = 63.9% (at most 65%): PASS
+   POWER PASS
+   make signoff: every part passed
+
+``lock`` was not applicable in the clone, which has no copy of the locked
+limits beside it to compare with, and ``record`` was not applicable
+because this run wrote runs/signoff.csv. Both are judged in the release
+run on the same database in the working checkout. The full verdict lines
+and the own checks' output are in signoff_run10.txt.
