@@ -27,3 +27,25 @@ limits beside it to compare with, and ``record`` was not applicable
 because this run wrote runs/signoff.csv. Both are judged in the release
 run on the same database in the working checkout. The full verdict lines
 and the own checks' output are in signoff_run10.txt.
+
+Run 11
+------
+
+After the last change to the release (commit beec1d2), ``make signoff
+THREADS=4 SIGNOFF_ARGS=--release`` ran again in a fresh clone. The final
+database had the same digest as runs 9 and 10, sign-off with the release
+bars passed, and so did every own check:
+
+.. code-block:: text
+
+   SIGNOFF PASS hatysa_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FLOORPLAN CHECK PASSED
+   SCAN PASS
+   idle / workload = 8.9% (at most 15%): PASS
+   masked8 / workload = 63.9% (at most 65%): PASS
+   make signoff: every part passed
+
+``lock`` is again not applicable in the clone. The release run in the
+working checkout judged it (runs/signoff_release.txt). The test command,
+``.ci/run`` with an empty HOME, passed at the same commit in a fresh clone
+(8 steps, about 10 minutes).

@@ -20,6 +20,7 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 8   :doc:`08_grid_and_margins`       GDS          +0.212     0          -0.007     0          0       741,021
 9   :doc:`10_closure`                GDS          +0.075     0          +0.030     0          0       752,974
 10  :doc:`11_clean_checkout`         sign-off     +0.075     0          +0.030     0          0       752,974
+11  :doc:`11_clean_checkout`         release      +0.075     0          +0.030     0          0       752,974
 === ================================ ============ ========== ========== ========== ========== ======= =============
 
 The floorplan and grid decisions that runs 2 to 4 share are in

@@ -17,7 +17,9 @@ commit `fe43858` (run 10) ended in SIGNOFF PASS at `hatysa_eq`, and every
 one of the project's own checks passed on the same database. The release
 run, `signoff run signoff/hatysa_eq.toml --release`, passed all 30 of its
 checks on that database, with nothing open (runs/signoff_release.txt).
-Release 1.0 is described in doc/release.rst.
+A second clean `make signoff` with the release bars at commit `beec1d2`
+(run 11) rebuilt the same database and gave the same result. Release 1.0
+is described in doc/release.rst.
 
 RTL freeze holds from commit `fc7acd6`. The frozen outline is a die of
 1,722.24 x 1,088.64 um (1.875 mm2) with a core of 1,702.08 x 1,065.96 um,
