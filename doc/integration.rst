@@ -15,28 +15,27 @@ build/views and reads each one back, so that a broken view stops make.
 ``make views-fails`` shows each readback refusing a damaged copy. The
 views are not kept in the repository, except the pin order.
 
-=================== ======================================================
-View                Content
-=================== ======================================================
-hatysa_eq.gds       the block with filler cells (no metal fill), the GDS
-                    that sign-off judged
-hatysa_eq.lef       abstract: die outline, signal pins on Metal2 at the
-                    north and south edges, obstructions on Metal1 to
-                    Metal5 over the whole die except at the pins, the
-                    TopMetal1 straps as ``VDD`` and ``VSS`` pins, nothing
-                    on TopMetal2
-hatysa_eq_slow.lib  timing model at 1.08 V, 125 C with max RC
-hatysa_eq_fast.lib  timing model at 1.32 V, -40 C with min RC
-hatysa_eq.v         routed netlist without supply pins
-hatysa_eq.pg.v      routed netlist with supply pins and fill
-hatysa_eq.max.spef  parasitics with capacitance x 1.12 (slow corner)
-hatysa_eq.min.spef  parasitics with capacitance x 0.88 (fast corner)
-hatysa_eq.func.sdc  functional mode, standalone
-hatysa_eq.shift.sdc scan shift mode, standalone
-hatysa_eq.pin_order.cfg
-                    pin order, equal to ``flow/hatysa_eq/pin_order.cfg``
-hatysa_eq.power.rpt power by group at the typical and slow corners
-=================== ======================================================
+======================= ======================================================
+View                    Content
+======================= ======================================================
+hatysa_eq.gds           the block with filler cells (no metal fill), the GDS
+                        that sign-off judged
+hatysa_eq.lef           abstract: die outline, signal pins on Metal2 at the
+                        north and south edges, obstructions on Metal1 to
+                        Metal5 over the whole die except at the pins, the
+                        TopMetal1 straps as ``VDD`` and ``VSS`` pins, nothing
+                        on TopMetal2
+hatysa_eq_slow.lib      timing model at 1.08 V, 125 C with max RC
+hatysa_eq_fast.lib      timing model at 1.32 V, -40 C with min RC
+hatysa_eq.v             routed netlist without supply pins
+hatysa_eq.pg.v          routed netlist with supply pins and fill
+hatysa_eq.max.spef      parasitics with capacitance x 1.12 (slow corner)
+hatysa_eq.min.spef      parasitics with capacitance x 0.88 (fast corner)
+hatysa_eq.func.sdc      functional mode, standalone
+hatysa_eq.shift.sdc     scan shift mode, standalone
+hatysa_eq.pin_order.cfg pin order, equal to ``flow/hatysa_eq/pin_order.cfg``
+hatysa_eq.power.rpt     power by group at the typical and slow corners
+======================= ======================================================
 
 Each timing model is written in an OpenROAD session with only its own
 corner loaded, from an SDC without a driving cell, with the functional
@@ -179,14 +178,14 @@ Scan
 
 There are nine chains, stitched by location after placement:
 
-======== ============== ============== ===========
-Chain    Input          Output         Registers
-======== ============== ============== ===========
-0 to 7   ``scan_in[n]`` ``scan_out[n]`` 658 each, on ``clk``
-8        ``scan_in[8]`` ``scan_out[8]`` 100, on ``ring_clk``
-======== ============== ============== ===========
+======== =============== ================ ========================
+Chain    Input           Output           Registers
+======== =============== ================ ========================
+0 to 7   ``scan_in[n]``  ``scan_out[n]``  658 each, on ``clk``
+8        ``scan_in[8]``  ``scan_out[8]``  100, on ``ring_clk``
+======== =============== ================ ========================
 
-Shift runs at 25 MHz on both clocks, with ``test_mode`` and ``scan_en`` at
-1. ``test_mode`` also bypasses both reset synchronizers, so that the
+Shift runs at 25 MHz on both clocks, with ``test_mode`` and ``scan_en``
+held at 1. ``test_mode`` also bypasses both reset synchronizers, so that the
 tester controls the resets directly. Capture at speed is not constrained
 in this release.

@@ -5,23 +5,25 @@ Timing is at the slow corner with 5% derates and the SDC's uncertainty,
 with ideal clocks before the clock tree. Hold before the tree is only a
 guide, and after it the worst of the slow and fast corners. Routed timing
 is the flow's own extraction. DRC counts the router's markers. Cell area
-counts standard cells without the banks and fill.
+counts standard cells without the banks and fill. The last column is
+sign-off's own setup and hold slack on the same layout, where a whole
+sign-off run was made.
 
-=== ================================ ============ ========== ========== ========== ========== ======= =============
-Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns)  Overflow   DRC     Area (um2)
-=== ================================ ============ ========== ========== ========== ========== ======= =============
-1   :doc:`01_first_synthesis`        synthesis    \-         \-         \-         \-         \-      508,474
-2   :doc:`02_synthesis_for_timing`   placement    -1.866     -14.76     -0.591     not run    not run 654,637
-3   :doc:`02_synthesis_for_timing`   placement    -0.495     -3.70      -0.559     not run    not run 638,186
-4   :doc:`04_placement_trial`        placement    -0.325     -1.84      -0.563     0          not run 638,781
-5   :doc:`05_clock_tree_trial`       global route -0.575     -3.11      +0.026     0          not run 740,241
-6   :doc:`06_first_route`            GDS          +0.321     0          +0.017     0          0       739,575
-7   :doc:`07_ring_region`            GDS          +0.237     0          -0.001     0          0       741,099
-8   :doc:`08_grid_and_margins`       GDS          +0.212     0          -0.007     0          0       741,021
-9   :doc:`10_closure`                GDS          +0.075     0          +0.030     0          0       752,974
-10  :doc:`11_clean_checkout`         sign-off     +0.075     0          +0.030     0          0       752,974
-11  :doc:`11_clean_checkout`         release      +0.075     0          +0.030     0          0       752,974
-=== ================================ ============ ========== ========== ========== ========== ======= =============
+=== ================================ ============ ========== ========== ========== ========== ======= ============= ==================
+Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns)  Overflow   DRC     Area (um2)    Sign-off (ns)
+=== ================================ ============ ========== ========== ========== ========== ======= ============= ==================
+1   :doc:`01_first_synthesis`        synthesis    \-         \-         \-         \-         \-      508,474       \-
+2   :doc:`02_synthesis_for_timing`   placement    -1.866     -14.76     -0.591     not run    not run 654,637       \-
+3   :doc:`02_synthesis_for_timing`   placement    -0.495     -3.70      -0.559     not run    not run 638,186       \-
+4   :doc:`04_placement_trial`        placement    -0.325     -1.84      -0.563     0          not run 638,781       \-
+5   :doc:`05_clock_tree_trial`       global route -0.575     -3.11      +0.026     0          not run 740,241       \-
+6   :doc:`06_first_route`            GDS          +0.321     0          +0.017     0          0       739,575       +0.096 / +0.016
+7   :doc:`07_ring_region`            GDS          +0.237     0          -0.001     0          0       741,099       \-
+8   :doc:`08_grid_and_margins`       GDS          +0.212     0          -0.007     0          0       741,021       -0.105 / -0.002
+9   :doc:`10_closure`                GDS          +0.075     0          +0.030     0          0       752,974       +0.075 / +0.030
+10  :doc:`11_clean_checkout`         sign-off     +0.075     0          +0.030     0          0       752,974       +0.075 / +0.030
+11  :doc:`11_clean_checkout`         release      +0.075     0          +0.030     0          0       752,974       +0.075 / +0.030
+=== ================================ ============ ========== ========== ========== ========== ======= ============= ==================
 
 The floorplan and grid decisions that runs 2 to 4 share are in
 :doc:`03_floorplan_and_grid`. The DRC column counts the router's own
