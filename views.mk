@@ -107,17 +107,19 @@ $(VIEWS_WORK)/liberty.check: $(V)_slow.lib $(V)_fast.lib $(V).v $(V).func.sdc $(
 	    || { cat $@.log; exit 1; }
 	mv $@.log $@
 
-$(VIEWS_WORK)/netlist.check: $(V).v $(V).pg.v scripts/views/check_netlist.py | sram-libs
+$(VIEWS_WORK)/netlist.check: $(V).v $(V).pg.v $(V).lef scripts/views/check_netlist.py | sram-libs
 	python3 scripts/views/check_netlist.py --netlist $(V).v --pg-netlist $(V).pg.v \
 	    $(foreach lib,$(VIEWS_TYP_LIBS),--liberty $(lib)) \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef --block-lef $(V).lef \
 	    --out $(VIEWS_WORK)/netlist > $@.log || { cat $@.log; exit 1; }
 	mv $@.log $@
 
 # Both standalone SDCs in plain OpenSTA, without the sign-off procedures
-$(VIEWS_WORK)/sdc.check: $(V).func.sdc $(V).shift.sdc $(V).v scripts/views/check_sdc.tcl | sram-libs
+$(VIEWS_WORK)/sdc.check: $(V).func.sdc $(V).shift.sdc $(V).v constraints/$(DESIGN).func.sdc \
+        constraints/$(DESIGN).shift.sdc scripts/views/check_sdc.tcl | sram-libs
 	for mode in func shift; do \
 	    CHECK_SRAM_LIB=$(VIEWS_SLOW_SRAM) CHECK_NETLIST=$(V).v CHECK_SDC=$(V).$$mode.sdc \
+	        CHECK_MODE_SDC=constraints/$(DESIGN).$$mode.sdc \
 	        sta -no_init -exit scripts/views/check_sdc.tcl > $(VIEWS_WORK)/sdc_$$mode.check.log 2>&1 \
 	        || { grep FAIL $(VIEWS_WORK)/sdc_$$mode.check.log; exit 1; }; \
 	done
@@ -131,6 +133,11 @@ views-fails: $(VIEW_FILES)
 	    > $(VIEWS_CASES)/lef.log; then echo "check_abstract passed a damaged LEF"; exit 1; fi
 	grep -q '^ABSTRACT FAIL: pin tap_elem0_i\[0\]: GDS label on Metal2, LEF pin on Metal3$$' $(VIEWS_CASES)/lef.log
 	grep -q '^ABSTRACT FAIL: pin snap_valid is in the GDS but not in the LEF$$' $(VIEWS_CASES)/lef.log
+	python3 scripts/views/damage.py lef-strap $(V).lef $(VIEWS_CASES)/strap.lef
+	if $(PYTHON_EXE) scripts/views/check_abstract.py $(VIEWS_CASES)/strap.lef $(V).gds --map $(VIEWS_MAP) \
+	    > $(VIEWS_CASES)/strap.log; then echo "check_abstract passed a VDD strap in the VSS pin"; exit 1; fi
+	grep -q '^ABSTRACT FAIL: the VDD strap at .* in the GDS is not part of the LEF pin VDD$$' $(VIEWS_CASES)/strap.log
+	grep -q '^ABSTRACT FAIL: the LEF pin VSS has a strap at .* that is not VSS in the GDS$$' $(VIEWS_CASES)/strap.log
 	$(PYTHON_EXE) scripts/views/damage.py gds $(V).gds $(VIEWS_CASES)/damaged.gds
 	if $(PYTHON_EXE) scripts/views/check_abstract.py $(V).lef $(VIEWS_CASES)/damaged.gds --map $(VIEWS_MAP) \
 	    > $(VIEWS_CASES)/gds.log; then echo "check_abstract passed a GDS with TopMetal2"; exit 1; fi
@@ -148,15 +155,30 @@ views-fails: $(VIEW_FILES)
 	python3 scripts/views/damage.py netlist $(V).v $(VIEWS_CASES)/damaged.v
 	if python3 scripts/views/check_netlist.py --netlist $(VIEWS_CASES)/damaged.v --pg-netlist $(V).pg.v \
 	    $(foreach lib,$(VIEWS_TYP_LIBS),--liberty $(lib)) \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef --block-lef $(V).lef \
 	    --out $(VIEWS_CASES)/netlist > $(VIEWS_CASES)/netlist.log; then \
 	    echo "check_netlist passed a netlist without one buffer"; exit 1; fi
 	grep -q '^NETLIST FAIL: sg13g2_buf_1: ' $(VIEWS_CASES)/netlist.log
+	python3 scripts/views/damage.py netlist-swap $(V).v $(VIEWS_CASES)/swapped.v
+	if python3 scripts/views/check_netlist.py --netlist $(VIEWS_CASES)/swapped.v --pg-netlist $(V).pg.v \
+	    $(foreach lib,$(VIEWS_TYP_LIBS),--liberty $(lib)) \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(PLATFORM_DIR)/lef/$(SRAM).lef --block-lef $(V).lef \
+	    --out $(VIEWS_CASES)/netlist_swap > $(VIEWS_CASES)/netlist_swap.log; then \
+	    echo "check_netlist passed two buffer inputs swapped"; exit 1; fi
+	test $$(grep -c '^NETLIST FAIL: .* (sg13g2_buf_1) pin A: ' $(VIEWS_CASES)/netlist_swap.log) -eq 2
 	python3 scripts/views/damage.py sdc $(V).func.sdc $(VIEWS_CASES)/damaged.func.sdc
 	if CHECK_SRAM_LIB=$(VIEWS_SLOW_SRAM) CHECK_NETLIST=$(V).v CHECK_SDC=$(VIEWS_CASES)/damaged.func.sdc \
+	    CHECK_MODE_SDC=constraints/$(DESIGN).func.sdc \
 	    sta -no_init -exit scripts/views/check_sdc.tcl > $(VIEWS_CASES)/sdc.log 2>&1; then \
 	    echo "check_sdc passed an SDC naming a missing port"; exit 1; fi
 	grep -q "^SDC FAIL: Warning.*port 'snap_valid_n' not found" $(VIEWS_CASES)/sdc.log
+	python3 scripts/views/damage.py sdc-delay $(V).func.sdc $(VIEWS_CASES)/zero_budget.func.sdc
+	if CHECK_SRAM_LIB=$(VIEWS_SLOW_SRAM) CHECK_NETLIST=$(V).v CHECK_SDC=$(VIEWS_CASES)/zero_budget.func.sdc \
+	    CHECK_MODE_SDC=constraints/$(DESIGN).func.sdc \
+	    sta -no_init -exit scripts/views/check_sdc.tcl > $(VIEWS_CASES)/sdc_budget.log 2>&1; then \
+	    echo "check_sdc passed a snapshot input delay of 0"; exit 1; fi
+	grep -q '^SDC FAIL: input delay -max of snap_valid against clk is 0.000, expected [0-9.]* (2.9 with arrival ' \
+	    $(VIEWS_CASES)/sdc_budget.log
 	python3 scripts/views/damage.py pin-order $(BLOCK_DIR)/pin_order.cfg $(VIEWS_CASES)/pin_order.cfg
 	if FLOW=$(FLOW) VIEWS_OUT=$(VIEWS_CASES) PIN_ORDER=$(VIEWS_CASES)/pin_order.cfg $(OPENROAD) \
 	    $(VIEWS_LIB)/pin_order.tcl > $(VIEWS_CASES)/pin_order.log 2>&1; then \

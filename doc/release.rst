@@ -92,6 +92,6 @@ README and the integration notes:
 - The static IR drop of 0.13% assumes feeds along the whole TopMetal1
   straps.
 - The eight-masked power ratio is 63.9% against 65%.
-- The view readbacks are coarse in the ways runs/12_handoff_review.rst
-  lists.
+- The Liberty readback's tolerance (5% of the period) is larger than the
+  block's setup slack (runs/12_handoff_review.rst).
 - One branch of the lane (the total-shift clamp at 31) is unreachable.

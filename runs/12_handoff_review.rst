@@ -33,10 +33,10 @@ Reset arcs       setup arc only, no removal arc, no reason given         reason 
 TopMetal1        notes forbade it, the LEF leaves it free between straps notes follow the LEF
 Fill             notes said "with fill"; the GDS has filler cells only   notes corrected; no metal
                                                                          fill, density not checked
-Readbacks        the abstract check passed a VDD strap moved into VSS,   listed as open; the
-                 the Liberty check a slow model at the fast corner's     Liberty check now refuses
-                 voltage and the smaller area, the netlist check two     wrong conditions, area and
-                 buffer inputs swapped, the SDC check an input budget    supplies
+Readbacks        the abstract check passed a VDD strap moved into VSS,   fixed, each with a failing
+                 the Liberty check a slow model at the fast corner's     case; the Liberty
+                 voltage and the smaller area, the netlist check two     tolerance stays open
+                 buffer inputs swapped, the SDC check an input budget
                  of 0; the Liberty tolerance (5% of the period) is
                  larger than the block's setup slack
 Power wording    "idle is 9% of that" read as 9% of 92 mW                fixed in the notes
@@ -59,3 +59,22 @@ with ``nom_voltage`` 1.32) failed the readback as it should:
 
    LIBERTY FAIL: slow model build/views_run9/work/cases/fast_voltage_slow.lib: nom_voltage is 1.32, not 1.08
    every view check refused its damaged copy
+
+The three coarse readbacks were then reworked. The abstract check traces
+each TopMetal1 strap in the GDS down to the ``VDD`` or ``VSS`` label and
+requires it under that LEF pin (22 and 23 straps). The netlist check
+compares every instance's cell and the net on each pin between the two
+netlists, and their ports with the LEF's pins. The SDC check compares
+every port delay of the standalone SDC, within 1 ps, with the mode's
+budget plus the clock arrival that the file states. The review's damaged
+copies now fail, and ``views-fails`` has a case for each:
+
+.. code-block:: text
+
+   ABSTRACT FAIL: the VDD strap at (1647.98,11.12;1650.18,1077.52) in the GDS is not part of the LEF pin VDD
+   NETLIST FAIL: _41693_ (sg13g2_buf_1) pin A: u_beam_power.average[1072] in .../swapped.v, bank_read_data[24] in .../hatysa_eq.pg.v
+   SDC FAIL: input delay -max of snap_valid against clk is 0.000, expected 5.141 (2.9 with arrival 2.241)
+
+The clock arrivals that the SDC check uses come from the standalone
+file's own comment lines, and nothing checks them against the database.
+The strap trace stops at Metal5, where LVS takes over.

@@ -10,6 +10,8 @@ import klayout.db as db
 DESIGN = "hatysa_eq"
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
+SUPPLY_STACK = ["Metal5", "TopVia1", "TopMetal1"]
+SUPPLIES = ["VDD", "VSS"]
 CHIP_LAYER = "TopMetal2"
 
 
@@ -37,10 +39,46 @@ def layer_map(path):
             layers[name]["drawn"] = number
         elif purposes == "PIN,LEFPIN":
             layers[name]["pin"] = number
+        elif purposes == "VIA":
+            layers[name]["via"] = number
     for name in OBSTRUCTED + [SUPPLY_LAYER, CHIP_LAYER]:
         if set(layers[name]) != {"drawn", "pin", "label"}:
             sys.exit(f"ABSTRACT FAIL: {path} lacks the drawn, pin or label layer of {name}")
+    for name in SUPPLY_STACK:
+        if not {"drawn", "via"} & set(layers[name]):
+            sys.exit(f"ABSTRACT FAIL: {path} has no layer for {name}")
     return layers
+
+
+def strap_nets(gds, top, layers):
+    """Supply straps of the GDS by net, named by the labels that their Metal5 and TopVia1 connections reach."""
+    extractor = db.LayoutToNetlist(db.RecursiveShapeIterator(gds, top, []))
+    stack = []
+    for name in SUPPLY_STACK:
+        number = layers[name].get("drawn", layers[name].get("via"))
+        index = gds.find_layer(*number)
+        if index is None:
+            sys.exit(f"ABSTRACT FAIL: the GDS has no {name} ({number[0]}/{number[1]})")
+        stack.append(extractor.make_layer(index, name))
+    for lower, upper in zip(stack, stack[1:]):
+        extractor.connect(lower)
+        extractor.connect(lower, upper)
+    extractor.connect(stack[-1])
+    labels = gds.find_layer(*layers[SUPPLY_LAYER]["label"])
+    if labels is None:
+        sys.exit(f"ABSTRACT FAIL: the GDS has no {SUPPLY_LAYER} labels")
+    extractor.connect(stack[-1], extractor.make_text_layer(labels, "supply_labels"))
+    extractor.extract_netlist()
+
+    pins = gds.find_layer(*layers[SUPPLY_LAYER]["pin"])
+    straps = db.Region(top.shapes(pins)) if pins is not None else db.Region()
+    circuit = extractor.netlist().circuit_by_name(DESIGN)
+    nets = {}
+    for name in SUPPLIES:
+        net = circuit.net_by_name(name) if circuit is not None else None
+        nets[name] = straps & extractor.shapes_of_net(net, stack[-1], True) if net is not None else db.Region()
+    nets[None] = straps - sum(nets.values(), db.Region())
+    return nets
 
 
 def read_lef(path):
@@ -160,6 +198,17 @@ def main():
     gds_straps = region(SUPPLY_LAYER, "pin")
     if not (supplies ^ gds_straps).is_empty():
         check.fail(f"the {SUPPLY_LAYER} supply pins of the LEF and the GDS differ")
+
+    # Each strap under the net that the GDS connects it to
+    nets = strap_nets(gds, top, layers)
+    for strap in nets[None].each():
+        check.fail(f"the {SUPPLY_LAYER} strap at {strap.bbox().to_dtype(gds.dbu)} reaches no VDD or VSS label in the GDS")
+    for name in SUPPLIES:
+        lef_straps = lef_pins.get((name, SUPPLY_LAYER), db.Region())
+        for strap in (nets[name] - lef_straps).each():
+            check.fail(f"the {name} strap at {strap.bbox().to_dtype(gds.dbu)} in the GDS is not part of the LEF pin {name}")
+        for strap in (lef_straps - nets[name]).each():
+            check.fail(f"the LEF pin {name} has a strap at {strap.bbox().to_dtype(gds.dbu)} that is not {name} in the GDS")
     if not (region(SUPPLY_LAYER, "drawn", recursive=True) - supplies).is_empty():
         check.fail(f"the GDS has {SUPPLY_LAYER} outside the supply pins")
 
@@ -191,7 +240,8 @@ def main():
             check.fail(f"the GDS has {CHIP_LAYER} shapes ({kind})")
 
     signal = sum(1 for (name, layer) in lef_pins if layer != SUPPLY_LAYER)
-    print(f"{signal} signal pins and VDD, VSS on {SUPPLY_LAYER} ({gds_straps.count()} straps) checked against {args.gds}")
+    per_net = ", ".join(f"{nets[name].count()} {name}" for name in SUPPLIES)
+    print(f"{signal} signal pins and VDD, VSS on {SUPPLY_LAYER} ({per_net} straps) checked against {args.gds}")
     print("ABSTRACT PASS" if check.failures == 0 else f"ABSTRACT FAIL: {check.failures} findings")
     return 0 if check.failures == 0 else 1
 

@@ -17,6 +17,21 @@ def lef(source, target):
     open(target, "w").write(text)
 
 
+def lef_strap(source, target):
+    """The first VDD strap moved into the VSS pin."""
+    text = open(source).read()
+    vdd = re.search(r"^  PIN VDD\n(?:(?!^  END VDD).)*?^( +RECT [^\n]*\n)", text, re.M | re.S)
+    if not vdd:
+        sys.exit("damage: the LEF has no VDD strap")
+    strap = vdd.group(1)
+    text = text[:vdd.start(1)] + text[vdd.end(1):]
+    vss = re.search(r"^  PIN VSS\n(?:(?!^  END VSS).)*?^ +LAYER TopMetal1 ;\n", text, re.M | re.S)
+    if not vss:
+        sys.exit("damage: the LEF has no VSS pin on TopMetal1")
+    text = text[:vss.end()] + strap + text[vss.end():]
+    open(target, "w").write(text)
+
+
 def gds(source, target):
     """A TopMetal2 rectangle over the middle of the block."""
     import klayout.db as db
@@ -54,12 +69,33 @@ def netlist(source, target):
     open(target, "w").write(text)
 
 
+def netlist_swap(source, target):
+    """The A inputs of the first two sg13g2_buf_1 instances swapped."""
+    text = open(source).read()
+    buffers = list(re.finditer(r"^ sg13g2_buf_1 \S+ \(\.A\((.*?)\),$", text, re.M))
+    if len(buffers) < 2 or buffers[0].group(1) == buffers[1].group(1):
+        sys.exit("damage: no two sg13g2_buf_1 instances with different inputs")
+    first, second = buffers[:2]
+    text = (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] + first.group(1)
+            + text[second.end(1):])
+    open(target, "w").write(text)
+
+
 def sdc(source, target):
     """snap_valid renamed in the snapshot port group."""
     text = open(source).read()
     damaged = text.replace("get_ports {snap_valid ", "get_ports {snap_valid_n ", 1)
     if damaged == text:
         sys.exit("damage: the SDC has no snap_valid in a port group")
+    open(target, "w").write(damaged)
+
+
+def sdc_delay(source, target):
+    """The snapshot -max input delay set to 0."""
+    text = open(source).read()
+    damaged, count = re.subn(r"^(set_input_delay -clock clk -max )\S+( \$snap_inputs)$", r"\g<1>0.0\2", text, flags=re.M)
+    if count != 1:
+        sys.exit("damage: the SDC has no single -max input delay on $snap_inputs")
     open(target, "w").write(damaged)
 
 
@@ -73,12 +109,13 @@ def pin_order(source, target):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("view", choices=["lef", "gds", "liberty", "netlist", "sdc", "pin-order"])
+    views = {"lef": lef, "lef-strap": lef_strap, "gds": gds, "liberty": liberty, "netlist": netlist,
+             "netlist-swap": netlist_swap, "sdc": sdc, "sdc-delay": sdc_delay, "pin-order": pin_order}
+    parser.add_argument("view", choices=views)
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
-    {"lef": lef, "gds": gds, "liberty": liberty, "netlist": netlist, "sdc": sdc, "pin-order": pin_order}[args.view](
-        args.source, args.target)
+    views[args.view](args.source, args.target)
 
 
 if __name__ == "__main__":

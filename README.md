@@ -96,11 +96,9 @@ Open and weak points:
   standalone SDCs count `-min` delays from the fast corner's clock
   arrival, so their hold checks hold only at the fast corner. The
   integration notes give the margins.
-- The views' readbacks are coarse: the abstract check does not tell a VDD
-  strap from a VSS one, the netlist check compares cell counts and not
-  connections, the SDC check reads names and not values, and the Liberty
-  check's tolerance (5% of the period) is larger than the block's setup
-  slack (runs/12_handoff_review.rst).
+- The Liberty readback's tolerance (5% of the period) is larger than the
+  block's setup slack, and the netlist readback compares the two netlists
+  written from the same database, not the GDS (runs/12_handoff_review.rst).
 - The eight-masked power ratio has 1.1 points of margin (63.9% against 65%).
 - One branch of the lane, the total-shift clamp at 31, can never be taken
   (the step plus the exponent is at most 26), so branch coverage stays at
