@@ -128,7 +128,8 @@ while the engine is idle. The tree builder places each gate beside its
 registers rather than at the trunk, so the gated branches carry their own
 buffers behind the gate, and the mean clock arrival at the registers is
 2.24 ns at the slow corner in the final layout. The SRAM clock pins are taken off the
-trunk ahead of the register leaves, to lead the registers by about 0.5 ns.
+trunk ahead of the register leaves, so that they are clocked about 0.5 ns
+before the registers.
 The early clock gives the read path (5.2 to 5.5 ns access at the slow corner) more
 room, and it covers most of the SRAM's input hold requirement without delay
 chains. ``ring_clk`` has a small tree of its own at the north end of the
@@ -215,7 +216,7 @@ Idle power                       at most 15% of full load: only the trunk,
                                  the gates' clock pins, the counters and
                                  the ring run
 Eight elements masked            at most 65% of full load: the per-element
-                                 part is gated by the mask and the shared
+                                 part is gated by the mask and the common
                                  part is planned below 30% of full load
 ================================ =========================================
 
@@ -254,7 +255,7 @@ Cell area                            752,974 um2, 62% of the rows
 Clock, mean arrival at registers     clk 2.241 ns slow, 0.975 ns fast;
                                      ring_clk 0.933 ns slow, 0.395 ns fast
 Skew between clk register leaves     0.52 ns at the slow corner
-SRAM clock lead at the slow corner   0.44, 0.53, 0.49 and 0.58 ns for
+SRAM clock, ahead of the registers   0.44, 0.53, 0.49 and 0.58 ns for
                                      banks 0 to 3
 Grid                                 Metal5 straps 1.4 um and TopMetal1
                                      straps 2.2 um, both at 75.6 um, and
@@ -266,5 +267,6 @@ Setup and hold slack                 +0.075 ns and +0.030 ns
 The worst setup paths run from the ``snap_first`` pin to the status
 registers of the control unit at the north of the band, and the lane
 stages have at least 0.25 ns left. Each bank's clock buffer is tapped from
-the ungated clk net whose arrival gives the lead closest to 0.5 ns, so the
-leads differ by the step between taps.
+the ungated clk net whose arrival comes closest to 0.5 ns before the
+registers' mean arrival, so the four banks differ by the step between
+taps.

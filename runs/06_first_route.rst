@@ -14,14 +14,15 @@ Clock tree
 
 ``flow/hatysa_eq/clock.tcl`` builds the trees as in run 5 and taps the
 banks from the tree afterwards. The mean register arrival on ``clk`` is
-2.19 ns at the slow corner and the banks were tapped as follows:
+2.19 ns at the slow corner and the banks were tapped as follows (the
+script's lines, with their last field as it reads since):
 
 .. code-block:: text
 
-   u_bank_0.u_sram.u_macro tapped from delaynet_44_clk, 169 um away, arrival 1.603 ns, lead 0.584 ns
-   u_bank_1.u_sram.u_macro tapped from clknet_leaf_22_clk, 129 um away, arrival 1.718 ns, lead 0.470 ns
-   u_bank_2.u_sram.u_macro tapped from delaynet_52_clk, 299 um away, arrival 1.688 ns, lead 0.500 ns
-   u_bank_3.u_sram.u_macro tapped from delaynet_20_clk, 178 um away, arrival 1.668 ns, lead 0.520 ns
+   u_bank_0.u_sram.u_macro tapped from delaynet_44_clk, 169 um away, arrival 1.603 ns, ahead by 0.584 ns
+   u_bank_1.u_sram.u_macro tapped from clknet_leaf_22_clk, 129 um away, arrival 1.718 ns, ahead by 0.470 ns
+   u_bank_2.u_sram.u_macro tapped from delaynet_52_clk, 299 um away, arrival 1.688 ns, ahead by 0.500 ns
+   u_bank_3.u_sram.u_macro tapped from delaynet_20_clk, 178 um away, arrival 1.668 ns, ahead by 0.520 ns
 
 With placement parasitics after the tree and its repair
 (``reports/cts_banks.rpt``), the banks' worst input hold is +0.05 ns at

@@ -71,13 +71,13 @@ proc centre {box} {
 
 # Bank taps
 # Each bank gets a buffer beside its clock pin, fed from the ungated net
-# whose arrival leaves the bank about sram_clock_lead ahead of the mean
+# whose arrival leaves the bank about sram_clock_advance ahead of the mean
 # register arrival at the slow corner. Nets at the fanout limit are left
 # alone. report_wns brings the timing graph up to date first, because
 # get_property on an arrival crashes without it.
 report_wns
 set register_arrival [mean_clock_arrival clk slow]
-set target [expr {$register_arrival - $sram_clock_lead}]
+set target [expr {$register_arrival - $sram_clock_advance}]
 puts [format "clk mean register arrival %.3f ns, bank target %.3f ns" $register_arrival $target]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set candidates {}
@@ -140,7 +140,7 @@ foreach iterm $bank_clocks {
     }
     lassign $best net arrival distance
     [$tap findITerm A] connect $net
-    puts [format "%s tapped from %s, %.0f um away, arrival %.3f ns, lead %.3f ns" \
+    puts [format "%s tapped from %s, %.0f um away, arrival %.3f ns, ahead by %.3f ns" \
         [$bank getName] [$net getName] $distance $arrival [expr {$register_arrival - $arrival}]]
 }
 estimate_parasitics -placement

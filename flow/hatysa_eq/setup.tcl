@@ -56,7 +56,7 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
-set sram_clock_lead 0.5
+set sram_clock_advance 0.5
 set sram_clock_buffer sg13g2_buf_8
 set hold_margin 0.05
 set setup_margin 0.1

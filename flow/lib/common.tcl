@@ -1,4 +1,4 @@
-# Shared steps of the OpenROAD stages
+# Common steps of the OpenROAD stages
 source $::env(BLOCK_DIR)/setup.tcl
 set build $::env(OUT)
 set_thread_count $threads

@@ -71,7 +71,7 @@ Closed:
   the synthesized and routed netlists from four power-up states each, and
   from eight random power-up states on the RTL.
 - Flow to GDS with the designed floorplan, scan chains, clock tree with the
-  SRAM clock lead, power grid and routing, parasitics matched to
+  SRAM clock ahead of the registers, power grid and routing, parasitics matched to
   sign-off's corners, and an ECO stage on the routed database.
 - `make signoff`: the flow from a clean checkout, the sign-off command,
   and the project's own checks on the same database.
