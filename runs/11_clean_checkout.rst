@@ -49,3 +49,21 @@ bars passed, and so did every own check:
 working checkout judged it (runs/signoff_release.txt). The test command,
 ``.ci/run`` with an empty HOME, passed at the same commit in a fresh clone
 (8 steps, about 10 minutes).
+
+Run 12
+------
+
+Commit d7f1a39 renamed the SRAM clock setting (``sram_clock_lead`` to
+``sram_clock_advance``) and the field of the tap report, which changes the
+inputs of every stage's digest but no value. ``make signoff THREADS=4
+SIGNOFF_ARGS=--release`` in a fresh clone of that commit rebuilt every
+stage, and the final database again had the digest of runs 9 to 11
+(``2693689701e6d203...``):
+
+.. code-block:: text
+
+   u_bank_0.u_sram.u_macro tapped from delaynet_52_clk, 170 um away, arrival 1.887 ns, ahead by 0.442 ns
+   SIGNOFF PASS hatysa_eq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   idle / workload = 8.9% (at most 15%): PASS
+   masked8 / workload = 63.9% (at most 65%): PASS
+   make signoff: every part passed

@@ -23,6 +23,7 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 9   :doc:`10_closure`                GDS          +0.075     0          +0.030     0          0       752,974       +0.075 / +0.030
 10  :doc:`11_clean_checkout`         sign-off     +0.075     0          +0.030     0          0       752,974       +0.075 / +0.030
 11  :doc:`11_clean_checkout`         release      +0.075     0          +0.030     0          0       752,974       +0.075 / +0.030
+12  :doc:`11_clean_checkout`         release      +0.075     0          +0.030     0          0       752,974       +0.075 / +0.030
 === ================================ ============ ========== ========== ========== ========== ======= ============= ==================
 
 The floorplan and grid decisions that runs 2 to 4 share are in

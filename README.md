@@ -17,8 +17,10 @@ commit `fe43858` (run 10) ended in SIGNOFF PASS at `hatysa_eq`, and every
 one of the project's own checks passed on the same database. The release
 run, `signoff run signoff/hatysa_eq.toml --release`, passed all 30 of its
 checks on that database, with nothing open (runs/signoff_release.txt).
-A second clean `make signoff` with the release bars at commit `beec1d2`
-(run 11) rebuilt the same database and gave the same result. Release 1.0
+Clean `make signoff` runs with the release bars at commits `beec1d2`
+(run 11) and `d7f1a39` (run 12, after the last change to the flow's
+scripts) rebuilt the same database, of the same digest, and gave the same
+result. Release 1.0
 is described in doc/release.rst.
 
 RTL freeze holds from commit `fc7acd6`. The frozen outline is a die of
@@ -30,8 +32,9 @@ south. The flow takes these corners as constants.
 
 All figures are from run 10, built by `make signoff` from a clean checkout
 of commit `fe43858`, and its sign-off run, unless the source says
-otherwise. Later commits changed only documents, the view writers and
-readbacks, and the records in runs/.
+otherwise. Later commits changed documents, the view writers and
+readbacks, the records in runs/, and one setting's name in the flow, and
+run 12 rebuilt the same database after them.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
