@@ -4,7 +4,7 @@
 // edge 1, and the word is captured in the read register here at edge 2. A
 // write normally reaches the SRAM on the edge after the lane registers it. If
 // a read of this bank takes that edge, we park the write in the hold register
-// and issue it one edge later. Reads of one bank are at least two cycles
+// and send it one edge later. Reads of one bank are at least two cycles
 // apart and so are writes, so the edge after a conflict is always free.
 module hatysa_bank_port (
     input  logic        clk,

@@ -67,3 +67,9 @@ stage, and the final database again had the digest of runs 9 to 11
    idle / workload = 8.9% (at most 15%): PASS
    masked8 / workload = 63.9% (at most 65%): PASS
    make signoff: every part passed
+
+A later commit reworded one comment in the bank port's RTL. Synthesis of
+the changed RTL wrote a netlist of the same digest as runs 9 to 12
+(``39b897a1697e9de9...``), and every later stage reads only that
+netlist's content, so the layout is unchanged. The RTL freeze covers
+function, and this change has none.
