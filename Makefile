@@ -78,7 +78,7 @@ place: $(OUT)/place.odb
 
 $(OUT)/place.digest: $(OUT)/floorplan.odb FORCE
 	$(call digest,$< $(VIEW_DIR)/*.lib $(FLOW_LIB)/common.tcl $(FLOW_LIB)/place.tcl $(BLOCK_DIR)/setup.tcl \
-	    $(wildcard $(BLOCK_DIR)/scan.tcl) $(SDC) $(FUNC_SDC))
+	    $(wildcard $(BLOCK_DIR)/scan.tcl) $(wildcard $(BLOCK_DIR)/spares.tcl) $(SDC) $(FUNC_SDC))
 
 $(OUT)/place.odb: $(OUT)/place.digest
 	$(OPENROAD) -log $(OUT)/logs/place.log $(FLOW_LIB)/place.tcl
@@ -150,7 +150,7 @@ final-modes: $(OUT)/final.odb
 # Timing with the fill extracted as ground, which bounds the fill's effect
 # from above, since sign-off's extraction leaves the fill out. It reads the
 # databases of FLOW as they are and rebuilds nothing.
-.PHONY: fill-bound
+.PHONY: fill-bound fill-bound-fails
 fill-bound:
 	test -e $(FLOW)/fill.odb
 	OUT=$(FLOW) $(OPENROAD) -log $(FLOW)/logs/fill_bound.log $(FLOW_LIB)/fill_bound.tcl
@@ -159,6 +159,21 @@ fill-bound:
 	        $(FLOW_LIB)/mode_report.tcl || exit 1; \
 	done
 	cat $(FLOW)/reports/final_fill_bound_func.summary $(FLOW)/reports/final_fill_bound_shift.summary
+
+# A copy of the filled database without its fill shapes must stop the bound
+# before it extracts. The copy is kept in its own folder and never in FLOW.
+FILL_BOUND_CASE := build/fill_bound_case
+
+fill-bound-fails: | sram-libs
+	test -e $(FLOW)/fill.odb
+	@mkdir -p $(FILL_BOUND_CASE)
+	rm -f $(FILL_BOUND_CASE)/fill.odb $(FILL_BOUND_CASE)/fill_bound.spef
+	FLOW=$(FLOW) OUT=$(FILL_BOUND_CASE) $(OPENROAD) -log $(FILL_BOUND_CASE)/fill_removed.log tests/cases/fill_removed.tcl
+	if OUT=$(FILL_BOUND_CASE) $(OPENROAD) $(FLOW_LIB)/fill_bound.tcl > $(FILL_BOUND_CASE)/fill_bound.log 2>&1; then \
+	    echo "fill_bound.tcl passed a database without fill shapes"; exit 1; fi
+	grep 'no fill shapes in $(FILL_BOUND_CASE)/fill.odb' $(FILL_BOUND_CASE)/fill_bound.log
+	test ! -e $(FILL_BOUND_CASE)/fill_bound.spef
+	@echo "fill_bound.tcl refused the database without fill shapes"
 
 # Metal fill on Metal1 to Metal5, which the block's abstract obstructs, so the
 # chip's fill can't enter. The chip fills TopMetal1 and TopMetal2 itself, so the

@@ -7,19 +7,43 @@ BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p[1:].replace(" ", 
 VERILATOR_SIM = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
     --output-split-cfuncs 1000 -j $(THREADS)
 
-.PHONY: model-test bench lane-unit signoff-function
+.PHONY: model-test bench bench-fails lane-unit signoff-function
 
 # Reference model and its vectors
 model-test:
 	cd model && python3 -B -m unittest test_hatysa_model
 
 # Top-level bench on the RTL, each run as sign-off runs it
+# A run is named by its plusargs joined with commas. The verdict is the
+# bench's own BENCH PASS line, because Verilator ends the log with its own
+# report after it.
+BENCH_LOG_DIR ?= build/bench
+
 bench: build/bench/sim/Vhatysa_eq_tb
+	@mkdir -p $(BENCH_LOG_DIR)
+	failed=0; \
 	for run in $(BENCH_RUNS); do \
-	    build/bench/sim/Vhatysa_eq_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=7.27 > build/bench/$$run.log 2>&1; \
-	    tail -n 1 build/bench/$$run.log | grep -q '^BENCH PASS' || { echo "$$run: $$(tail -n 1 build/bench/$$run.log)"; exit 1; }; \
-	    echo "$$run: BENCH PASS"; \
-	done
+	    log=$(BENCH_LOG_DIR)/$$run.log; \
+	    build/bench/sim/Vhatysa_eq_tb +$$(echo $$run | sed 's/,/ /g') +period_ns=7.27 > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	        echo "$$run: BENCH PASS"; \
+	    else \
+	        echo "$$run: BENCH FAIL, exit $$status: $$(grep -m 1 '^error\|%Error' $$log)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# A workload run that its watchdog stops after 1 us must fail.
+BENCH_CASE_DIR ?= build/bench/cases
+
+bench-fails: build/bench/sim/Vhatysa_eq_tb
+	@mkdir -p $(BENCH_CASE_DIR)
+	if $(MAKE) --no-print-directory bench BENCH_RUNS=test=workload,+seed=1,+limit_us=1 BENCH_LOG_DIR=$(BENCH_CASE_DIR) \
+	    > $(BENCH_CASE_DIR)/bench.log 2>&1; then \
+	    echo "bench passed a run stopped by its watchdog"; exit 1; fi
+	grep '^test=workload,+seed=1,+limit_us=1: BENCH FAIL, exit 0: error at .*watchdog' $(BENCH_CASE_DIR)/bench.log
+	@echo "bench refused the run stopped by its watchdog"
 
 build/bench/sim/Vhatysa_eq_tb: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES)
 	@mkdir -p build/bench
