@@ -251,13 +251,18 @@ for {set index 0} {$index < 9} {incr index} {
         incr chained $length
     }
 }
+# Spare flops stay out of the chains until a change takes one
 set registers 0
+set spares 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    } else {
         incr registers
     }
 }
-puts "Scan: $chains chains, $chained of $registers registers"
+puts "Scan: $chains chains, $chained of $registers registers, $spares spare flops skipped"
 if {$chains != 9 || $chained != $registers} {
     fail "scan: $chains chains hold $chained of $registers scan registers"
 }

@@ -79,6 +79,47 @@ proc centre_of {items} {
     return [list $x $y]
 }
 
+# Clock slots for spare flops
+# Each cluster's flop 0 gets a free slot on a leaf of the ungated clk
+# registers, and its flop 1 a slot on a leaf of the gate that clocks most
+# registers near it. The cluster nearest the ring node's registers also gets
+# a slot on ring_clk for its last flop, one that has a third flop. A slot is a place in a leaf group
+# that no register takes, so that leaf holds at most seven registers, and its
+# buffer is sized for eight loads that reach the spare. The slot's leaf buffer
+# is kept on the spare flop as the property clock_slot.
+set slots [dict create]
+set slot_leaves [dict create]
+set spare_gates 0
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_c\d+)_flop_(\d+)$} [$inst getName] -> cluster index]} {
+        dict set clusters $cluster $index $inst
+    }
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_slot {net_name inst kind} {
+    global slots
+    lassign [inst_centre $inst] x y
+    dict lappend slots $net_name [list "SLOT:[$inst getName]:$kind" $x $y]
+}
+
+proc is_slot {item} {
+    return [string match SLOT:* [lindex $item 0]]
+}
+
+proc slot_items {net_name} {
+    global slots
+    if {[dict exists $slots $net_name]} {
+        return [dict get $slots $net_name]
+    }
+    return {}
+}
+
 proc add_buffer {name master x y} {
     global block db
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
@@ -95,11 +136,12 @@ proc add_buffer {name master x y} {
 # branch has at least two levels, so that a gate with a few registers
 # doesn't clock them a stage ahead of the rest.
 proc build_branch {driver_net prefix} {
-    global cts_cluster_size branch_leaf_buffer branch_buffer
+    global cts_cluster_size branch_leaf_buffer branch_buffer block
     set nodes [load_pins $driver_net]
     foreach node $nodes {
         [lindex $node 0] disconnect
     }
+    lappend nodes {*}[slot_items [$driver_net getName]]
     set level 0
     while {1} {
         incr level
@@ -111,7 +153,13 @@ proc build_branch {driver_net prefix} {
             set buffer [add_buffer ${prefix}_l${level}_$index $master $x $y]
             set net [[$buffer findITerm X] getNet]
             foreach member $group {
-                [lindex $member 0] connect $net
+                if {[is_slot $member]} {
+                    dict set ::slot_leaves [$net getName] $member
+                    lassign [split [lindex $member 0] :] - spare kind
+                    odb::dbStringProperty_create [$block findInst $spare] clock_slot [$buffer getName]
+                } else {
+                    [lindex $member 0] connect $net
+                }
             }
             lappend next [list [$buffer findITerm A] $x $y]
             incr index
@@ -133,15 +181,63 @@ proc build_branch {driver_net prefix} {
 set branch_reach [expr {$cts_cluster_size * $cts_cluster_size}]
 set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $clock_gate_master} {
-        lappend gates $inst
+    if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_gates
+        continue
+    }
+    lappend gates $inst
+}
+puts "clock gates: skipped $spare_gates spare gates"
+
+# Gated slots, on the gate with the most registers within slot_radius of
+# the cluster's flop 1, or failing that the gate of the nearest gated register
+set gate_registers {}
+foreach inst $gates {
+    foreach pin [load_pins [[$inst findITerm GCLK] getNet]] {
+        lappend gate_registers [list $inst {*}[lrange $pin 1 2]]
     }
 }
+dict for {cluster flops} $clusters {
+    set spare [dict get $flops 1]
+    lassign [inst_centre $spare] x y
+    set counts [dict create]
+    set nearest {}
+    foreach entry $gate_registers {
+        lassign $entry gate gx gy
+        set distance [expr {hypot($gx - $x, $gy - $y) / $dbu}]
+        if {$distance <= $slot_radius} {
+            dict incr counts $gate
+        }
+        if {![llength $nearest] || $distance < [lindex $nearest 1]} {
+            set nearest [list $gate $distance]
+        }
+    }
+    set chosen [lindex $nearest 0]
+    set most 0
+    dict for {gate count} $counts {
+        if {$count > $most} {
+            set chosen $gate
+            set most $count
+        }
+    }
+    add_slot [[[$chosen findITerm GCLK] getNet] getName] $spare gated
+    odb::dbStringProperty_create $spare clock_enable [$chosen getName]
+}
+
 set copies 0
 foreach inst $gates {
-    set pins [load_pins [[$inst findITerm GCLK] getNet]]
+    set gate_net [[$inst findITerm GCLK] getNet]
+    set pins [concat [load_pins $gate_net] [slot_items [$gate_net getName]]]
     if {[llength $pins] <= $branch_reach} continue
     set groups [bisect $pins $branch_reach]
+    set gate_slots {}
+    foreach item [lindex $groups 0] {
+        if {[is_slot $item]} {
+            lappend gate_slots $item
+        }
+    }
+    dict set slots [$gate_net getName] $gate_slots
     set part 0
     foreach group [lrange $groups 1 end] {
         incr part
@@ -149,10 +245,14 @@ foreach inst $gates {
         foreach pin {CLK GATE SCE} {
             [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
         }
-        set net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_$part"]
+        set net [odb::dbNet_create $block "[$gate_net getName]_$part"]
         $net setSigType CLOCK
         [$copy findITerm GCLK] connect $net
         foreach member $group {
+            if {[is_slot $member]} {
+                dict lappend slots [$net getName] $member
+                continue
+            }
             [lindex $member 0] disconnect
             [lindex $member 0] connect $net
         }
@@ -181,6 +281,34 @@ puts "built $gate_index gated branches, levels below the gate: $branch_levels"
 # registers each, so that their branches have as many stages as a gated
 # one. The stand-ins join the trunk once it is built, because the tree
 # builder leaves alone a clock net that already carries a buffer.
+# Ring slot: the last flop of the cluster nearest the ring node's registers,
+# one that has a third flop, gets a slot on ring_clk
+set ring_x 0.0
+set ring_y 0.0
+set ring_count 0
+foreach iterm [[[$block findBTerm ring_clk] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    set ring_x [expr {$ring_x + $x}]
+    set ring_y [expr {$ring_y + $y}]
+    incr ring_count
+}
+set ring_x [expr {$ring_x / $ring_count}]
+set ring_y [expr {$ring_y / $ring_count}]
+set ring_cluster {}
+dict for {cluster flops} $clusters {
+    if {[dict size $flops] < 3} continue
+    lassign [inst_centre [dict get $flops 0]] x y
+    set distance [expr {hypot($x - $ring_x, $y - $ring_y)}]
+    if {![llength $ring_cluster] || $distance < [lindex $ring_cluster 1]} {
+        set ring_cluster [list $cluster $distance]
+    }
+}
+set ring_flops [dict get $clusters [lindex $ring_cluster 0]]
+set ring_spare [dict get $ring_flops [lindex [lsort -integer [dict keys $ring_flops]] end]]
+add_slot ring_clk $ring_spare ring
+odb::dbStringProperty_create $ring_spare clock_enable ring_clk
+
 set stand_ins {}
 foreach port {clk ring_clk} {
     set net [[$block findBTerm $port] getNet]
@@ -191,12 +319,18 @@ foreach port {clk ring_clk} {
         lappend registers [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
     }
     if {![llength $registers]} continue
+    set register_count [llength $registers]
+    lappend registers {*}[slot_items $port]
     set part 0
     foreach group [bisect $registers $branch_reach] {
         lassign [centre_of $group] x y
         set stand_in [add_buffer ${port}_ungated_$part $branch_buffer $x $y]
         set stand_in_net [[$stand_in findITerm X] getNet]
         foreach register $group {
+            if {[is_slot $register]} {
+                dict lappend slots [$stand_in_net getName] $register
+                continue
+            }
             [lindex $register 0] disconnect
             [lindex $register 0] connect $stand_in_net
         }
@@ -204,7 +338,9 @@ foreach port {clk ring_clk} {
         lassign [$root getLocation] x y
         $stand_in setLocation [expr {$x - 5 * 480}] $y
         lappend stand_ins [list $port $stand_in]
-        puts "$port: [llength $group] ungated registers, $levels levels below stand-in $part"
+        set group_slots [llength [lsearch -all -glob [lmap item $group {lindex $item 0}] SLOT:*]]
+        puts "$port: [expr {[llength $group] - $group_slots}] ungated registers and $group_slots slots,\
+            $levels levels below stand-in $part"
         incr part
     }
 }
@@ -214,6 +350,7 @@ detailed_placement
 # Gates and stand-ins beside their legal root buffers
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} continue
     if {$master eq $clock_gate_master} {
         set output [[$inst findITerm GCLK] getNet]
     } elseif {[regexp {^(clk|ring_clk)_ungated_\d+$} [$inst getName]]} {
@@ -226,6 +363,27 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$x - 5 * 480}] $y
 }
 detailed_placement
+
+# Spare gates on the trunk
+# While the trunk is built, each cluster's spare clock gate is one of its
+# sinks, so that a trunk net within reach of the cluster is sized and placed
+# for one more gate. The spare gate goes back to its tie at the end, and that
+# net keeps the free load for a change that needs a new enable or a
+# free-running register. The tree builder stops on a dont_touch sink, so the
+# flag is lifted meanwhile.
+set spare_gate_ties {}
+foreach inst [$block getInsts] {
+    if {![string match spare_c*_clock_gate_* [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set tie_net [$iterm getNet]
+    lappend spare_gate_ties [list $inst $tie_net]
+    $inst setDoNotTouch 0
+    $tie_net setDoNotTouch 0
+    $iterm disconnect
+    $tie_net setDoNotTouch 1
+    $iterm connect [[$block findBTerm clk] getNet]
+}
+puts "spare gates on the clk trunk: [llength $spare_gate_ties]"
 
 # Trunk to the gates and stand-ins
 clock_tree_synthesis -clk_nets "clk ring_clk" -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -324,6 +482,15 @@ proc net_load {net} {
     set ys {}
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+    }
+    # A slot counts as one more register pin at the spare flop
+    if {[dict exists $::slot_leaves [$net getName]]} {
+        set loads [expr {[llength $xs] - 1}]
+        set pins [expr {$pins * ($loads + 1) / double($loads)}]
+        set spare [lindex [split [lindex [dict get $::slot_leaves [$net getName]] 0] :] 1]
+        lassign [inst_centre [[ord::get_db_block] findInst $spare]] x y
         lappend xs $x
         lappend ys $y
     }
@@ -508,5 +675,35 @@ foreach iterm $bank_clocks {
     [$tap findITerm A] connect $net
     puts [format "%s tapped from %s, %.0f um away, arrival %.3f ns, ahead by %.3f ns" \
         [$bank getName] [$net getName] $distance $arrival [expr {$register_arrival - $arrival}]]
+}
+estimate_parasitics -placement
+
+# Spare gates back on their ties
+# A trunk buffer left with no load gives way to its input net, which then
+# holds the free load.
+foreach entry $spare_gate_ties {
+    lassign $entry inst tie_net
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    $iterm disconnect
+    $tie_net setDoNotTouch 0
+    $iterm connect $tie_net
+    $tie_net setDoNotTouch 1
+    $inst setDoNotTouch 1
+    while {[load_count $net] == 0} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match clkbuf_* [$driver getName]]} {
+            error "trunk net [$net getName] of [$inst getName] is driven by [$driver getName]"
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+    set driver [$net getFirstOutput]
+    set slot [expr {$driver eq "NULL" ? "clk" : [[$driver getInst] getName]}]
+    odb::dbStringProperty_create $inst clock_slot $slot
+    odb::dbStringProperty_create $inst clock_enable clk
+    puts "[$inst getName]: free load on [$net getName], [load_count $net] loads"
 }
 estimate_parasitics -placement

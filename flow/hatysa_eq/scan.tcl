@@ -30,11 +30,18 @@ proc clock_root {inst} {
 }
 
 # Scan registers by clock
+# Spare flops have no clock and stay out of the chains.
 set registers [dict create]
+set spares_skipped 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares_skipped
+        continue
+    }
     dict lappend registers [clock_root $inst] $inst
 }
+puts "Scan: skipped $spares_skipped spare flops"
 
 proc centre {inst} {
     set box [$inst getBBox]

@@ -49,6 +49,35 @@ set place_density 0.60
 # banks among them.
 set max_wire_length 800
 
+# Spare cells
+# A grid of 9 by 6 tiles over the registers keeps every register within about
+# 125 um of a cluster's centre. Each cluster has two flops and one more for
+# each 100 registers of its tile, and the same logic mix. The kinds and their
+# counts are derived in the plan.
+set spare_grid {9 6}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_flops_base 2
+set spare_registers_per_flop 100
+set spare_mix {
+    nand2 sg13g2_nand2_1 2
+    nor2 sg13g2_nor2_1 2
+    and2 sg13g2_and2_1 1
+    or2 sg13g2_or2_1 1
+    xor2 sg13g2_xor2_1 1
+    xnor2 sg13g2_xnor2_1 2
+    mux2 sg13g2_mux2_1 2
+    aoi21 sg13g2_a21oi_1 1
+    oai21 sg13g2_o21ai_1 1
+    inv sg13g2_inv_1 2
+    buffer sg13g2_buf_8 1
+    clock_gate sg13g2_slgcp_1 1
+    tiehi sg13g2_tiehi 1
+    diode sg13g2_antennanp 2
+}
+set spare_tie_loads 7
+set spare_row_width 40.0
+set slot_radius 100.0
+
 # Clock tree
 # Each clock gate gets its own branch, built by the block's clock script:
 # leaves of at most eight registers (Liberty's fanout limit holds on clock

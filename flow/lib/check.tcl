@@ -22,11 +22,34 @@ foreach line [split $sdc_log "\n"] {
 }
 tee -quiet -variable setup_log "check_setup -verbose -unconstrained_endpoints -no_clock \
     -no_output_delay -multiple_clock -generated_clocks -loops"
-set setup_log [string trim $setup_log]
-if {$setup_log ne ""} {
-    foreach line [lrange [split $setup_log "\n"] 0 20] {
-        fail "$sdc: check_setup: $line"
+# Spare flops have no clock. Their pins are left out of each warning's list
+# and counted, and a warning that lists only spares is dropped.
+set spare_lines 0
+set setup_lines {}
+set header ""
+set items {}
+set dropped 0
+foreach line [concat [split [string trim $setup_log] "\n"] [list "end"]] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\s} $line]} {
+        if {[regexp {^\s*spare_\S+} $line]} {
+            incr spare_lines
+            incr dropped
+        } else {
+            lappend items $line
+        }
+        continue
     }
+    if {$header ne "" && ([llength $items] || !$dropped)} {
+        lappend setup_lines $header {*}$items
+    }
+    set header $line
+    set items {}
+    set dropped 0
+}
+puts "check_setup: skipped $spare_lines pins of spare cells"
+foreach line [lrange $setup_lines 0 20] {
+    fail "$sdc: check_setup: $line"
 }
 
 # Macros placed, fixed, inside the core, on the grid and apart

@@ -3,6 +3,10 @@ source $::env(BLOCK_DIR)/setup.tcl
 set build $::env(OUT)
 set_thread_count $threads
 
+# global_connect warns for each dont_touch spare cell, whose supplies were
+# connected when it was made.
+suppress_message ODB 383
+
 proc read_views {} {
     global tech_lef cell_lef macro_lefs corner_libs
     read_lef $tech_lef

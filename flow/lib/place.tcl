@@ -20,6 +20,13 @@ repair_design -max_wire_length $max_wire_length -slew_margin 20 -cap_margin 20
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tiehi/L_HI]
 
+# Spare cells, after tie repair so that they keep their own ties
+set spares_seen [llength [get_cells -quiet spare_*]]
+puts "tie repair: $spares_seen spare cells present, none skipped"
+if {[file exists $::env(BLOCK_DIR)/spares.tcl]} {
+    source $::env(BLOCK_DIR)/spares.tcl
+}
+
 # Legal placement
 set_placement_padding -global -left 0 -right 0
 detailed_placement
