@@ -53,7 +53,8 @@ puts [format "Spine %.1f um wide" $spine_width]
 # Ring node at the north end of the spine
 # Its registers are held in the spine under the ring pins, so that ring_clk
 # gets a small tree of its own. Left free, the placer pulls them up to 700 um
-# west towards the control unit. Other cells may share the region.
+# west towards the control unit. The legalizer keeps every other cell out of
+# the region, so a cell that must sit there joins its group.
 set ring_region [odb::dbRegion_create $block ring_node]
 $ring_region setRegionType INCLUSIVE
 odb::dbBox_create $ring_region \

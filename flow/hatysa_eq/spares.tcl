@@ -143,6 +143,22 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
         incr tie_index
     }
 
+    # A cluster whose centre lies in a placement region joins the region's
+    # group, because the legalizer keeps every other cell out of a region.
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            if {$centre_x < [$box xMin] || $centre_x > [$box xMax] ||
+                $centre_y < [$box yMin] || $centre_y > [$box yMax]} continue
+            foreach inst $instances {
+                $group addInst $inst
+            }
+            puts "$name joins the region [$region getName]"
+            break
+        }
+    }
+
     # Repair and resizing leave the spares alone. Flops stay free of
     # dont_touch, because the tree builder stops on one. Supplies are
     # connected first, since global_connect skips a dont_touch cell.
