@@ -100,6 +100,10 @@ def clock_port(flop, instances, drivers):
 def trace_chains(instances):
     drivers = driver_map(instances)
     flops = [name for name, (master, _) in instances.items() if SCAN_FLOP.fullmatch(master)]
+    # Spare flops have their scan pins tied and stay off the chains.
+    spares = [name for name in flops if name.startswith("spare_")]
+    flops = [name for name in flops if not name.startswith("spare_")]
+    print(f"skipped {len(spares)} spare flops")
 
     # Predecessor of every scan flop
     successors = {}

@@ -1,0 +1,351 @@
+# Metal-only ECO on the routed, filled database of a base run
+source $::env(FLOW_LIB)/common.tcl
+set base $::env(ECO_BASE)
+set patch $::env(ECO_PATCH)
+file mkdir $build/reports
+
+read_views
+read_db $base/fill.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_parasitics
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Masters and places
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict incr places [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $places
+}
+
+proc describe_place {key} {
+    global dbu
+    lassign $key x y orient master
+    return [format "%s at (%.2f, %.2f) %s" $master [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient]
+}
+
+proc check_places {step} {
+    global places_before count_before block
+    set places [cell_places]
+    set count [llength [$block getInsts]]
+    set differences {}
+    dict for {key number} $places_before {
+        set now [expr {[dict exists $places $key] ? [dict get $places $key] : 0}]
+        if {$now < $number} {
+            lappend differences "[describe_place $key] removed"
+        }
+    }
+    dict for {key number} $places {
+        set before [expr {[dict exists $places_before $key] ? [dict get $places_before $key] : 0}]
+        if {$number > $before} {
+            lappend differences "[describe_place $key] added"
+        }
+    }
+    if {$count != $count_before || [llength $differences]} {
+        error "ECO FAIL: masters and places differ from the base after $step:\
+            $count instances against $count_before, [llength $differences] places changed: [join [lrange $differences 0 9] {; }]"
+    }
+    puts "ECO: $count instances, every master and place as in the base, after $step"
+}
+
+set places_before [cell_places]
+set count_before [llength [$block getInsts]]
+
+# Patch commands
+# Each prints one line to the log and to patch.rpt, and stops the session
+# on a misuse. Nets whose pins change are routed again.
+set patch_report [open $build/reports/patch.rpt w]
+set touched_nets {}
+
+proc note {line} {
+    global patch_report
+    puts "ECO patch: $line"
+    puts $patch_report $line
+    flush $patch_report
+}
+
+proc misuse {command message} {
+    error "ECO FAIL: $command: $message"
+}
+
+proc find_inst {command name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        misuse $command "no instance $name"
+    }
+    return $inst
+}
+
+proc find_pin {command name} {
+    if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+        misuse $command "$name is not INSTANCE/PIN"
+    }
+    set inst [find_inst $command $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        misuse $command "[[$inst getMaster] getName] has no pin $pin_name"
+    }
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        misuse $command "$name is a supply pin"
+    }
+    if {[$inst isDoNotTouch]} {
+        misuse $command "$inst_name is dont_touch (eco_use it first)"
+    }
+    return $iterm
+}
+
+proc pin_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc touch {net} {
+    global touched_nets
+    if {[$net getName] ni $touched_nets} {
+        lappend touched_nets [$net getName]
+    }
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# The spares' tie nets are dont_touch, which the database enforces on a
+# disconnect, so the mark is lifted around each change and put back.
+proc connect_pin {iterm net} {
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+    touch $net
+}
+
+proc disconnect_pin {iterm} {
+    set net [$iterm getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $net setDoNotTouch $held
+    touch $net
+    return $net
+}
+
+proc is_tie_net {net} {
+    return [regexp {^spare_c\d+_tielo_\d+_net$} [$net getName]]
+}
+
+proc eco_use {spare} {
+    if {![string match spare_* $spare]} {
+        misuse eco_use "$spare is not a spare cell"
+    }
+    set inst [find_inst eco_use $spare]
+    $inst setDoNotTouch 0
+    note "use $spare ([[$inst getMaster] getName])"
+}
+
+proc eco_cut {pin} {
+    set iterm [find_pin eco_cut $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![is_tie_net $net]} {
+        misuse eco_cut "$pin is not on a spare tie net"
+    }
+    disconnect_pin $iterm
+    note "cut $pin from [$net getName], [load_count $net] loads left"
+}
+
+proc eco_move {from to} {
+    set source [find_pin eco_move $from]
+    set target [find_pin eco_move $to]
+    set net [$source getNet]
+    if {$net eq "NULL"} {
+        misuse eco_move "$from is open"
+    }
+    if {[$target getNet] ne "NULL"} {
+        misuse eco_move "$to is on [[$target getNet] getName], not open"
+    }
+    set direction [[$source getMTerm] getIoType]
+    if {$direction ne [[$target getMTerm] getIoType]} {
+        misuse eco_move "$from is $direction and $to is [[$target getMTerm] getIoType]"
+    }
+    if {[is_tie_net $net]} {
+        misuse eco_move "$from is on the tie net [$net getName] (eco_cut and eco_tie it)"
+    }
+    disconnect_pin $source
+    connect_pin $target $net
+    note "move [$net getName]: connect $to, remove $from"
+}
+
+# A tie may take one load more than the clusters give it.
+set tie_load_limit 8
+
+proc eco_tie {pin tie} {
+    global tie_low tie_high tie_load_limit
+    set iterm [find_pin eco_tie $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        misuse eco_tie "$pin is on [[$iterm getNet] getName], not open"
+    }
+    if {![$iterm isInputSignal]} {
+        misuse eco_tie "$pin is not an input"
+    }
+    if {![string match spare_* $tie]} {
+        misuse eco_tie "$tie is not a spare cell"
+    }
+    set inst [find_inst eco_tie $tie]
+    set master [[$inst getMaster] getName]
+    if {$master eq [lindex $tie_low 0]} {
+        set output [$inst findITerm [lindex $tie_low 1]]
+    } elseif {$master eq [lindex $tie_high 0]} {
+        set output [$inst findITerm [lindex $tie_high 1]]
+    } else {
+        misuse eco_tie "$tie is a $master, not a tie cell"
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        if {[$inst isDoNotTouch]} {
+            misuse eco_tie "$tie has no output net and is dont_touch (eco_use it first)"
+        }
+        set net [odb::dbNet_create [ord::get_db_block] ${tie}_net]
+        $output connect $net
+    }
+    if {[load_count $net] >= $tie_load_limit} {
+        misuse eco_tie "[$net getName] already has [load_count $net] loads"
+    }
+    connect_pin $iterm $net
+    note "tie $pin to [$net getName], [load_count $net] loads"
+}
+
+proc eco_diode {pin diode} {
+    set iterm [find_pin eco_diode $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        misuse eco_diode "$pin is open"
+    }
+    if {![string match spare_* $diode]} {
+        misuse eco_diode "$diode is not a spare cell"
+    }
+    set anode [find_pin eco_diode $diode/A]
+    if {[[[$anode getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        misuse eco_diode "$diode is not a diode"
+    }
+    if {[$anode getNet] ne "NULL"} {
+        misuse eco_diode "$diode/A is on [[$anode getNet] getName], not open"
+    }
+    connect_pin $anode $net
+    note "diode $diode on [$net getName] at $pin"
+}
+
+proc eco_rename {name new_name} {
+    set inst [find_inst eco_rename $name]
+    if {[[ord::get_db_block] findInst $new_name] ne "NULL"} {
+        misuse eco_rename "$new_name is taken"
+    }
+    $inst rename $new_name
+    # A retired cell is a spare again, and keeps out of repair as the others
+    # do. Flops stay free of dont_touch, as in the base.
+    set retired [expr {[string match spare_* $new_name] && [[$inst getMaster] findMTerm SCD] eq "NULL"}]
+    if {$retired} {
+        $inst setDoNotTouch 1
+    }
+    note "rename $name to $new_name[expr {$retired ? ", dont_touch" : ""}]"
+}
+
+# Incremental routing is opened ahead of the patch, because the global
+# router's callbacks note changed pins only while it is open.
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+global_route -start_incremental
+
+note "patch $patch on $base/fill.odb"
+source $patch
+close $patch_report
+check_places patch
+
+# Fill out, then new wires for the nets whose pins changed
+set fill_layers [dict create]
+foreach fill [$block getFills] {
+    dict incr fill_layers [[$fill getTechLayer] getName]
+    odb::dbFill_destroy $fill
+}
+puts "ECO: removed the base's fill, shapes by layer: $fill_layers"
+
+set unrouted {}
+foreach name $touched_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted $net
+    }
+}
+puts "ECO: routing [llength $unrouted] of [llength $touched_nets] touched nets again"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+set_thread_count $route_threads
+detailed_route -output_drc $build/reports/eco_drc.rpt -output_maze $build/reports/eco_maze.log -verbose 1
+set_thread_count $threads
+
+# Router violations, opens and antennas
+set violations [detailed_route_num_drvs]
+if {$violations} {
+    error "ECO FAIL: $violations router violations, listed in $build/reports/eco_drc.rpt"
+}
+set opens {}
+foreach net $unrouted {
+    if {[$net getWire] eq "NULL"} {
+        lappend opens [$net getName]
+    }
+}
+if {[llength $opens]} {
+    error "ECO FAIL: nets without wires after routing: $opens"
+}
+
+# A diode or a change of the patch mends an antenna. repair_antennas
+# would add cells.
+if {[check_antennas -report_file $build/reports/eco_antennas.rpt]} {
+    set file [open $build/reports/eco_antennas.rpt]
+    set nets {}
+    set net {}
+    foreach line [split [read $file] \n] {
+        regexp {^Net:\s+(\S+)} $line -> net
+        if {[string match *VIOLATED* $line] && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    close $file
+    error "ECO FAIL: antenna violations on nets: $nets"
+}
+check_places routing
+
+# Routed database without fill, then the fill with the base's rules
+save_stage final
+
+set rules $::env(FILL_RULES)
+density_fill -rules $rules -area $core_area
+set refilled [dict create]
+foreach fill [$block getFills] {
+    dict incr refilled [[$fill getTechLayer] getName]
+}
+dict for {layer count} $fill_layers {
+    if {![dict exists $refilled $layer]} {
+        error "ECO FAIL: no fill on $layer from $rules, where the base had $count shapes"
+    }
+}
+puts "ECO: new fill, shapes by layer: [lsort -stride 2 $refilled]"
+save_stage fill
+write_def $build/fill.def
+
+# OpenRCX leaves the fill out, so this extraction is that of final.odb.
+extract_corners final
+report_stage final
