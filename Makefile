@@ -276,6 +276,9 @@ include picture.mk
 include views.mk
 include ir.mk
 include account.mk
+include spares.mk
+include density.mk
+include eco.mk
 
 ci: model-test lane-unit four-state four-state-fails bench-random bench-random-fails signoff-function ci-flow
 

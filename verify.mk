@@ -159,7 +159,8 @@ bench-random-fails:
 # and the project's own checks on the routed netlist. It takes hours.
 # Every part runs, and the target fails at the end if any part failed.
 SIGNOFF_PARTS := signoff-full check-floorplan-final scan-shift four-state power-ratio ir-feeds ir-feeds-fails fill-fails \
-    bench-random
+    fill-bound fill-bound-fails density-windows density-windows-fails spare-report spare-report-fails \
+    bench-random eco-fails eco-signoffs eco-records
 
 .PHONY: signoff
 signoff: $(OUT)/final.gds
