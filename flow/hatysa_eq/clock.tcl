@@ -27,19 +27,33 @@ proc load_pins {net} {
     return $pins
 }
 
-# Balanced groups of at most size pins, split along the longer side
-proc bisect {items size} {
+# Balanced groups of at most size pins, split along the longer side, and
+# also split while the group's box is wider than span (in DBU) when a span
+# is given
+proc bisect {items size {span 0}} {
     set count [llength $items]
-    if {$count <= $size} {
-        return [list $items]
-    }
     set xs [lsort -integer [lmap item $items {lindex $item 1}]]
     set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+    set width [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+    if {$count <= $size && ($span == 0 || $width <= $span || $count == 1)} {
+        return [list $items]
+    }
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
     set sorted [lsort -integer -index $axis $items]
-    set groups [expr {($count + $size - 1) / $size}]
-    set cut [expr {int(round($count * ($groups / 2) / double($groups)))}]
-    return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $size] [bisect [lrange $sorted $cut end] $size]]
+    if {$count <= $size} {
+        # A slot never makes a leaf of its own
+        set cut [expr {$count / 2}]
+        foreach half [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+            if {[llength [lsearch -all -inline -not -glob [lmap item $half {lindex $item 0}] SLOT:*]] == 0} {
+                return [list $items]
+            }
+        }
+    } else {
+        set groups [expr {($count + $size - 1) / $size}]
+        set cut [expr {int(round($count * ($groups / 2) / double($groups)))}]
+    }
+    return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+        [bisect [lrange $sorted $cut end] $size $span]]
 }
 
 # Where a buffer for a group goes: the group's centre, or, where that falls
@@ -135,8 +149,8 @@ proc add_buffer {name master x y} {
 # eight buffers, up to a single root buffer that the driver feeds. Every
 # branch has at least two levels, so that a gate with a few registers
 # doesn't clock them a stage ahead of the rest.
-proc build_branch {driver_net prefix} {
-    global cts_cluster_size branch_leaf_buffer branch_buffer block
+proc build_branch {driver_net prefix {leaf_span 0}} {
+    global cts_cluster_size branch_leaf_buffer branch_buffer block dbu
     set nodes [load_pins $driver_net]
     foreach node $nodes {
         [lindex $node 0] disconnect
@@ -148,7 +162,8 @@ proc build_branch {driver_net prefix} {
         set next {}
         set index 0
         set master [expr {$level == 1 ? $branch_leaf_buffer : $branch_buffer}]
-        foreach group [bisect $nodes $cts_cluster_size] {
+        set span [expr {$level == 1 ? int($leaf_span * $dbu) : 0}]
+        foreach group [bisect $nodes $cts_cluster_size $span] {
             lassign [centre_of $group] x y
             set buffer [add_buffer ${prefix}_l${level}_$index $master $x $y]
             set net [[$buffer findITerm X] getNet]
@@ -279,7 +294,9 @@ puts "built $gate_index gated branches, levels below the gate: $branch_levels"
 # Ungated registers
 # They hang from buffers that stand where a gate would, at most 64
 # registers each, so that their branches have as many stages as a gated
-# one. The stand-ins join the trunk once it is built, because the tree
+# one. They are scattered over the block, so their leaves are also held to
+# branch_leaf_span across, and a stand-in takes no more registers than
+# eight such leaves hold, which keeps its branch at two levels. The stand-ins join the trunk once it is built, because the tree
 # builder leaves alone a clock net that already carries a buffer.
 # Ring slot: the last flop of the cluster nearest the ring node's registers,
 # one that has a third flop, gets a slot on ring_clk
@@ -309,6 +326,23 @@ set ring_spare [dict get $ring_flops [lindex [lsort -integer [dict keys $ring_fl
 add_slot ring_clk $ring_spare ring
 odb::dbStringProperty_create $ring_spare clock_enable ring_clk
 
+proc stand_in_groups {items} {
+    global cts_cluster_size branch_reach branch_leaf_span dbu
+    set groups {}
+    foreach group [bisect $items $branch_reach] {
+        set leaves [bisect $group $cts_cluster_size [expr {int($branch_leaf_span * $dbu)}]]
+        if {[llength $leaves] <= $cts_cluster_size} {
+            lappend groups $group
+        } else {
+            set half [expr {([llength $group] + 1) / 2}]
+            foreach part [bisect $group $half] {
+                lappend groups {*}[stand_in_groups $part]
+            }
+        }
+    }
+    return $groups
+}
+
 set stand_ins {}
 foreach port {clk ring_clk} {
     set net [[$block findBTerm $port] getNet]
@@ -322,7 +356,7 @@ foreach port {clk ring_clk} {
     set register_count [llength $registers]
     lappend registers {*}[slot_items $port]
     set part 0
-    foreach group [bisect $registers $branch_reach] {
+    foreach group [stand_in_groups $registers] {
         lassign [centre_of $group] x y
         set stand_in [add_buffer ${port}_ungated_$part $branch_buffer $x $y]
         set stand_in_net [[$stand_in findITerm X] getNet]
@@ -334,7 +368,7 @@ foreach port {clk ring_clk} {
             [lindex $register 0] disconnect
             [lindex $register 0] connect $stand_in_net
         }
-        lassign [build_branch $stand_in_net ${port}_ungated_${part}] root levels
+        lassign [build_branch $stand_in_net ${port}_ungated_${part} $branch_leaf_span] root levels
         lassign [$root getLocation] x y
         $stand_in setLocation [expr {$x - 5 * 480}] $y
         lappend stand_ins [list $port $stand_in]
@@ -679,8 +713,9 @@ foreach iterm $bank_clocks {
 estimate_parasitics -placement
 
 # Spare gates back on their ties
-# A trunk buffer left with no load gives way to its input net, which then
-# holds the free load.
+# Trunk buffers left with no load give way to their input nets, and a slot
+# that was on such a net moves up to the net that now holds the free load.
+set released {}
 foreach entry $spare_gate_ties {
     lassign $entry inst tie_net
     set iterm [$inst findITerm CLK]
@@ -690,18 +725,39 @@ foreach entry $spare_gate_ties {
     $iterm connect $tie_net
     $tie_net setDoNotTouch 1
     $inst setDoNotTouch 1
-    while {[load_count $net] == 0} {
-        set driver [[$net getFirstOutput] getInst]
-        if {![string match clkbuf_* [$driver getName]]} {
-            error "trunk net [$net getName] of [$inst getName] is driven by [$driver getName]"
-        }
-        set input [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
+    lappend released [list $inst [$net getName]]
+}
+
+set replaced [dict create]
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {[load_count $net] > 0} continue
+        dict set replaced [$net getName] [[[$inst findITerm A] getNet] getName]
+        odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
-        set net $input
+        incr removed
     }
+}
+
+# The slot's trunk buffer has a single load at times, which setup repair
+# would take out, so it is kept as it is.
+foreach entry $released {
+    lassign $entry inst name
+    while {[dict exists $replaced $name]} {
+        set name [dict get $replaced $name]
+    }
+    set net [$block findNet $name]
     set driver [$net getFirstOutput]
-    set slot [expr {$driver eq "NULL" ? "clk" : [[$driver getInst] getName]}]
+    if {$driver eq "NULL"} {
+        set slot clk
+    } else {
+        set slot [[$driver getInst] getName]
+        [$driver getInst] setDoNotTouch 1
+    }
     odb::dbStringProperty_create $inst clock_slot $slot
     odb::dbStringProperty_create $inst clock_enable clk
     puts "[$inst getName]: free load on [$net getName], [load_count $net] loads"

@@ -95,6 +95,10 @@ set clock_layers {Metal3 Metal5}
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
+# An ungated leaf wider than this is split even under eight registers,
+# because the scattered ungated registers otherwise share leaves up to
+# 800 um wide.
+set branch_leaf_span 200.0
 set cts_cluster_diameter 150
 set cts_buffer_distance 300
 set sram_clock_advance 0.5
