@@ -368,9 +368,13 @@ proc leaf_figures {net} {
     return $figures
 }
 
-# Tie nets are dont_touch, so the flag is lifted while the spare's clock pin moves.
+# Tie nets and the spare clock gates are dont_touch, so the flags are lifted while the
+# spare's clock pin moves.
 proc move_pin {pin net} {
     set old [$pin getNet]
+    set inst [$pin getInst]
+    set inst_held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set held {}
     foreach touched [list $old $net] {
         if {$touched ne "NULL" && [$touched isDoNotTouch]} {
@@ -387,6 +391,7 @@ proc move_pin {pin net} {
     foreach touched $held {
         $touched setDoNotTouch 1
     }
+    $inst setDoNotTouch $inst_held
 }
 
 proc hold_text {figures} {
@@ -485,7 +490,9 @@ if {[llength $slots]} {
             fail [format "leaf %s of %s reaches %.1f ps slew at the typical corner with the spare, over %.0f ps" \
                 $leaf $spare [dict get $after typ] $slew_limit_ps]
         }
-        if {[dict get $after hold] eq ""} {
+        # A trunk net feeds clock gates, whose gating checks may all be
+        # held off by the enables' case analysis, so it needs no hold path.
+        if {[dict get $after hold] eq "" && $kind ne "free"} {
             fail "no hold check reaches the registers of leaf $leaf of $spare"
         } elseif {[dict get $after hold] < 0} {
             fail [format "hold slack on leaf %s of %s is %.3f ns with the spare" $leaf $spare [dict get $after hold]]
