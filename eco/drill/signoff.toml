@@ -35,6 +35,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Each swap renames two cells, which sign-off counts as moved.
+[[goal]]
+figure = "cells_moved"
+min = 4
+max = 4
+
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0
