@@ -107,3 +107,47 @@ Not taken as findings and settled in the specification instead: the ring's
 frame format, the reset lengths, and the memory test of the SRAMs, whose
 BIST pins are tied inactive. The clock plan keeps the registers on port
 paths within 500 ps of the mean clock arrival.
+
+Spare cells and ECO review
+--------------------------
+
+The plan for the spare cells and the metal-only ECO path was read against
+the requirements before the work began. Five faults were found that would
+stop the ECO stage or the drill, or pass it on a false result. The review
+numbered them S1 to S5, which this table calls E1 to E5, because the second
+review's findings already use those numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO's antenna repair, or any repair command, adds or moves a cell, so sign-off's ``base_layers`` fails after a long run.
+     - high
+     - The ECO engine runs no repair, mends antennas with spare diodes, and compares every master and place with the base before it saves, stopping on any difference.
+     - ``make eco-fails`` (a patch that adds a cell stops before anything is saved)
+   * - E2
+     - The moved register's name decides both the frozen figures and the pairing in the equivalence checks, so a drill that renames the wrong cell passes one and fails the other, or passes on counts that nobody can explain.
+     - high
+     - The flop that takes the register keeps its name and the old flop takes the spare's former name. The drill's record lists each rename against cells_added, cells_removed and cells_moved.
+     - the drill's record in runs/
+   * - E3
+     - The clock, scan, floorplan and flow check scripts pick cells by master and take spares for live cells: a branch for a spare clock gate with no load, a scan chain through tied flops, a floorplan check that counts spare flops against the chains, and unclocked-pin warnings.
+     - high
+     - Each script skips ``spare_*`` by name and prints how many it skipped; the floorplan check still requires every other scan register on a chain.
+     - the base's flow logs (cts, place, check and floorplan check logs) in the release run's record
+   * - E4
+     - A spare flop has no clock: every leaf near it is full at eight loads, or taking one breaks the clock transition or its neighbours' hold, and the clock power it costs is not counted against the eight-masked margin.
+     - high
+     - Clock slots kept by the clock script (a leaf of the local gate with at most seven registers, a free trunk load for each spare clock gate, one ring_clk slot), measured per cluster before and after joining a spare.
+     - ``make spare-report`` (per-cluster slot table); the drill's leaf figures before and after
+   * - E5
+     - The ECO's sign-off row, feeds and name are left out: the ECO is judged without the chip's feeds, or under the base's name, or its row is never recorded, so its ``record`` check fails or passes on the base's figures.
+     - medium
+     - The drill's configuration is named ``hatysa_eq-drill``, includes the locked limits and the feeds, and ``make signoff`` runs it after the base with the same arguments, so a recorded run records both rows.
+     - the release's recorded ``make signoff``

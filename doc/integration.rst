@@ -278,6 +278,26 @@ net, which bounds floating fill from above (``make fill-bound``), it takes
 the worst setup slack from +0.494 to +0.439 ns, and hold at the fast corner
 from +0.030 to +0.043 ns (run 18).
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 51 clusters of spare cells, one in each tile of a grid
+over its registers, so that a late fix can be made in Metal1 to Metal5 and
+their vias alone. Every cluster holds scan flops, the common logic gates,
+a clock gate, a strong buffer, a tie-high cell and two antenna diodes, with
+every input tied low by the cluster's own tie cells and every output open.
+The spares are named ``spare_cNN_KIND_I`` in the netlists and the views.
+They have no clock, lie on no scan chain and only leak. They appear in
+the netlists as cells with tied inputs and open outputs, and the chip
+needs to do nothing for them.
+
+A metal-only change to the block is made by the block's own ECO flow on
+its routed database and comes back as a new GDS, LEF, netlists and timing
+views. The LEF's pins, the outline and TopMetal1 and TopMetal2 stay as
+they are, so the chip's floorplan, grid and routing over the block are not
+affected. The block's plan describes the clusters and the clock slots kept
+for them, and the ECO folder's README the procedure.
+
 Routing over the block
 ----------------------
 

@@ -147,8 +147,12 @@ starts. A buffer whose centre falls on a bank goes to the member nearest to
 that centre, so that the legalizer doesn't carry it off. The 86 ungated
 registers of ``clk`` and the 43 of ``ring_clk`` hang in the same way from
 buffers that stand where a gate would, so their branches have as many
-stages as a gated one. The tree builder then makes only the trunk, from the
-port to the 163 gates and the stand-ins, with buf_16 and a buffer about
+stages as a gated one. The ungated registers are scattered over the block, so
+their leaves are also held to 200 um across, and each stand-in takes no
+more registers than eight such leaves hold, which keeps its branch at two
+levels. Without that bound they shared leaves up to 800 um wide, one of
+which read 161 ps of clock transition (run 21). The tree builder then
+makes only the trunk, from the port to the 163 gates and the stand-ins, with buf_16 and a buffer about
 every 300 um, and no delay buffers or dummy loads are left in the tree.
 
 Buffers are sized by their load for a transition of about 0.18 ns at the
@@ -235,6 +239,114 @@ for the chip's grid. The block's share is computed with the supply fed only
 at the crossings of a chip TopMetal2 grid at the platform's pitch (75.6 um
 per net) and at twice that pitch.
 
+Spare cells
+~~~~~~~~~~~
+
+Once the base masks are made, a late fix must be made in Metal1 to Metal5
+and their vias alone. The layout therefore carries spare cells that such a
+change can wire up. We sized them from the changes this block can expect:
+
+=============================== ============================================
+Change                          What it needs
+=============================== ============================================
+Sticky status bit fed from both A flop in control on a free-running or
+lanes, read through the ring    control-gated clock, an OR2 for the set and
+                                an AND2 with an inverter for the clear, one
+                                more status bit on each side of the crossing
+                                (one flop on the status gate, one on
+                                ``ring_clk``), and a buffer to carry each lane's
+                                flag up to 800 um to control
+Changed rounding or saturation  Per bit of the word, an XOR or XNOR for the
+in the product scale or the tap carry or the overflow test and a MUX2 or an
+update                          AOI/OAI pair to select the limit; a few
+                                NAND2 and NOR2 to combine the sign bits.
+                                A 16-bit word takes the gates of several
+                                clusters along the lane
+Framing or mask fix in control  A few NAND2, NOR2, AOI21 and OAI21, and
+                                perhaps one flop on control's enable
+Port path to retime             One flop per bit beside the port strip, on
+                                the port register group's gate, or on a
+                                free-running clock through a spare gate
+=============================== ============================================
+
+Every cluster holds the same mix: at least two of the design's own scan
+flop (sg13g2_sdfrbpq_1, which serves a register with reset and, with its
+reset tied high, one without), two NAND2, two NOR2, an AND2, an OR2, an
+XOR2, two XNOR2, two MUX2, an AOI21, an OAI21, two inverters, a buf_8 that
+can drive across a lane, a clock gate (sg13g2_slgcp_1), a tie-high cell and
+two antenna diodes. A cluster also has one more flop for each 100 registers
+of its area, so that flops follow the registers. A metal-only change can
+add no cell, so the diodes are there for a net that the change leaves over
+the antenna ratio.
+
+Clusters sit on a grid of 9 by 6 tiles laid over the registers' extent.
+Each tile that holds registers gets a cluster at the middle of its
+registers' box, which keeps the farthest register nearest, or at its
+nearest register where that middle falls on a bank or its halo. The grid
+puts every register within about 125 um of a cluster's centre, under the
+150 um target with room for the legalizer. The lanes, the beam-power
+column, control and the port strip each get the clusters of their tiles.
+
+The spare stage (flow/hatysa_eq/spares.tcl) runs after global placement,
+scan stitching and tie repair, and names every cell ``spare_cNN_KIND_I``.
+Each input goes to a tie-low cell of its own cluster, at most seven
+inputs to a tie, so that a change cuts one tie connection in metal and the
+tie keeps room for the pins of the cell that the change leaves behind.
+Outputs are left open. Every spare but the flops is marked dont_touch, so
+repair, resizing and buffering leave them alone. The flops are not,
+because the tree builder stops on a dont_touch flop, and they stay out of
+repair anyway since their clock is tied. Supplies, filler, fill and
+antenna rules are the same as for any cell.
+
+The flow's scripts that pick cells by master skip the spares by name and
+print how many they skipped: the clock script skips the spare clock gates,
+the scan stitching and the floorplan check skip the spare flops (the check
+still requires every other scan register on a chain), and the flow check
+drops the spares' pins from check_setup's lists of unclocked and
+unconstrained pins. Tie repair runs before the spares exist, so it sees
+none.
+
+Clock slots
+^^^^^^^^^^^
+
+A register's enable here is its clock gate, so a new register needs a
+place on the right kind of clock branch, and a branch leaf is full at
+eight loads. The clock script keeps three kinds of slot:
+
+- Every cluster's ``flop_1`` has a slot on a leaf of the gate that clocks
+  the most registers within 100 um of it, typically the lane's data stage
+  there. The slot takes a place in that gate's leaf grouping as if it
+  were a register, so the leaf nearest the cluster holds at most seven
+  registers and its buffer is sized for eight loads and the wire to the
+  cluster.
+- Every cluster's spare clock gate is a sink of the trunk while the tree
+  builder runs, then goes back to its tie. The trunk net that fed it keeps
+  a free load within reach of the cluster, sized and placed for it. That
+  gate clocks a new register with a new enable, or a free-running one with
+  its GATE on the cluster's tie-high cell. Its registers skip the two
+  buffer levels of a branch and are clocked about 0.3 ns early at the slow
+  corner, which shortens their outgoing hold paths by that much, so a
+  change must check them or put the cluster's buf_8 between gate and
+  flops.
+- The cluster nearest the ring node has a slot on ``ring_clk`` for its
+  last flop.
+
+Each slot is kept in the database as the properties ``clock_slot`` (the
+driver that has room) and ``clock_enable`` on its spare. A change that
+moves a register onto a spare takes the register's own clock pin, which
+frees the place it had.
+
+A spare flop joins the scan by metal: its SCD goes to the Q of the chain
+register before it and its Q to the SCD of the one after, and its SCE to
+the scan enable net of a neighbour. It is reset from the nearest reset net
+that has fewer than eight loads, or tied high through the cluster's
+tie-high cell for a register without reset.
+
+The spares only leak, except for what they add to the clock network: the
+slot leaves and trunk nets were built for one more load each. The eight
+masked ratio of release 1.2 (59.6% against 60%) leaves about 0.45 mW of
+power that runs at every load.
+
 Budgets
 -------
 
@@ -279,6 +391,37 @@ these corners as constants instead of sizing the core from the cell area,
 and the floorplan check holds the placed and the final database to them.
 From then on an RTL change needs a reason from a report, a review or a
 failing test.
+
+ECO path
+--------
+
+Once the base masks are made, a change is made as a metal-only ECO on the
+base's routed and filled database, and the RTL and scripts of the base stay
+as they are, so that make rebuilds that database exactly. Each ECO lives in
+a folder under eco/ with its netlist patch, its own sign-off configuration
+and, for a functional change, an RTL patch that make applies to a copy of
+the sources. The folder's README describes the patch commands.
+
+The patch names every spare it uses, every connection it makes and every
+tie it cuts, by instance and pin. For a functional change it follows the
+new RTL's synthesized cones, copied onto spares, with the changed registers
+keeping their names. The engine (flow/lib/metal_eco.tcl) applies it and
+then removes the base's metal fill, routes only the touched nets again,
+incrementally, and fills the metal again with the base's rules. It adds,
+removes, resizes and moves no instance and runs no repair, legalization,
+buffering or filler command. Before it saves, it compares every master,
+place and orientation with the base and stops if one differs, and an
+antenna is mended by a spare diode in the patch, because antenna repair
+would add a cell.
+
+The ECO's configuration includes the block's locked limits and the chip's
+feeds, so it is judged as the base is, and its ``[frozen]`` table starts
+from the base's filled database and keeps the base layers, the pins, the
+pin order and the outline, with TopMetal1 and TopMetal2 unchanged. Sign-off
+counts a renamed cell as moved, so each cell that swaps names with a spare
+shows up as one moved cell, and the ECO's goals hold the added, removed and
+resized counts at zero. ``make signoff`` builds and signs off every ECO in
+eco/ after the base.
 
 As built
 --------
