@@ -17,7 +17,7 @@ FAIL = 3
 TOLERANCE = 1e-10
 
 # Statements of the deck's with_density_backup that the window grid below
-# follows. A deck whose helper no longer holds each of them is refused,
+# follows. A deck whose window function no longer holds each of them is refused,
 # since the grid would then be a guess.
 GRID_STATEMENTS = [
     "base_origin_x = bbox.left + (bbox.width >= tile_width ? (tile_width - tile_step_x) / 2 : 0)",
@@ -178,12 +178,12 @@ class Deck:
         self.layers = {}
         self.rules = []
         self.rule_values = self.read_rule_values()
-        self.check_helper()
+        self.check_grid_function()
         self.check_chip()
         self.walk(self.tree, {}, conditional=False)
         if not self.rules:
             raise DeckError("no window rule (with_density_backup) found")
-        outside = self.code.replace(self.helper, "")
+        outside = self.code.replace(self.grid_function, "")
         if re.search(r"\b(with|without)_density\(", outside):
             raise DeckError("a window rule outside with_density_backup")
         calls = len(re.findall(r"\.with_density_backup\(", self.code))
@@ -212,19 +212,19 @@ class Deck:
             self.value_files.append(path)
         return values
 
-    def helper_text(self):
+    def grid_function_text(self):
         match = re.search(r"^(\s*)def with_density_backup\(.*?^\1end$", self.code, re.M | re.S)
         if not match:
             raise DeckError("with_density_backup is not defined in the deck")
-        self.helper = match.group(0)
-        return normal(self.helper)
+        self.grid_function = match.group(0)
+        return normal(self.grid_function)
 
-    def check_helper(self):
-        helper = self.helper_text()
-        missing = [statement for statement in GRID_STATEMENTS if normal(statement) not in helper]
+    def check_grid_function(self):
+        grid_function = self.grid_function_text()
+        missing = [statement for statement in GRID_STATEMENTS if normal(statement) not in grid_function]
         if missing:
             raise DeckError("the deck lays out its windows differently: " + "; ".join(missing))
-        if re.search(r"padding_|with_density\(range, (?!tile_size_arg)", helper):
+        if re.search(r"padding_|with_density\(range, (?!tile_size_arg)", grid_function):
             raise DeckError("with_density_backup passes options that this script does not follow")
 
     def check_chip(self):
