@@ -94,13 +94,14 @@ proc centre_of {items} {
 }
 
 # Clock slots for spare flops
-# Each cluster's flop 0 gets a free slot on a leaf of the ungated clk
-# registers, and its flop 1 a slot on a leaf of the gate that clocks most
-# registers near it. The cluster nearest the ring node's registers also gets
-# a slot on ring_clk for its last flop, one that has a third flop. A slot is a place in a leaf group
-# that no register takes, so that leaf holds at most seven registers, and its
-# buffer is sized for eight loads that reach the spare. The slot's leaf buffer
-# is kept on the spare flop as the property clock_slot.
+# Each cluster's flop 1 gets a slot on a leaf of the gate that clocks most
+# registers near it, and the cluster nearest the ring node's registers a
+# slot on ring_clk for its last flop, one that has a third flop. A slot is a
+# place in a leaf group that no register takes, so that leaf holds at most
+# seven registers, and its buffer is sized for eight loads that reach the
+# spare. The slot's leaf buffer is kept on the spare flop as the property
+# clock_slot. Free-running and new enables go through each cluster's spare
+# clock gate, which gets a free load on the trunk further down.
 set slots [dict create]
 set slot_leaves [dict create]
 set spare_gates 0
@@ -744,7 +745,9 @@ while {$removed} {
 }
 
 # The slot's trunk buffer has a single load at times, which setup repair
-# would take out, so it is kept as it is.
+# would take out, so it is kept as it is. Its supplies are connected first,
+# since global_connect skips a dont_touch cell.
+global_connect
 foreach entry $released {
     lassign $entry inst name
     while {[dict exists $replaced $name]} {
