@@ -494,7 +494,7 @@ if {[llength $slots]} {
         # held off by the enables' case analysis, so it needs no hold path.
         if {[dict get $after hold] eq "" && $kind ne "free"} {
             fail "no hold check reaches the registers of leaf $leaf of $spare"
-        } elseif {[dict get $after hold] < 0} {
+        } elseif {[dict get $after hold] ne "" && [dict get $after hold] < 0} {
             fail [format "hold slack on leaf %s of %s is %.3f ns with the spare" $leaf $spare [dict get $after hold]]
         }
     }
