@@ -18,6 +18,7 @@ units = [
     ("tap port", "#17becf"),
     ("bank ports", "#edc948"),
     ("ring node", "#9c755f"),
+    ("spare cells", "#202020"),
 ]
 prefixes = {
     "u_lane_0": "lane 0",
@@ -131,7 +132,9 @@ def label_cells(block, source_paths, database_path):
             continue
         name = instance.getName()
         label = -1
-        if kind != "CORE" or added_cell.search(name):
+        if name.startswith("spare_"):
+            label = unit_index["spare cells"]
+        elif kind != "CORE" or added_cell.search(name):
             label = neutral
         elif "." in name:
             label = unit_index.get(prefixes.get(name.split(".")[0]), -1)
