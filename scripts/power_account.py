@@ -26,6 +26,7 @@ BANKS = "bank ports"
 CONTROL = "control and configuration"
 RING = "ring"
 SHARED = "shared"
+SPARES = "spare cells"
 UNITS = LANES + [BANKS, "snapshot port", "tap port", "beam power", CONTROL, RING, "scan ports"]
 UNIT_PREFIXES = [
     ("u_lane_0.", "lane 0"),
@@ -565,7 +566,9 @@ def classify(ports, instances, library, loads):
             if gates[name] is None:
                 raise AccountError(f"clock gate {name} belongs to no unit")
 
-    keys = {}
+    # Spare cells have tied inputs and open outputs, and only leak
+    keys = {name: ("logic", SPARES, "spare cells", "") for name in instances if name.startswith("spare_")}
+    instances = {name: entry for name, entry in instances.items() if name not in keys}
     for name, cell in clock.items():
         owner = gates[cell["gate"]] if cell["gate"] else "trunk"
         if cell["role"] == "gate":
@@ -642,7 +645,7 @@ def group_order(group):
 def row_order(key):
     section, unit, group, domain = key
     sections = ["clock", "register", "logic"]
-    owners = ["trunk"] + UNITS + [SHARED]
+    owners = ["trunk"] + UNITS + [SHARED, SPARES]
     roles = list(CLOCK_ROLES.values())
     if section == "clock":
         inner = (roles.index(group), domain)
