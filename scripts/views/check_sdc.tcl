@@ -16,10 +16,37 @@ foreach line [split $sdc_log \n] {
     }
 }
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set setup_log [sta::redirect_string_end]
-if {[string trim $setup_log] ne ""} {
-    puts "SDC FAIL: check_setup: [lindex [split [string trim $setup_log] \n] 0]"
+
+# Spare flops have no clock. Their pins are left out of each warning's list
+# and counted, and a warning that lists only spares is dropped.
+set spare_pins 0
+set setup_lines {}
+set header ""
+set items {}
+set dropped 0
+foreach line [concat [split [string trim $setup_log] \n] [list end]] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\s} $line]} {
+        if {[regexp {^\s*spare_\S+} $line]} {
+            incr spare_pins
+            incr dropped
+        } else {
+            lappend items $line
+        }
+        continue
+    }
+    if {$header ne "" && ([llength $items] || !$dropped)} {
+        lappend setup_lines $header {*}$items
+    }
+    set header $line
+    set items {}
+    set dropped 0
+}
+puts "check_setup: skipped $spare_pins pins of spare cells"
+if {[llength $setup_lines]} {
+    puts "SDC FAIL: check_setup: [lindex $setup_lines 0]"
     incr failures
 }
 puts "[llength [all_clocks]] clocks, [llength [all_inputs]] inputs, [llength [all_outputs]] outputs"
