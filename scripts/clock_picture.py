@@ -75,12 +75,17 @@ for port in ports:
         frontier = reached
 print(f"Clock tree of {database_path}")
 
-# Every register clock pin must hang on a tree
+# Every register clock pin must hang on a tree. Spare flops have their
+# clock tied until a change uses them.
 missing = []
 register_count = 0
+spare_count = 0
 for instance in block.getInsts():
     master = instance.getMaster()
     if master.getType() != "CORE" or not master.isSequential() or gate_master.match(master.getName()):
+        continue
+    if instance.getName().startswith("spare_"):
+        spare_count += 1
         continue
     for term in instance.getITerms():
         if term.getMTerm().getSigType() != "CLOCK":
@@ -90,6 +95,7 @@ for instance in block.getInsts():
             net = term.getNet()
             missing.append(f"{instance.getName()}/{term.getMTerm().getName()} on "
                            + (net.getName() if net is not None else "no net"))
+print(f"{spare_count} spare flops left out")
 if missing:
     fail(f"{len(missing)} of {register_count} register clock pins are not reached from "
          + " or ".join(port.getName() for port in ports) + ", for example:\n  " + "\n  ".join(missing[:5]))
@@ -176,7 +182,7 @@ level_rows = (len(levels) + level_columns - 1) // level_columns
 unit_columns = 5
 unit_entries = units + [(neutral_label, neutral_colour)]
 unit_rows = (len(unit_entries) + unit_columns - 1) // unit_columns
-canvas_height = legend_top + (level_rows + 2 + unit_rows) * row_height + 8
+canvas_height = legend_top + (level_rows + 3 + unit_rows) * row_height + 8
 canvas = numpy.full((canvas_height, canvas_width, 3), 255, dtype=numpy.uint8)
 canvas[title_height:title_height + picture_height, margin:margin + picture_width] = \
     numpy.round(image).astype(numpy.uint8)
@@ -293,7 +299,7 @@ for position, (name, colour) in enumerate(unit_entries):
 scale_microns = 200
 bar_length = int(round(scale_microns * raster.pixels_per_micron()))
 bar_x = margin + picture_width - bar_length
-bar_y = legend_top + (1 + level_rows + unit_rows) * row_height
+bar_y = legend_top + (2 + level_rows + unit_rows) * row_height
 vector += ["fill black", "stroke none", f"rectangle {bar_x},{bar_y + 5} {bar_x + bar_length},{bar_y + 8}"]
 draw += ["-annotate", f"+{bar_x - 60}+{bar_y - 1}", f"{scale_microns} \u00b5m"]
 title = (f"{database_path}: {sum(buffer_masters.values())} clock buffers "
