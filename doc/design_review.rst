@@ -135,7 +135,7 @@ review's findings already use those numbers.
      - The moved register's name decides both the frozen figures and the pairing in the equivalence checks, so a drill that renames the wrong cell passes one and fails the other, or passes on counts that nobody can explain.
      - high
      - The flop that takes the register keeps its name and the old flop takes the spare's former name. The drill's record lists each rename against cells_added, cells_removed and cells_moved.
-     - the drill's record in runs/
+     - runs/23_eco_drill.rst and runs/25_release_1_3.rst (the renames against the frozen figures)
    * - E3
      - The clock, scan, floorplan and flow check scripts pick cells by master and take spares for live cells: a branch for a spare clock gate with no load, a scan chain through tied flops, a floorplan check that counts spare flops against the chains, and unclocked-pin warnings.
      - high

@@ -238,24 +238,27 @@ layers. The fill stage runs OpenROAD's ``density_fill`` over the core with
 the platform's fill rules, taken on Metal1 to Metal5 only and with smaller
 shapes on Metal2 to Metal4, so the fill stays at least 10 um clear of the
 die edge and the pins. The kit's density deck (800 um windows at a 400 um
-step) then gives these figures on the filled GDS:
+step) then gives these figures on the filled GDS of release 1.3. The window
+figures are the lowest and highest window of each layer
+(``make density-windows``), and the global ones the kit's density deck's
+(run 24):
 
 ============= ================== ============ ============ ======
 Rule          Limit              Figure       Owner        Result
 ============= ================== ============ ============ ======
-AFil.g2, g3   Activ window       33.7 to 35.9 block        pass
+AFil.g2, g3   Activ window       32.9 to 34.7 block        pass
               25% to 65%
-M1Fil.h, k    window 25% to 75%  29.4 to 33.0 block        pass
-M2Fil.h, k    window 25% to 75%  26.6 to 30.0 block        pass
-M3Fil.h, k    window 25% to 75%  25.9 to 31.0 block        pass
-M4Fil.h, k    window 25% to 75%  26.4 to 30.5 block        pass
-M5Fil.h, k    window 25% to 75%  29.6 to 32.1 block        pass
-AFil.g        global Activ 35%   33.6         chip         fail
-AFil.g1       global Activ 55%   33.6         chip         pass
-GFil.g        global GatPoly 15% 21.0         chip         pass
-M1.j          global 35%         30.6         chip         fail
-M2.j to M5.j  global 35%         29.1, 29.0,  chip         fail
-                                 29.3, 31.7
+M1Fil.h, k    window 25% to 75%  28.4 to 29.6 block        pass
+M2Fil.h, k    window 25% to 75%  26.7 to 29.2 block        pass
+M3Fil.h, k    window 25% to 75%  26.0 to 28.6 block        pass
+M4Fil.h, k    window 25% to 75%  26.3 to 28.1 block        pass
+M5Fil.h, k    window 25% to 75%  28.6 to 31.3 block        pass
+AFil.g        global Activ 35%   32.8         chip         fail
+AFil.g1       global Activ 55%   32.8         chip         pass
+GFil.g        global GatPoly 15% 21.2         chip         pass
+M1.j          global 35%         29.6         chip         fail
+M2.j to M5.j  global 35%         29.2, 29.2,  chip         fail
+                                 29.4, 31.1
 M1.k to M5.k  global 60%         as above     chip         pass
 TM1.c         global 25%         5.6          chip         fail
 TM2.c         global 25%         0.0          chip         fail
@@ -267,10 +270,9 @@ over the whole die. The block's share is below the global minimum on
 Activ and Metal1 to Metal5, so the chip's fill outside the block must be
 denser to meet them. Sign-off's release run leaves density out for that
 reason, and the density run is recorded in runs/13_fill_and_density.rst.
-The thinnest window margins, measured on release 1.1's layout, are 0.9
-points on Metal3 and 1.4 on Metal4. On release 1.2's layout the decks ran
-again with the density rules: every window rule passes and only the same
-global minimums fail; the window margins were not read out.
+The thinnest window margins on release 1.3's layout are 1.0 point on
+Metal3 and 1.3 on Metal4 (0.9 and 1.4 on release 1.1's). The kit's density
+deck itself, run on release 1.3's layout, flags no window rule.
 
 The fill is in the database and the GDS that sign-off judged. OpenRCX does
 not extract it, so sign-off's timing leaves it out. Extracted as a grounded

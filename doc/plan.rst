@@ -152,7 +152,7 @@ their leaves are also held to 200 um across, and each stand-in takes no
 more registers than eight such leaves hold, which keeps its branch at two
 levels. Without that bound they shared leaves up to 800 um wide, one of
 which read 161 ps of clock transition (run 21). The tree builder then
-makes only the trunk, from the port to the 163 gates and the stand-ins, with buf_16 and a buffer about
+makes only the trunk, from the port to the 167 gates and the stand-ins, with buf_16 and a buffer about
 every 300 um, and no delay buffers or dummy loads are left in the tree.
 
 Buffers are sized by their load for a transition of about 0.18 ns at the
@@ -342,10 +342,28 @@ the scan enable net of a neighbour. It is reset from the nearest reset net
 that has fewer than eight loads, or tied high through the cluster's
 tie-high cell for a register without reset.
 
-The spares only leak, except for what they add to the clock network: the
-slot leaves and trunk nets were built for one more load each. The eight
-masked ratio of release 1.2 (59.6% against 60%) leaves about 0.45 mW of
-power that runs at every load.
+``make spare-report`` measures every slot of every cluster on the routed
+block, with the spare's clock pin tied and then joined to its slot, on
+placement estimates; the per-cluster table of release 1.3 is in
+runs/spares/run25_spare_report.txt. The worst slot of each kind, joined:
+
+========== ====== ================ ============== ============ ==========
+Kind       Slots  Most registers   Load           Transition,  Hold, fast
+                  on the leaf                     typical
+========== ====== ================ ============== ============ ==========
+Local gate 51     7                148 fF         97 ps        +0.079 ns
+Trunk      51     7 clock gates    254 fF         143 ps       no check
+ring_clk   1      6                49 fF          65 ps        +0.176 ns
+========== ====== ================ ============== ============ ==========
+
+The trunk's loads are clock gates, whose gating checks are held off by
+the enables, so a trunk slot has no hold path of its own. The spares only
+leak, except for what they add to the clock network: the slot leaves and
+trunk nets were built for one more load each. The eight masked ratio of
+release 1.2 (59.6% against 60%) left about 0.45 mW of power that runs at
+every load. In release 1.3 the clock group reads 9.82 mW at full load
+against 9.73 mW, the 1,564 spares 0.3 uW, and the eight-masked ratio
+59.5% (run 25).
 
 Budgets
 -------
@@ -426,8 +444,8 @@ eco/ after the base.
 As built
 --------
 
-The final layout (run 18 in the runs table, built from a clean checkout
-of release 1.2 by ``make signoff``, with metal fill after the final
+The final layout (run 25 in the runs table, built from a clean checkout
+of release 1.3 by ``make signoff``, with metal fill after the final
 database) keeps the floorplan above. Its figures, from its sign-off run
 and the project's own checks:
 
@@ -435,31 +453,36 @@ and the project's own checks:
 Item                                 Final layout
 ==================================== ======================================
 Logic cells at synthesis             25,663
-Placed cells                         37,505, with 163 clock gates and the
-                                     tree, repair, hold and antenna cells
-Cell area                            678,733 um2, 56% of the rows
-Clock tree                           983 buffers (786 buf_4, 153 buf_8,
-                                     44 buf_16), two levels under each gate
-Clock, mean arrival at registers     clk 1.559 ns slow, 0.648 ns fast;
-                                     ring_clk 0.829 ns slow, 0.336 ns fast
-Skew between clk register leaves     0.46 ns at the slow corner
-SRAM clock, ahead of the registers   0.47, 0.58, 0.58 and 0.56 ns for
+Placed cells                         39,113, with 167 clock gates, the
+                                     tree, repair, hold and antenna cells,
+                                     and 1,564 spare cells
+Cell area                            703,403 um2, 58% of the rows, of which
+                                     24,157 um2 (3.4%) are spares
+Spare clusters                       51, every register within 126.4 um
+                                     of one
+Clock tree                           1,021 buffers (823 buf_4, 162 buf_8,
+                                     36 buf_16), two levels under each gate
+Clock, mean arrival at registers     clk 1.595 ns slow, 0.660 ns fast;
+                                     ring_clk 0.834 ns slow, 0.338 ns fast
+Skew between clk register leaves     0.52 ns at the slow corner
+SRAM clock, ahead of the registers   0.55, 0.60, 0.44 and 0.44 ns for
                                      banks 0 to 3 at the clock stage
 Grid                                 Metal5 straps 1.4 um and TopMetal1
                                      straps 2.2 um, both at 75.6 um, and
                                      Metal5 over each bank at 21 um
-Static IR drop, fed at the chip's     0.15% per rail at 75.6 um, 0.20% at
-TopMetal2 crossings                  151.2 um (0.11% fed along whole straps)
+Static IR drop, fed at the chip's     0.15% per rail at 75.6 um, 0.19% at
+TopMetal2 crossings                  151.2 um (0.09% in sign-off's check)
 Metal fill                           Metal1 to Metal5 over the core, every
-                                     800-um window rule met
-Standard-cell power, typical         44.8 mW at full load, 9.7 mW of it in
-                                     the clock tree; idle 6.7%, eight
-                                     masked 59.6%
-Setup and hold slack                 +0.494 ns and +0.030 ns
+                                     800-um window rule met by at least
+                                     1.0 point
+Standard-cell power, typical         45.0 mW at full load, 9.8 mW of it in
+                                     the clock tree; idle 6.6%, eight
+                                     masked 59.5%
+Setup and hold slack                 +0.512 ns and +0.030 ns
 ==================================== ======================================
 
-The worst setup paths run from lane 0's step shift at edge 8 through the
-tap update to the bank write registers. Each bank's clock buffer is tapped
+The worst setup path of run 25 runs from lane 1's fresh flag at edge 2
+to its residual sum at edge 3 (+0.512 ns). Each bank's clock buffer is tapped
 from the ungated clk net whose arrival comes closest to 0.5 ns before the
 registers' mean arrival, so the four banks differ by the step between
 taps.
