@@ -162,13 +162,13 @@ derated, and so brackets these means.
 ========== ============ ============ ============
 Clock      Slow         Typical      Fast
 ========== ============ ============ ============
-clk        1.559 ns     0.978 ns     0.648 ns
-ring_clk   0.829 ns     0.513 ns     0.336 ns
+clk        1.595 ns     0.999 ns     0.660 ns
+ring_clk   0.834 ns     0.515 ns     0.338 ns
 ========== ============ ============ ============
 
 The SRAM clock pins are tapped from the clk tree about 0.5 ns ahead of the
 register leaves, which the SRAMs' read path uses. The skew between
-register leaves of clk is 0.46 ns at the slow corner, between branches
+register leaves of clk is 0.52 ns at the slow corner, between branches
 spread over a lane and small ones near the trunk, and it is inside the
 block's own timing. The transition at the register clock pins is at most
 142 ps at the typical corner.
@@ -206,15 +206,15 @@ TopVia2 at each crossing:
 ======================================= ========= =========
 Feeds                                   VDD       VSS
 ======================================= ========= =========
-Whole straps, for reference             0.106%    0.093%
-Rails at 75.6 um per net                0.152%    0.129%
-Rails at 151.2 um per net               0.196%    0.168%
+Whole straps, for reference             0.103%    0.101%
+Rails at 75.6 um per net                0.149%    0.138%
+Rails at 151.2 um per net               0.193%    0.177%
 ======================================= ========= =========
 
 At 75.6 um the block takes 0.15% and leaves 2.85% per rail to the chip's
 grid. The worst nodes lie in the Metal1 and Metal5 spread between straps,
 so a coarser chip grid adds little. Sign-off's own IR check is fed at the
-same 75.6-um crossings (signoff/hatysa_eq.feeds.toml) and reads 0.10% with
+same 75.6-um crossings (signoff/hatysa_eq.feeds.toml) and reads 0.09% with
 ideal feeds and its own power figure. Current density at the feeds is not
 checked. The first rails are assumed 13.6 um above the block's south edge,
 as the platform places them. A chip grid on other positions or at another
@@ -277,8 +277,8 @@ deck itself, run on release 1.3's layout, flags no window rule.
 The fill is in the database and the GDS that sign-off judged. OpenRCX does
 not extract it, so sign-off's timing leaves it out. Extracted as a grounded
 net, which bounds floating fill from above (``make fill-bound``), it takes
-the worst setup slack from +0.494 to +0.439 ns, and hold at the fast corner
-from +0.030 to +0.043 ns (run 18).
+the worst setup slack from +0.512 to +0.418 ns, and hold at the fast corner
+from +0.030 to +0.045 ns (run 25).
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -1,6 +1,98 @@
 Hatysa-EQ releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 is the hard block ``hatysa_eq`` with spare cells for metal-only
+changes and the ECO path to use them, proven on the base by a drill that
+keeps the function. It is built by ``make signoff`` from a fresh clone of
+commit 5474e35 (run 25 in the runs table), which was fast-forwarded to
+a454afc before the run reached its spare report; the two commits differ
+only in that report's script. The run ended in SIGNOFF PASS at
+``hatysa_eq`` and at ``hatysa_eq-drill``, and every project check passed.
+The release run on the same database passed all 30 of sign-off's checks
+with the release bars and nothing open. The interface, the RTL, the floorplan and the grid are release
+1.2's; the ports behave as before.
+
+What changed
+~~~~~~~~~~~~
+
+- 51 clusters of spare cells, placed after global placement, scan
+  stitching and tie repair (flow/hatysa_eq/spares.tcl): scan flops, the
+  common gates, a clock gate, a buf_8, tie cells and antenna diodes, with
+  every input on the cluster's own ties and every output open. The plan's
+  spare section derives the mix, the count and the places.
+- The clock script keeps a slot for each cluster on a leaf of its local
+  gate, a free trunk load for each spare clock gate and one ``ring_clk``
+  slot, and holds ungated leaves to 200 um across, which brought the
+  clock transition back to 142 ps after spares had pushed it to 161 ps.
+- The clock, scan, floorplan-check and flow-check scripts skip the spares
+  by name and print how many they skipped.
+- The metal-only ECO engine (flow/lib/metal_eco.tcl), ECOs in eco/ with
+  their own sign-off configurations, ``make eco-build``, ``eco-signoff``,
+  ``eco-record`` and ``eco-fails``, and the drill in eco/drill.
+- ``make spare-report`` and ``make density-windows`` with their failing
+  cases; ``make bench`` judges the bench's verdict line and passes each
+  run's own seed; ``make fill-bound-fails``.
+- ``make signoff`` also runs the fill bound, the density windows, the spare
+  report, the ECO engine's refusals, and every ECO's build, sign-off and
+  record checks.
+
+Figures
+~~~~~~~
+
+========================================  ==========  ==========  ==========
+Figure                                    1.2         1.3 target  1.3
+========================================  ==========  ==========  ==========
+Spare cells, share of standard-cell area  none        2%          3.43%
+Farthest register from a full cluster     none        150 um      126.4 um
+Drill sign-off with [frozen]              none        PASS        PASS
+Setup, func, slow (sign-off)              +0.494 ns   0           +0.512 ns
+Hold, fast (sign-off)                     +0.030 ns   0           +0.030 ns
+Setup with the fill as ground             +0.439 ns   0           +0.418 ns
+Recovery of the resets, slow (sign-off)   +1.322 ns               +1.510 ns
+Standard cells, full load, typical        44.8 mW     52 mW       45.0 mW
+Clock group, workload, typical            9.7 mW      15 mW       9.8 mW
+Idle / full load, typical and slow        6.7, 6.6%   12%         6.6, 6.5%
+Eight masked / full load, typ. and slow   59.6, 59.7% 60%         59.5, 59.7%
+Mean clk arrival, slow                    1.56 ns     1.5 ns      1.60 ns
+Skew between clk register leaves, slow    0.46 ns     0.30 ns     0.52 ns
+Clock transition, typical                 142 ps      150 ps      142 ps
+========================================  ==========  ==========  ==========
+
+The targets are maximums, or minimums for the spares' share and the
+slacks. The mean arrival and the skew are release 1.2's targets, missed
+there after three approaches and still listed in signoff/pending. Splitting
+the ungated leaves to bring the clock transition back under 150 ps made
+the skew wider (runs/19_spare_cells.rst). Every target of the
+specification and of release 1.3 is met.
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` ran in the fresh clone (run 25):
+the flow with the fill stage, the sign-off command with the kit's extra DRC
+rules, the project's own checks, the drill's build, sign-off and record
+checks, all on the same database. ``signoff run signoff/hatysa_eq.toml
+--release`` then judged the same database, and ``make views views-fails``
+wrote and read back every view (runs/views/run25_views.rst) with the view
+scripts of commit 1ce2c36, whose SDC readback leaves the spare flops'
+unclocked pins out. ``make power-account`` ran with the script of commit
+54ea6b9, which counts the spares as a unit of their own, and the
+kit's density deck ran once on the filled GDS.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- No ECO that changes the function went through the engine or sign-off.
+- Floating fill was not extracted; the grounded bound stands for it.
+- Current density at the chip's feeds was not checked.
+- No timing model of the shift mode was written.
+- At-speed capture in the scan mode is not constrained, and no ATPG or
+  BIST was run.
+
+
 Release 1.2
 -----------
 

@@ -30,6 +30,13 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 16  :doc:`16_clock_tree`             GDS          +0.430     0          +0.034     0          0       676,377       +0.430 / +0.029
 17  :doc:`17_masked_beats`           GDS          -0.199     -4.24      +0.031     0          0       677,932       \-
 18  :doc:`18_release_1_2`            release      +0.494     0          +0.030     0          0       678,733       +0.494 / +0.030
+19  :doc:`19_spare_cells`            GDS          +0.392     0          +0.030     0          0       704,434       \-
+20  :doc:`19_spare_cells`            GDS          \-         \-         \-         0          0       703,566       +0.361 / +0.031
+21  :doc:`19_spare_cells`            sign-off     +0.442     0          +0.031     0          0       703,022       +0.442 / +0.031
+22  :doc:`19_spare_cells`            GDS          +0.512     0          +0.030     0          0       703,403       +0.512 / +0.030
+23  :doc:`23_eco_drill`              ECO          \-         \-         \-         \-         0       703,022       +0.442 / +0.031
+24  :doc:`25_release_1_3`            sign-off     +0.512     0          +0.030     0          0       703,403       +0.512 / +0.030
+25  :doc:`25_release_1_3`            release      +0.512     0          +0.030     0          0       703,403       +0.512 / +0.030
 === ================================ ============ ========== ========== ========== ========== ======= ============= ==================
 
 The floorplan and grid decisions that runs 2 to 4 share are in
@@ -55,3 +62,12 @@ without the decks and failed only its port skew. Run 17's WNS is the
 flow's own bound on ``scan_en`` to the clock gates, a path that sign-off
 holds by case analysis in both modes; its sign-off was not run. Run 18 is
 the clean run of commit dc11d26 and is release 1.2.
+
+Runs 19 to 22 add the spare cells and their clock slots (run 20's timing
+is sign-off's timing group alone, and run 22's likewise). Run 21's
+sign-off failed its clock transition and its record, run 22 mends the
+first. Run 23 is the metal-only ECO drill on run 21's base; its area is the
+base's, since an ECO adds no cell. Runs 24 and 25 are clean
+``make signoff`` runs of release 1.3; run 24's sign-off failed its grid
+and IR checks on 38 trunk buffers without supply, and run 25 is the
+release, with the drill's sign-off on its base.
