@@ -441,6 +441,18 @@ shows up as one moved cell, and the ECO's goals hold the added, removed and
 resized counts at zero. ``make signoff`` builds and signs off every ECO in
 eco/ after the base.
 
+The drill in eco/drill keeps the function and moves a lane 0 register and
+a beam-power gate onto spares 61 um away (runs 23 and 25). It showed three
+things that a real change must plan for. A register's own leaf is usually
+full, so a register that moves takes its old clock pin with it, and the
+leaf's buffer then drives the wire to the spare (84 to 91 ps at the slow
+corner here); a register on a leaf sized without that reach should take its
+cluster's slot instead. A 61 um move cost the moved gate's path 0.2 ns, so
+a path with under about 0.3 ns of margin needs a nearer spare. The old
+cells are tied off through wires of the same length to the ties that their
+spares freed, and each tie keeps room for them, because a cluster's ties
+hold at most seven inputs and an old flop needs five.
+
 As built
 --------
 
