@@ -75,7 +75,9 @@ What was run
 the flow with the fill stage, the sign-off command with the kit's extra DRC
 rules, the project's own checks, the drill's build, sign-off and record
 checks, all on the same database. ``signoff run signoff/hatysa_eq.toml
---release`` then judged the same database, and ``make views views-fails``
+--release`` then judged the same database and compared its figures with
+the record that the clean run had written (sign-off refuses ``--record``
+with ``--release``), and ``make views views-fails``
 wrote and read back every view (runs/views/run25_views.rst) with the view
 scripts of commit 1ce2c36, whose SDC readback leaves the spare flops'
 unclocked pins out. ``make power-account`` ran with the script of commit

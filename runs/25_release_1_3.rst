@@ -131,7 +131,9 @@ Release run and views
 
 ``signoff run signoff/hatysa_eq.toml --release -j 8`` on the same
 database passed all 30 checks, the lock and the record among them
-(runs/signoff_release.txt). The views are in runs/views/run25_views.rst.
+(runs/signoff_release.txt). A release run with ``--record`` is refused
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``), so the record is the clean run's. The views are in runs/views/run25_views.rst.
 ``make power-account`` on the same netlist and VCDs put 9.82 mW of the
 workload's 44.96 mW in the clock group, against 9.73 mW in run 18, and
 0.3 uW in the 1,564 spare cells (runs/account/run25_account.txt). The
