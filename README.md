@@ -221,8 +221,8 @@ Verilog, KLayout, ImageMagick and Python 3, with the IHP SG13G2 kit under
 
 `.ci/run` installs what it needs and runs the test command, `make ci`, one
 prerequisite at a time, so that it can count the steps that passed. A
-fresh clone with an empty HOME took about 14 minutes at commit `f2a786b`
-(8 of 8 steps passed), beside other runs on the same machine.
+fresh clone with an empty HOME passed 8 of 8 steps at commit `d14503f`
+in about 10 minutes.
 `make signoff` took 99 minutes on 15 cores, beside other runs, with the drill's build and sign-off (run 25). It needs HOME set,
 if only to an empty folder, because Magic, which sign-off's LVS runs,
 crashes without it.
