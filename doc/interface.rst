@@ -305,6 +305,10 @@ Bits    Field              Meaning
                            block, modulo 2^16
 ======= ================== ===============================================
 
+This is the status word of release 1.3, which reads 0 in bits 15:9.
+Release 1.4 adds a sticky saturation flag in bit 9; see "Release 1.4 and
+later: saturation status" at the end of this document.
+
 The status is refreshed continuously over the handshake below, and the
 copy loaded at a frame is at most about 4 ring cycles old.
 
@@ -399,3 +403,79 @@ Beats of two blocks in the pipeline at once      each keeps the settings it
 The seed of the beam-power averages, like the fresh flags, is only
 complete when the seed block has been accepted in full. If it is cut
 short, the next block in frame seeds again.
+
+Release 1.4 and later: saturation status
+----------------------------------------
+
+Release 1.4 is release 1.3's layout with a change in metal alone. It adds
+one field to the status image. Everything else in this document holds for
+both releases.
+
+======= ================== ===============================================
+Bits    Field              Meaning
+======= ================== ===============================================
+9       ``saturated``      sticky: a product or a tap that the engine
+                           keeps has saturated since the last start block
+                           or core reset
+15:10   \-                 0
+======= ================== ===============================================
+
+What saturates
+~~~~~~~~~~~~~~
+
+A value saturates when the rounded value lies outside the 16-bit range
+[-32768, 32767], so that sat16 changes it. Two places count, in either
+lane and for I and Q alike:
+
+* Scaling (step 4 of Arithmetic): the product saturates when
+  ``floor((p + h) / 2^shift)`` is above 32767 or below -32768.
+* Tap update (step 6): the tap saturates when ``w + inc`` is above 32767 or
+  below -32768.
+
+A value that lands on a limit without rounding past it does not saturate.
+For the scaling, ``(p + h) / 2^shift`` of exactly 32767, or anything up to
+but not including 32767.5, gives 32767 and does not saturate, while
+32767.5 rounds half up to 32768 and saturates. At the other end, -32768.5
+rounds half up to -32768 and does not saturate, while anything below it,
+-32768.75 or -32769 for example, saturates. For the tap update, ``w + inc``
+of exactly 32767 or -32768 does not saturate, and 32768 or -32769 does.
+The accumulation's own sat16 (step 5) does not set the flag.
+
+Which beats count
+~~~~~~~~~~~~~~~~~
+
+Only what the engine keeps counts: products and taps of accepted beats in
+frame, of elements that are not masked.
+
+* A product counts on every such beat of a block that is not a start
+  block. A start block writes the initial tap and a zero accumulator, so
+  its products are not kept and do not count.
+* A tap update counts only on an update block that is not a start block.
+* A masked element's product and tap are never computed, and a dropped
+  beat (out of frame, during the holdoff after a framing error, or while
+  the engine is stopped) is not processed, so neither counts.
+* Fresh elements count like any other unmasked element.
+
+When the flag changes
+~~~~~~~~~~~~~~~~~~~~~
+
+Edges are numbered as in the pipeline of the plan: edge n is the n-th
+rising ``clk`` edge after the edge on which the beat is accepted.
+
+* A product that saturates on a beat accepted on edge t sets the flag on
+  edge t + 8, one edge after its scaled value is registered. A tap that
+  saturates sets it on edge t + 10, one edge after the tap is registered.
+  The flag thus follows the beat by one or two core cycles more than the
+  value that saturated, which the ring's status read cannot resolve.
+* When a start block begins, with its first beat accepted on edge s, the
+  flag reads 0 from edge s + 1 on, the edge on which the update count is
+  cleared. A saturation whose setting edge is s + 1 is lost. One whose
+  setting edge is s + 2 or later sets the flag, even when its beat was
+  accepted before s: the products of beats of an earlier block accepted on
+  edges s - 6 to s - 1 and its tap updates accepted on edges s - 8 to s - 1
+  therefore count in the new integration.
+* A core reset clears the flag. A ring reset clears the ring's copy of the
+  status as before.
+* Bit 9 crosses to the ring with the rest of the status word, over the same
+  handshake, so the copy loaded at a frame is as old as the other fields.
+
