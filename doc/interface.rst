@@ -433,9 +433,9 @@ lane and for I and Q alike:
   below -32768.
 
 A value that lands on a limit without rounding past it does not saturate.
-For the scaling, ``(p + h) / 2^shift`` of exactly 32767, or anything up to
-but not including 32767.5, gives 32767 and does not saturate, while
-32767.5 rounds half up to 32768 and saturates. At the other end, -32768.5
+For the scaling, ``p / 2^shift`` of exactly 32767, or anything up to but
+not including 32767.5, gives 32767 and does not saturate, while 32767.5
+rounds half up to 32768 and saturates. At the other end, -32768.5
 rounds half up to -32768 and does not saturate, while anything below it,
 -32768.75 or -32769 for example, saturates. For the tap update, ``w + inc``
 of exactly 32767 or -32768 does not saturate, and 32768 or -32769 does.
@@ -474,8 +474,9 @@ rising ``clk`` edge after the edge on which the beat is accepted.
   accepted before s: the products of beats of an earlier block accepted on
   edges s - 6 to s - 1 and its tap updates accepted on edges s - 8 to s - 1
   therefore count in the new integration.
-* A core reset clears the flag. A ring reset clears the ring's copy of the
-  status as before.
+* A core reset clears the flag, and no beat accepted before the reset sets
+  it afterwards, since the reset empties the pipeline. A ring reset clears
+  the ring's copy of the status as before.
 * Bit 9 crosses to the ring with the rest of the status word, over the same
   handshake, so the copy loaded at a frame is as old as the other fields.
 
