@@ -14,7 +14,8 @@ eco-build: $(ECO_DIR)/final.gds
 # The base comes through the flow's own targets when BASE is the flow's folder.
 $(ECO_DIR)/eco.digest: $(BASE)/fill.odb $(BASE)/fill.json $(BASE)/final.gds FORCE
 	$(call digest,$(BASE)/fill.odb $(BASE)/fill.json eco/$(ECO)/patch.tcl $(VIEW_DIR)/*.lib \
-	    $(FLOW_LIB)/common.tcl $(FLOW_LIB)/metal_eco.tcl $(BLOCK_DIR)/setup.tcl $(SDC) $(FUNC_SDC) \
+	    $(FLOW_LIB)/common.tcl $(FLOW_LIB)/metal_eco.tcl $(FLOW_LIB)/metal_eco_checks.tcl $(BLOCK_DIR)/setup.tcl \
+	    $(SDC) $(FUNC_SDC) \
 	    $(if $(ECO_RTL_PATCH),$(ECO_RTL_PATCH) $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(FLOW_LIB)/synth.tcl \
 	        $(FLOW_LIB)/abc.script $(FLOW_LIB)/adder_map.v))
 
@@ -40,16 +41,46 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/fill.odb $(ECO_DIR)/klayout.lyt
 	    -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/gds.log 2>&1 || { tail $(@D)/logs/gds.log; exit 1; }
 	! grep -q '^\[ERROR\]\|WARNING.*[Vv]ia' $(@D)/logs/gds.log
 
-# An ECO with an RTL change: a patched copy of rtl/ and tb/, its design file
-# with the copy's paths, and its netlist, synthesized as the flow does
+# An ECO that changes the function: a copy of rtl/, tb/, model/, tests/cases/,
+# the design file and the interface specification with eco/NAME/rtl.patch and
+# bench.patch applied, the copy's design file with the copy's paths, and its
+# netlist, synthesized as the flow does. The copy needs no synthesis (make
+# eco-source).
 ECO_SOURCE = $(ECO_DIR)/src
+ECO_BENCH_PATCH = $(wildcard eco/$(ECO)/bench.patch)
 
-$(ECO_DIR)/synth.v: $(ECO_DIR)/eco.digest | sram-libs
+.PHONY: eco-source
+eco-source: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/src.digest: FORCE
+	$(call digest,$(DESIGN_JSON) $(shell find rtl tb model tests/cases -type f ! -path '*/__pycache__/*') \
+	    doc/interface.rst $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) eco.mk)
+
+# Sign-off runs a bench from the project root, so the copy's bench must name
+# the copy's vectors, and every path of its design file must lie in the copy.
+$(ECO_DIR)/design.json: $(ECO_DIR)/src.digest
 	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE) $(@D)/logs
-	cp -r rtl tb $(ECO_SOURCE)
-	patch -s -p1 -d $(ECO_SOURCE) < eco/$(ECO)/rtl.patch
-	sed 's#"\(rtl\|tb\)/#"$(ECO_SOURCE)/\1/#' $(DESIGN_JSON) > $(@D)/design.json
+	mkdir -p $(ECO_SOURCE)/tests $(ECO_SOURCE)/doc
+	cp -r rtl tb model $(ECO_SOURCE)
+	cp -r tests/cases $(ECO_SOURCE)/tests
+	cp doc/interface.rst $(ECO_SOURCE)/doc
+	cp $(DESIGN_JSON) $(ECO_SOURCE)/design.json
+	for patch in $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	sed -i 's#"tests/cases/"#"$(ECO_SOURCE)/tests/cases/"#' $(ECO_SOURCE)/tb/*.sv
+	! grep -n '"tests/cases/' $(ECO_SOURCE)/tb/*.sv
+	sed 's#"\(rtl\|tb\|model\|doc\|tests/cases\)\(/[^"]*\)\?"\([^:]\|$$\)#"$(ECO_SOURCE)/\1\2"\3#' $(ECO_SOURCE)/design.json > $@.new
+	python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+	    paths = design["files"] + design["inc"] + bench["files"] + bench["inc"] + bench["data"] + [design["spec"], design["model"]]; \
+	    outside = [path for path in paths if not path.startswith("$(ECO_SOURCE)/") or not os.path.exists(path)]; \
+	    sys.exit("design file paths outside the copy: " + " ".join(outside) if outside else 0)' $@.new
+	mv $@.new $@
+
+$(ECO_DIR)/synth.digest: $(ECO_DIR)/design.json FORCE
+	$(call digest,$(ECO_DIR)/src.digest $(FLOW_LIB)/synth.tcl $(FLOW_LIB)/abc.script $(FLOW_LIB)/adder_map.v \
+	    $(BLOCK_DIR)/setup.tcl)
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.digest | sram-libs
+	mkdir -p $(@D)/logs
 	OUT=$(@D) RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(@D)/design.json"))["files"]))')" \
 	    RTL_INCLUDES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(@D)/design.json"))["inc"] or []))')" \
 	    yosys -q -l $(@D)/logs/synth.log -c $(FLOW_LIB)/synth.tcl
@@ -70,26 +101,86 @@ eco-signoffs:
 	if [ -n "$$failed" ]; then echo "make eco-signoffs: FAIL in$$failed"; exit 1; fi; \
 	echo "make eco-signoffs: every ECO passed"
 
-# A patch that adds a cell, and one that cuts a pin off a signal net, must
-# each stop the engine before it saves anything.
+# Every patch command and every stop of the engine has a failing case, which
+# must stop the engine with its own ECO FAIL line before a database is saved.
+# A case runs the patch tests/cases/eco_NAME.tcl unless it names another
+# input. The three that reach the router come first, because they take
+# minutes where the others take seconds, and make -j2 runs two side by side.
 ECO_CASES = build/eco/cases
+ECO_CASE_THREADS = $(or $(ECO_THREADS),$(THREADS))
+ECO_CASE_PATCH = tests/cases/eco_$*.tcl
+ECO_CASE_RULES = $(BASE)/fill.json
+ECO_FAIL_CASES = route_one_pass long_net fill_no_metal5 adds_cell cuts_signal uses_logic moves_onto_tie ties_ninth_load \
+    diode_twice rename_taken net_open connects_tied_pin connects_tie_net drives_taken_name drives_input
+ECO_FAIL_TARGETS = $(addprefix eco-fail-,$(ECO_FAIL_CASES))
 
-eco-fails: $(BASE)/fill.odb $(BASE)/fill.json
-	@mkdir -p $(ECO_CASES)/adds_cell $(ECO_CASES)/cuts_signal
-	rm -f $(ECO_CASES)/adds_cell/*.odb $(ECO_CASES)/cuts_signal/*.odb
-	if OUT=$(ECO_CASES)/adds_cell ECO_BASE=$(BASE) ECO_PATCH=tests/cases/eco_adds_cell.tcl FILL_RULES=$(BASE)/fill.json \
-	    $(OPENROAD) $(FLOW_LIB)/metal_eco.tcl > $(ECO_CASES)/adds_cell/eco.log 2>&1; then \
-	    echo "the ECO engine passed a patch that adds a cell"; exit 1; fi
-	grep 'ECO FAIL: masters and places differ from the base after patch: .* sg13g2_buf_1 at .* added' \
-	    $(ECO_CASES)/adds_cell/eco.log
-	test ! -e $(ECO_CASES)/adds_cell/fill.odb
-	test ! -e $(ECO_CASES)/adds_cell/final.odb
-	if OUT=$(ECO_CASES)/cuts_signal ECO_BASE=$(BASE) ECO_PATCH=tests/cases/eco_cuts_signal.tcl FILL_RULES=$(BASE)/fill.json \
-	    $(OPENROAD) $(FLOW_LIB)/metal_eco.tcl > $(ECO_CASES)/cuts_signal/eco.log 2>&1; then \
-	    echo "the ECO engine passed a cut of a signal pin"; exit 1; fi
-	grep 'ECO FAIL: eco_cut: .* is not on a spare tie net' $(ECO_CASES)/cuts_signal/eco.log
-	test ! -e $(ECO_CASES)/cuts_signal/fill.odb
-	@echo "the ECO engine refused both patches"
+.PHONY: $(ECO_FAIL_TARGETS) eco-fail-wire_removed eco-fail-blocks_pin
+
+eco-fails: $(ECO_FAIL_TARGETS) eco-fail-wire_removed
+	@echo "the ECO engine stopped on all $(words $^) cases"
+
+$(ECO_FAIL_TARGETS) eco-fail-blocks_pin: eco-fail-%: $(BASE)/fill.odb $(BASE)/fill.json
+	@mkdir -p $(ECO_CASES)/$*
+	rm -f $(ECO_CASES)/$*/*.odb $(ECO_CASES)/$*/*.odb.part
+	if OUT=$(ECO_CASES)/$* ECO_BASE=$(BASE) ECO_PATCH=$(ECO_CASE_PATCH) FILL_RULES=$(ECO_CASE_RULES) \
+	    ECO_THREADS=$(ECO_CASE_THREADS) $(ECO_CASE_SETTING) $(OPENROAD) $(FLOW_LIB)/metal_eco.tcl > $(ECO_CASES)/$*/eco.log 2>&1; then \
+	    echo "the ECO engine passed the case $*"; exit 1; fi
+	grep 'ECO FAIL: $(ECO_CASE_STOP)' $(ECO_CASES)/$*/eco.log
+	test ! -e $(ECO_CASES)/$*/final.odb
+	test ! -e $(ECO_CASES)/$*/fill.odb
+
+# Misuse of each command
+eco-fail-adds_cell: ECO_CASE_STOP = masters and places differ from the base after patch: .* sg13g2_buf_1 at .* added
+eco-fail-cuts_signal: ECO_CASE_STOP = eco_cut: .* is not on a spare tie net
+eco-fail-uses_logic: ECO_CASE_STOP = eco_use: _21930_ is not a spare cell
+eco-fail-moves_onto_tie: ECO_CASE_STOP = eco_move: spare_c23_xnor2_0/A is on spare_c23_tielo_4_net, not open
+eco-fail-ties_ninth_load: ECO_CASE_STOP = eco_tie: spare_c00_tielo_6_net already has 8 loads
+eco-fail-diode_twice: ECO_CASE_STOP = eco_diode: spare_c00_diode_0/A is on .*, not open
+eco-fail-rename_taken: ECO_CASE_STOP = eco_rename: u_lane_0.residual_q_4.*_DFF_P_ is taken
+eco-fail-net_open: ECO_CASE_STOP = eco_net: spare_c00_inv_1/Y is open
+eco-fail-connects_tied_pin: ECO_CASE_STOP = eco_connect: spare_c00_inv_0/A is on spare_c00_tielo_6_net, not open
+eco-fail-connects_tie_net: ECO_CASE_STOP = eco_connect: spare_c00_tielo_5_net is a spare tie net
+eco-fail-drives_taken_name: ECO_CASE_STOP = eco_drive: u_lane_0.residual_q_4.* is taken
+eco-fail-drives_input: ECO_CASE_STOP = eco_drive: spare_c00_inv_0/A is not an output
+
+# Stops after routing and fill
+# The drill routed with a single pass of the detailed router keeps the
+# violations of that pass. A Metal2 blockage over a connected pin leaves
+# shorts that the router can't clear at all, so it runs all its iterations
+# (about 43 minutes): that case stays as eco-fail-blocks_pin, outside
+# eco-fails. The new net of long_net reaches
+# clusters up to 1.5 mm away without a diode. The drill with fill rules for
+# Metal1 to Metal4 leaves the base's Metal5 fill out.
+eco-fail-route_one_pass: ECO_CASE_STOP = [0-9]* router violations, listed in
+eco-fail-route_one_pass: ECO_CASE_PATCH = eco/drill/patch.tcl
+eco-fail-route_one_pass: ECO_CASE_SETTING = ECO_ROUTE_ITERATIONS=1
+eco-fail-blocks_pin: ECO_CASE_STOP = [0-9]* router violations, listed in
+eco-fail-long_net: ECO_CASE_STOP = antenna violations on nets: eco_case_long
+eco-fail-fill_no_metal5: ECO_CASE_STOP = no fill on Metal5 from $(ECO_CASES)/fill_no_metal5.json, where the base had
+eco-fail-fill_no_metal5: ECO_CASE_PATCH = eco/drill/patch.tcl
+eco-fail-fill_no_metal5: ECO_CASE_RULES = $(ECO_CASES)/fill_no_metal5.json
+eco-fail-fill_no_metal5: $(ECO_CASES)/fill_no_metal5.json
+
+$(ECO_CASES)/fill_no_metal5.json: $(PLATFORM_DIR)/fill.json $(FLOW_LIB)/fill_rules.py
+	@mkdir -p $(@D)
+	python3 $(FLOW_LIB)/fill_rules.py $< $@ Metal1 Metal2 Metal3 Metal4
+
+# No patch that we know of leaves a touched net without a wire. One that
+# marks the net special crashes the router (DRT-0053) before the check. So
+# the engine's wire check is put to the drill's routed block with one
+# touched wire removed in memory.
+ECO_CASE_DB ?= build/eco/drill/final.odb
+
+eco-fail-wire_removed:
+	test -e $(ECO_CASE_DB)
+	@mkdir -p $(ECO_CASES)/wire_removed
+	if ECO_DB=$(ECO_CASE_DB) $(OPENROAD) tests/cases/eco_wire_removed.tcl > $(ECO_CASES)/wire_removed/eco.log 2>&1; then \
+	    echo "the wire check passed a net without a wire"; exit 1; fi
+	grep '^ECO CASE: the check passed 6 routed nets' $(ECO_CASES)/wire_removed/eco.log
+	grep '^ECO CASE: removed the wire of ' $(ECO_CASES)/wire_removed/eco.log
+	grep 'ECO FAIL: nets without wires after routing: ' $(ECO_CASES)/wire_removed/eco.log
+	test "$$(sed -n 's/.*ECO FAIL: nets without wires after routing: //p' $(ECO_CASES)/wire_removed/eco.log)" = \
+	    "$$(sed -n 's/^ECO CASE: removed the wire of //p' $(ECO_CASES)/wire_removed/eco.log)"
 
 # The project's own checks on an ECO's database, for its record: scan shift,
 # the floorplan check, power at idle and with eight elements masked, and the
@@ -101,7 +192,8 @@ ECO_LEAF_REGISTERS = $(wildcard eco/$(ECO)/leaf_registers)
 
 eco-record: $(ECO_DIR)/final.gds
 	@failed=""; \
-	python3 scripts/scan_shift.py --flow $(ECO_DIR) --out $(ECO_DIR)/gate > $(ECO_DIR)/logs/scan_shift.log 2>&1 \
+	python3 scripts/scan_shift.py --flow $(ECO_DIR) --out $(ECO_DIR)/gate --chains eco/$(ECO)/chains \
+	    > $(ECO_DIR)/logs/scan_shift.log 2>&1 \
 	    || failed="$$failed scan-shift"; \
 	tail -n 1 $(ECO_DIR)/logs/scan_shift.log; \
 	CHECK_DB=$(ECO_DIR)/final.odb $(OPENROAD) -log $(ECO_DIR)/logs/check_floorplan.log scripts/check_floorplan.tcl \
@@ -130,3 +222,149 @@ eco-records:
 	    $(MAKE) --no-print-directory eco-record ECO=$$name || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make eco-records: FAIL in$$failed"; exit 1; fi
+
+# The ECO's own testbench, built from the copy. eco-bench runs every run of
+# the copy's design file on the copy's RTL, as make bench runs them.
+# eco-bench-base runs them on the unpatched RTL, where the runs listed below
+# must fail with differences in status bit 9 alone and every other run must
+# pass. There each new case also runs alone, and must fail at exactly those
+# reads whose bit 9 the case gives as 1. A quiet case, whose reads are all 0,
+# must pass.
+ECO_BENCH_DIR = $(ECO_DIR)/bench
+ECO_BENCH_BASE_DIR = $(ECO_DIR)/bench-base
+ECO_RUNS = python3 -c 'import json; print(" ".join(p[1:].replace(" ", ",") for p in json.load(open("$(ECO_DIR)/design.json"))["bench"]["plusargs"]))'
+ECO_RTL_AND_BENCH = python3 -c 'import json; design = json.load(open("$(ECO_DIR)/design.json")); print(" ".join(design["files"] + design["bench"]["files"]))'
+ECO_BENCH_ONLY = python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["bench"]["files"]))'
+
+# Release 1.4's saturation flag. Besides the two new runs, review, config and
+# cases saturate products or taps before a status read, so bit 9 reads 1 there.
+ECO_BASE_FAILS_saturation = review config cases saturation saturation_edges
+ECO_BASE_CASES_saturation = saturation_lanes saturation_taps saturation_masked saturation_hold \
+    saturation_product_bounds saturation_tap_bounds saturation_timing
+ECO_BASE_QUIET_saturation = saturation_none
+
+# Each error line of a log must be a difference in bit 9 alone.
+ECO_BIT9_ONLY = gawk '/^error at / { line = $$0; sub(/^error at [0-9.]+ ns: /, "", line); \
+    if (line ~ /^ring_out_data is 0, want 1 \(status bit 9 /) next; \
+    if (match(line, /status read back as ([0-9a-f]+), want ([0-9a-f]+) in the bits ([0-9a-f]+)$$/, field) \
+        && and(xor(strtonum("0x" field[1]), strtonum("0x" field[2])), strtonum("0x" field[3])) == 512) next; \
+    if (match(line, /: status [0-9]+ read back as ([0-9a-f]+), the case gives ([0-9a-f]+)$$/, field) \
+        && xor(strtonum("0x" field[1]), strtonum("0x" field[2])) == 512) next; \
+    print FILENAME ": not a difference in bit 9 alone: " line; wrong = 1 } END { exit wrong }'
+
+# Status reads of a case whose bit 9 is 1
+ECO_CASE_SETS = gawk '/^4/ && and(strtonum("0x" substr($$0, 25, 8)), 512) { count++ } END { print count + 0 }'
+
+.PHONY: eco-bench eco-bench-base eco-model-test
+
+# Runs the copy's runs with binary $(1) into folder $(2), with plusargs $(3),
+# and writes one verdict line per run to $(2)/summary.
+define eco_bench_runs
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@for run in $$($(ECO_RUNS)); do \
+	    log=$(2)/$$run.log; \
+	    $(1) +$$(echo $$run | sed 's/,/ /g') +period_ns=7.27 $(3) > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+	        echo "$$run: BENCH PASS"; \
+	    else \
+	        echo "$$run: BENCH FAIL, exit $$status: $$(grep -m 1 '^error\|%Error' $$log)"; \
+	    fi | tee -a $(2)/summary; \
+	done
+endef
+
+eco-model-test: $(ECO_DIR)/design.json
+	cd $(ECO_SOURCE)/model && python3 -B -m unittest test_hatysa_model
+
+eco-bench: $(ECO_BENCH_DIR)/sim/Vhatysa_eq_tb
+	$(call eco_bench_runs,$<,$(ECO_BENCH_DIR)/logs,)
+	@runs=$$($(ECO_RUNS) | wc -w); passed=$$(grep -c ': BENCH PASS$$' $(ECO_BENCH_DIR)/logs/summary); \
+	if [ $$passed -ne $$runs ]; then echo "make eco-bench $(ECO): $$passed of $$runs runs passed"; exit 1; fi; \
+	echo "make eco-bench $(ECO): every run passed"
+
+$(ECO_BENCH_DIR)/sim/Vhatysa_eq_tb: $(ECO_DIR)/design.json
+	@mkdir -p $(ECO_BENCH_DIR)
+	$(VERILATOR_SIM) --top-module hatysa_eq_tb -Mdir $(@D) -I$(ECO_SOURCE)/tb -I$(ECO_SOURCE)/rtl \
+	    $(shell $(ECO_RTL_AND_BENCH)) $(ECO_SOURCE)/tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	    > $(ECO_BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(ECO_BENCH_DIR)/build.log; exit 1; }
+
+eco-bench-base: $(ECO_BENCH_BASE_DIR)/sim/Vhatysa_eq_tb
+	@test -n "$(ECO_BENCH_PATCH)" || { echo "make eco-bench-base $(ECO): eco/$(ECO)/bench.patch is missing"; exit 1; }
+	$(call eco_bench_runs,$<,$(ECO_BENCH_BASE_DIR)/logs,+errors=100000)
+	@failed=""; \
+	for run in $$($(ECO_RUNS)); do \
+	    test=$${run%%,*}; want=PASS; \
+	    for name in $(ECO_BASE_FAILS_$(ECO)); do if [ "$$test" = "test=$$name" ]; then want=FAIL; fi; done; \
+	    if ! grep -q "^$$run: BENCH $$want" $(ECO_BENCH_BASE_DIR)/logs/summary; then \
+	        echo "$$run: BENCH $$want wanted on the unpatched RTL"; failed="$$failed $$run"; \
+	    elif [ $$want = FAIL ] && ! $(ECO_BIT9_ONLY) $(ECO_BENCH_BASE_DIR)/logs/$$run.log; then \
+	        failed="$$failed $$run"; \
+	    fi; \
+	done; \
+	for name in $(ECO_BASE_CASES_$(ECO)) $(ECO_BASE_QUIET_$(ECO)); do \
+	    log=$(ECO_BENCH_BASE_DIR)/logs/case_$$name.log; \
+	    $< +test=cases +cases=$$name +seed=1 +period_ns=7.27 +errors=100000 > $$log 2>&1; \
+	    sets=$$($(ECO_CASE_SETS) $(ECO_SOURCE)/tests/cases/$$name.hex); \
+	    misses=$$(grep -c "/$$name.hex: status [0-9]* read back as" $$log); \
+	    if grep -q '^BENCH PASS' $$log; then verdict=PASS; else verdict=FAIL; fi; \
+	    echo "case $$name: BENCH $$verdict, $$misses of $$sets reads with bit 9 set read 0" \
+	        | tee -a $(ECO_BENCH_BASE_DIR)/logs/summary; \
+	    case " $(ECO_BASE_QUIET_$(ECO)) " in \
+	        *" $$name "*) [ $$verdict = PASS ] && [ $$sets -eq 0 ] || failed="$$failed $$name";; \
+	        *) [ $$verdict = FAIL ] && [ $$sets -gt 0 ] && [ $$misses -eq $$sets ] \
+	            && grep -q "case $$name: [0-9]* beats" $$log && $(ECO_BIT9_ONLY) $$log || failed="$$failed $$name";; \
+	    esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make eco-bench-base $(ECO): FAIL in$$failed"; exit 1; fi; \
+	echo "make eco-bench-base $(ECO): the listed runs and every new case fail in bit 9 alone, the rest pass"
+
+$(ECO_BENCH_BASE_DIR)/sim/Vhatysa_eq_tb: $(ECO_DIR)/design.json $(DESIGN_JSON) $(RTL_FILES)
+	@mkdir -p $(ECO_BENCH_BASE_DIR)
+	$(VERILATOR_SIM) --top-module hatysa_eq_tb -Mdir $(@D) -I$(ECO_SOURCE)/tb -Irtl \
+	    $(RTL_FILES) $(shell $(ECO_BENCH_ONLY)) $(ECO_SOURCE)/tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	    > $(ECO_BENCH_BASE_DIR)/build.log 2>&1 || { tail -n 20 $(ECO_BENCH_BASE_DIR)/build.log; exit 1; }
+
+# Hand mutants of an ECO's RTL patch. Each patch in eco/NAME/mutants/ goes on
+# a copy of the patched copy's rtl/, is built with the patched bench and runs
+# every run as eco-bench does. Every mutant must fail at least one run. A patch
+# that does not apply or build stops the target, since it caught nothing.
+ECO_MUTANT_DIR = $(ECO_DIR)/mutants
+ECO_MUTANT_NAMES = $(patsubst eco/$(ECO)/mutants/%.patch,%,$(wildcard eco/$(ECO)/mutants/*.patch))
+ECO_MUTANT_RTL = python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' \
+    | sed 's\#$(ECO_SOURCE)/rtl/\#$(ECO_MUTANT_DIR)/$*/rtl/\#g'
+
+.PHONY: eco-mutants
+.PRECIOUS: $(ECO_MUTANT_DIR)/%/sim/Vhatysa_eq_tb
+
+eco-mutants: $(patsubst %,$(ECO_MUTANT_DIR)/%/logs/summary,$(ECO_MUTANT_NAMES))
+	@test -n "$(ECO_MUTANT_NAMES)" || { echo "make eco-mutants $(ECO): no patches in eco/$(ECO)/mutants"; exit 1; }
+	@caught=0; \
+	for name in $(ECO_MUTANT_NAMES); do \
+	    runs=$$(sed -n 's/^\(.*\): BENCH FAIL.*/\1/p' $(ECO_MUTANT_DIR)/$$name/logs/summary | paste -sd ' '); \
+	    if [ -n "$$runs" ]; then echo "$$name: caught by $$runs"; caught=$$((caught + 1)); \
+	    else echo "$$name: SURVIVED every run"; fi; \
+	done; \
+	echo "make eco-mutants $(ECO): $$caught of $(words $(ECO_MUTANT_NAMES)) mutants caught"; \
+	[ $$caught -eq $(words $(ECO_MUTANT_NAMES)) ]
+
+$(ECO_MUTANT_DIR)/%/sim/Vhatysa_eq_tb: eco/$(ECO)/mutants/%.patch $(ECO_DIR)/design.json
+	rm -rf $(ECO_MUTANT_DIR)/$*
+	mkdir -p $(ECO_MUTANT_DIR)/$*
+	cp -r $(ECO_SOURCE)/rtl $(ECO_MUTANT_DIR)/$*
+	patch -s -p1 -d $(ECO_MUTANT_DIR)/$* < $<
+	$(VERILATOR_SIM) --top-module hatysa_eq_tb -Mdir $(@D) -I$(ECO_SOURCE)/tb -I$(ECO_MUTANT_DIR)/$*/rtl \
+	    $$($(ECO_MUTANT_RTL)) $(shell $(ECO_BENCH_ONLY)) $(ECO_SOURCE)/tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	    > $(ECO_MUTANT_DIR)/$*/build.log 2>&1 || { tail -n 20 $(ECO_MUTANT_DIR)/$*/build.log; exit 1; }
+
+# The runs are repeated on every call, so that a summary is never stale.
+$(ECO_MUTANT_DIR)/%/logs/summary: $(ECO_MUTANT_DIR)/%/sim/Vhatysa_eq_tb FORCE
+	$(call eco_bench_runs,$<,$(@D),)
+
+# Sign-off's function group (design, bench, coverage and mutants) on an ECO's
+# patched copy, which its own sign-off run repeats on the routed ECO
+.PHONY: eco-function
+eco-function: $(ECO_DIR)/design.json $(ECO_DIR)/synth.v
+	@test -n "$$HOME" || { echo "eco-function: HOME is unset"; exit 1; }
+	signoff run eco/$(ECO)/signoff.toml --only design,bench,coverage,mutants -j $(or $(SIGNOFF_CORES),4) \
+	    --out build/signoff/$(DESIGN)-$(ECO)-function

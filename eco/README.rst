@@ -24,8 +24,9 @@ File             Contents
                  ECO that changes the function
 ================ ==============================================================
 
-A patch names cells by instance and pin, never by net, because net names
-change whenever the base is rebuilt. Spares are named
+A patch names cells by instance and pin. Where a command takes an existing
+net, the patch gets its name from one of the net's pins with ``eco_net``,
+because net names change whenever the base is rebuilt. Spares are named
 ``spare_cNN_KIND_I`` (``spare_c31_flop_2``, ``spare_c05_nand2_1``) and their
 tie cells ``spare_cNN_tielo_I``. Flop 1 of each cluster has a free place on a
 leaf of its local clock gate, each cluster's spare clock gate has a free load
@@ -36,8 +37,8 @@ none, so they are best used to take over a register's own leaf connection.
 Patch commands
 --------------
 
-Each command prints one line to the log and to ``reports/patch.rpt``, and
-stops the run on a misuse.
+Each command except ``eco_net`` prints one line to the log and to
+``reports/patch.rpt``, and every command stops the run on a misuse.
 
 =============================== ================================================
 Command                         Action
@@ -49,6 +50,12 @@ Command                         Action
 ``eco_tie INST/PIN TIE``        Connects an open input to a spare tie cell,
                                 up to 8 loads on the tie
 ``eco_diode INST/PIN DIODE``    Connects a spare diode to the net on the pin
+``eco_connect INST/PIN NET``    Connects an open input to an existing signal or
+                                clock net with a driver, and reports the net's
+                                loads
+``eco_drive INST/PIN NET``      Starts the new net NET at an open output
+``eco_net INST/PIN``            Returns the name of the net on a pin, and
+                                prints nothing
 ``eco_rename INST NEW_NAME``    Renames a cell, which keeps its place
 =============================== ================================================
 
@@ -59,6 +66,22 @@ renames then give the spare the old cell's name and the old cell the
 spare's, so that a register keeps its name for the equivalence check. The
 drill in ``eco/drill`` does this for one lane register and one gate.
 
+A change of function builds new logic from spares. ``eco_connect`` hangs a
+spare's cut inputs on existing nets, and ``eco_drive`` starts a net at its
+output, to which loads are then connected. For example, an inverted copy of
+a lane register's output for a new load is made with
+
+.. code-block:: tcl
+
+   eco_use spare_c00_inv_0
+   eco_cut spare_c00_inv_0/A
+   eco_connect spare_c00_inv_0/A [eco_net {u_lane_0.residual_q_4\[10\]$_DFF_P_/Q}]
+   eco_drive spare_c00_inv_0/Y residual_q_4_10_n
+
+``eco_connect`` refuses a supply net, a net without a driver and a spare tie
+net, which ``eco_tie`` handles with its load limit. Both commands refuse a
+pin that is not open and a cell that is still dont_touch.
+
 Running
 -------
 
@@ -68,7 +91,7 @@ Running
    make eco-build ECO=drill BASE=build/flow/NAME    # from another base
    make eco-signoff ECO=drill BASE=build/flow/NAME
    make ecos eco-signoffs                           # every ECO under eco/
-   make eco-fails                                   # the engine's refusals
+   make -j2 eco-fails                               # the engine's refusals
 
 ``eco-build`` builds the base to its GDS first when ``BASE`` is the flow's
 own folder. It runs again only when the content of its inputs changes. The
@@ -91,6 +114,12 @@ take it as one (``scan_shift.py --flow build/eco/drill``, and
 ``CHECK_DB=build/eco/drill/final.odb`` for the floorplan check).
 ``eco-signoff`` writes to ``build/signoff/hatysa_eq-NAME``.
 
+The detailed router takes ``route_threads`` from the block's setup (8). The
+environment variable ``ECO_THREADS`` overrides it, so that two runs can
+share the machine (``make eco-build ECO_THREADS=4``). The drill gives the
+same ``final.odb`` and ``fill.odb``, byte for byte, with 4 and with 8
+threads, so the setting is not part of the ECO's digest.
+
 What stops an ECO
 -----------------
 
@@ -102,7 +131,9 @@ removed, the touched nets lose their wires and are routed again
 incrementally, and the run stops on any router violation, on a touched net
 left without a wire, or on an antenna violation. An antenna is mended in the
 patch, with ``eco_diode`` or another choice of spare, since
-``repair_antennas`` would add cells.
+``repair_antennas`` would add cells. The unfilled database is saved only
+after the new fill has been checked, and the run stops when a layer that
+the base filled gets no fill.
 
 In ``signoff.toml``, ``keep`` holds ``base_layers`` (the same cells in the
 same places), the pins and the outline. The ``layers`` list names the layers
@@ -120,3 +151,55 @@ writes ``build/eco/NAME/design.json`` with the copy's paths and synthesizes
 the copy as the flow does, into ``build/eco/NAME/synth.v``. The ECO's ``signoff.toml``
 then names that netlist as ``synth`` and that ``design.json`` as ``design``,
 and the patch reconnects spares until the database matches it.
+
+Failing cases
+-------------
+
+``make eco-fails`` holds a failing case for every command and every stop.
+Each must stop the engine with its own ``ECO FAIL`` line and leave no
+database in ``build/eco/cases/NAME``. The patches are
+``tests/cases/eco_NAME.tcl``.
+
+=================== =========================================== ==============
+Case                Input                                       Stop
+=================== =========================================== ==============
+adds_cell           A patch that creates a buffer               Places after
+                                                                the patch
+cuts_signal         ``eco_cut`` on a gate input                 ``eco_cut``
+uses_logic          ``eco_use`` on a logic gate                 ``eco_use``
+moves_onto_tie      ``eco_move`` onto a spare pin still tied    ``eco_move``
+ties_ninth_load     A ninth load on a spare tie                 ``eco_tie``
+diode_twice         One spare diode on two nets                 ``eco_diode``
+rename_taken        A spare renamed to a register that keeps    ``eco_rename``
+                    its name
+net_open            ``eco_net`` on an open output               ``eco_net``
+connects_tied_pin   ``eco_connect`` on an input not cut         ``eco_connect``
+connects_tie_net    ``eco_connect`` to a spare tie net          ``eco_connect``
+drives_taken_name   ``eco_drive`` onto an existing net name     ``eco_drive``
+drives_input        ``eco_drive`` from an input                 ``eco_drive``
+route_one_pass      The drill with the detailed router cut to   Router
+                    one pass (``ECO_ROUTE_ITERATIONS=1``)       violations
+wire_removed        The drill's routed block with one touched   Nets without
+                    net's wire removed                          wires
+long_net            A new net to clusters up to 1.5 mm away,    Antennas
+                    without a diode
+fill_no_metal5      The drill with fill rules for Metal1 to     Empty fill
+                    Metal4 only                                 layer
+=================== =========================================== ==============
+
+The wire check is the one case that does not run the engine. No patch that
+we know of leaves a touched net without a wire, and one that marks the net
+special crashes the router (``DRT-0053``) before the check is reached. The
+check therefore sits in a procedure of its own, which the case runs on the
+drill's database. The comparison after routing has no case of its own,
+because it is the same procedure as after the patch and nothing in the
+engine moves a cell during routing.
+
+At four threads a case that stops in the patch takes about 8 seconds, and
+``route_one_pass``, ``long_net`` and ``fill_no_metal5`` take about 4 to 5
+minutes each. The drill's first pass leaves 6 violations when the router
+stops after it. A second case of the router stop, ``make eco-fail-blocks_pin``,
+puts a Metal2 blockage over a connected pin, which leaves 5 shorts that the
+router can't clear at all. It is not part of ``eco-fails``, because the
+router works through all its iterations, up to the 60th, for about 43
+minutes.

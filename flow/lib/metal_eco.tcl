@@ -56,8 +56,9 @@ set places_before [cell_places]
 set count_before [llength [$block getInsts]]
 
 # Patch commands
-# Each prints one line to the log and to patch.rpt, and stops the session
-# on a misuse. Nets whose pins change are routed again.
+# Each prints one line to the log and to patch.rpt, except the lookup
+# eco_net, and stops the session on a misuse. Nets whose pins change are
+# routed again.
 set patch_report [open $build/reports/patch.rpt w]
 set touched_nets {}
 
@@ -80,7 +81,7 @@ proc find_inst {command name} {
     return $inst
 }
 
-proc find_pin {command name} {
+proc find_iterm {command name} {
     if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
         misuse $command "$name is not INSTANCE/PIN"
     }
@@ -89,11 +90,16 @@ proc find_pin {command name} {
     if {$iterm eq "NULL"} {
         misuse $command "[[$inst getMaster] getName] has no pin $pin_name"
     }
+    return $iterm
+}
+
+proc find_pin {command name} {
+    set iterm [find_iterm $command $name]
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         misuse $command "$name is a supply pin"
     }
-    if {[$inst isDoNotTouch]} {
-        misuse $command "$inst_name is dont_touch (eco_use it first)"
+    if {[[$iterm getInst] isDoNotTouch]} {
+        misuse $command "[[$iterm getInst] getName] is dont_touch (eco_use it first)"
     }
     return $iterm
 }
@@ -243,6 +249,71 @@ proc eco_diode {pin diode} {
     note "diode $diode on [$net getName] at $pin"
 }
 
+# A patch names a net by one of its pins, since net names change whenever
+# the base is rebuilt.
+proc eco_net {pin} {
+    set net [[find_iterm eco_net $pin] getNet]
+    if {$net eq "NULL"} {
+        misuse eco_net "$pin is open"
+    }
+    return [$net getName]
+}
+
+proc has_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return 1
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc eco_connect {pin name} {
+    set iterm [find_pin eco_connect $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        misuse eco_connect "$pin is on [[$iterm getNet] getName], not open"
+    }
+    if {![$iterm isInputSignal]} {
+        misuse eco_connect "$pin is not an input"
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        misuse eco_connect "no net $name"
+    }
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        misuse eco_connect "$name is a supply net"
+    }
+    if {[is_tie_net $net]} {
+        misuse eco_connect "$name is a spare tie net (eco_tie the pin instead)"
+    }
+    if {![has_driver $net]} {
+        misuse eco_connect "$name has no driver"
+    }
+    connect_pin $iterm $net
+    note "connect $pin to $name, [load_count $net] loads"
+}
+
+proc eco_drive {pin name} {
+    set iterm [find_pin eco_drive $pin]
+    if {![$iterm isOutputSignal]} {
+        misuse eco_drive "$pin is not an output"
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        misuse eco_drive "$pin is on [[$iterm getNet] getName], not open"
+    }
+    set block [ord::get_db_block]
+    if {[$block findNet $name] ne "NULL"} {
+        misuse eco_drive "$name is taken"
+    }
+    connect_pin $iterm [odb::dbNet_create $block $name]
+    note "drive $name from $pin"
+}
+
 proc eco_rename {name new_name} {
     set inst [find_inst eco_rename $name]
     if {[[ord::get_db_block] findInst $new_name] ne "NULL"} {
@@ -292,8 +363,19 @@ foreach name $touched_nets {
 puts "ECO: routing [llength $unrouted] of [llength $touched_nets] touched nets again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
+# ECO_THREADS overrides the router's thread count, so that runs can share
+# the machine.
+if {[info exists ::env(ECO_THREADS)]} {
+    set route_threads $::env(ECO_THREADS)
+}
 set_thread_count $route_threads
-detailed_route -output_drc $build/reports/eco_drc.rpt -output_maze $build/reports/eco_maze.log -verbose 1
+# ECO_ROUTE_ITERATIONS cuts the router's search short. Only the failing case
+# of the router stop sets it.
+set route_limit {}
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+    set route_limit [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+}
+detailed_route -output_drc $build/reports/eco_drc.rpt -output_maze $build/reports/eco_maze.log -verbose 1 {*}$route_limit
 set_thread_count $threads
 
 # Router violations, opens and antennas
@@ -301,15 +383,8 @@ set violations [detailed_route_num_drvs]
 if {$violations} {
     error "ECO FAIL: $violations router violations, listed in $build/reports/eco_drc.rpt"
 }
-set opens {}
-foreach net $unrouted {
-    if {[$net getWire] eq "NULL"} {
-        lappend opens [$net getName]
-    }
-}
-if {[llength $opens]} {
-    error "ECO FAIL: nets without wires after routing: $opens"
-}
+source $::env(FLOW_LIB)/metal_eco_checks.tcl
+check_wires $unrouted
 
 # A diode or a change of the patch mends an antenna. repair_antennas
 # would add cells.
@@ -329,7 +404,9 @@ if {[check_antennas -report_file $build/reports/eco_antennas.rpt]} {
 check_places routing
 
 # Routed database without fill, then the fill with the base's rules
-save_stage final
+# The unfilled database keeps its temporary name until the fill is checked,
+# so that a failed fill leaves no database behind.
+write_db $build/final.odb.part
 
 set rules $::env(FILL_RULES)
 density_fill -rules $rules -area $core_area
@@ -339,10 +416,12 @@ foreach fill [$block getFills] {
 }
 dict for {layer count} $fill_layers {
     if {![dict exists $refilled $layer]} {
+        file delete $build/final.odb.part
         error "ECO FAIL: no fill on $layer from $rules, where the base had $count shapes"
     }
 }
 puts "ECO: new fill, shapes by layer: [lsort -stride 2 $refilled]"
+file rename -force $build/final.odb.part $build/final.odb
 save_stage fill
 write_def $build/fill.def
 

@@ -1,0 +1,4 @@
+# ECO patch that names a net by a spare's open output
+eco_use spare_c00_inv_0
+eco_cut spare_c00_inv_0/A
+eco_connect spare_c00_inv_0/A [eco_net spare_c00_inv_1/Y]
