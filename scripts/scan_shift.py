@@ -14,8 +14,9 @@ SRAM_MODELS = [os.path.join(KIT, "sg13g2_sram", "verilog", name)
                for name in (SRAM + ".v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
 CELL_LIB = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
 FILL_CELLS = "sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
+THREADS = os.environ.get("THREADS", "4")
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-             "+define+FUNCTIONAL", "--output-split", "20000", "--output-split-cfuncs", "1000", "-j", "4"]
+             "+define+FUNCTIONAL", "--output-split", "20000", "--output-split-cfuncs", "1000", "-j", THREADS]
 
 CHAINS = 9
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
@@ -197,13 +198,32 @@ def gate_netlist(flow, out):
             tcl.write(f"read_lef {platform}/{SRAM}.lef\n")
             tcl.write(f"read_db {database}\n")
             tcl.write(f"write_verilog -remove_cells {{{FILL_CELLS}}} {netlist}.part\n")
-        run(["openroad", "-no_init", "-threads", "4", "-exit", script], os.path.join(out, "write_netlist.log"), 600)
+        run(["openroad", "-no_init", "-threads", THREADS, "-exit", script], os.path.join(out, "write_netlist.log"), 600)
         os.replace(netlist + ".part", netlist)
     # read_liberty leaves out the clock gate, a latch, so the simulations add its model from tb/models.
     if stale(models, [CELL_LIB]):
         run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {CELL_LIB}; write_verilog -noattr {models}"],
             os.path.join(out, "cells.log"), 120)
     return netlist, models
+
+
+def read_lengths(path):
+    need(path)
+    lengths = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        match = re.fullmatch(r"chain (\d+): (\d+)", line)
+        if not match:
+            raise CheckError(f"{path} line {number} is not 'chain N: LENGTH': {line}")
+        chain, length = int(match.group(1)), int(match.group(2))
+        if chain in lengths:
+            raise CheckError(f"{path} gives chain {chain} twice")
+        lengths[chain] = length
+    if sorted(lengths) != list(range(CHAINS)):
+        raise CheckError(f"{path} gives chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
+    return lengths
 
 
 def build(top, sources, directory, extra, log):
@@ -225,11 +245,15 @@ def main():
     parser.add_argument("--out", default="build/gate")
     parser.add_argument("--netlist", help="simulate this netlist in place of the final database's")
     parser.add_argument("--lengths-from", help="trace the chain lengths on this netlist")
+    parser.add_argument("--chains", metavar="FILE",
+                        help="expected chain lengths, in place of those in the flow folder's logs/place.log: "
+                             "one line per chain, such as 'chain 3: 658', for chains 0 to 8; '#' starts a comment")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     os.chdir(ROOT)
     started = time.time()
     try:
+        stated = read_lengths(args.chains) if args.chains else None
         netlist, models = gate_netlist(args.flow, args.out)
         if args.netlist:
             need(args.netlist)
@@ -240,9 +264,16 @@ def main():
         for entry in chains:
             print("  chain {chain}: {length} registers on {clock}".format(**entry))
 
-        # The flow prints each chain as it stitches it.
+        # The flow prints each chain as it stitches it. An ECO that changes the
+        # chains states its own lengths instead.
         flow_log = os.path.join(args.flow, "logs", "place.log")
-        if os.path.exists(flow_log):
+        if stated:
+            wrong = [f"chain {entry['chain']} has {entry['length']}, not {stated[entry['chain']]}"
+                     for entry in chains if entry["length"] != stated[entry["chain"]]]
+            if wrong:
+                raise CheckError(f"{args.chains}: {', '.join(wrong)}")
+            print(f"  the same lengths as {args.chains}")
+        elif os.path.exists(flow_log):
             stitched = re.findall(r"Scan chain (\d+) on (\w+): (\d+) registers", open(flow_log).read())
             expected = [(str(entry["chain"]), entry["clock"], str(entry["length"])) for entry in chains]
             if stitched != expected:
