@@ -279,6 +279,9 @@ include account.mk
 include spares.mk
 include density.mk
 include eco.mk
+include eco_match.mk
+include wires.mk
+include signoff.mk
 
 ci: model-test lane-unit four-state four-state-fails bench-random bench-random-fails signoff-function ci-flow
 

@@ -154,19 +154,3 @@ bench-random-fails:
 	$(BENCH_BROKEN_DIR)/sim/Vhatysa_eq_tb +test=review +seed=1 +period_ns=7.27 > $(BENCH_BROKEN_DIR)/zero_start.log 2>&1
 	tail -n 5 $(BENCH_BROKEN_DIR)/zero_start.log | grep -q '^BENCH PASS'
 	@echo "bench-random refused the RTL with the pending image's reset removed"
-
-# The whole sign-off from a clean checkout: flow to GDS, the sign-off command
-# and the project's own checks on the routed netlist. It takes hours.
-# Every part runs, and the target fails at the end if any part failed.
-SIGNOFF_PARTS := signoff-full check-floorplan-final scan-shift four-state power-ratio ir-feeds ir-feeds-fails fill-fails \
-    fill-bound fill-bound-fails density-windows density-windows-fails spare-report spare-report-fails \
-    bench-random eco-fails eco-signoffs eco-records
-
-.PHONY: signoff
-signoff: $(OUT)/final.gds
-	@failed=""; \
-	for part in $(SIGNOFF_PARTS); do \
-	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: every part passed"

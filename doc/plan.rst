@@ -439,7 +439,7 @@ pin order and the outline, with TopMetal1 and TopMetal2 unchanged. Sign-off
 counts a renamed cell as moved, so each cell that swaps names with a spare
 shows up as one moved cell, and the ECO's goals hold the added, removed and
 resized counts at zero. ``make signoff`` builds and signs off every ECO in
-eco/ after the base.
+eco/ from the base's filled database, beside the base's own sign-off.
 
 The drill in eco/drill keeps the function and moves a lane 0 register and
 a beam-power gate onto spares 61 um away (runs 23 and 25). It showed three

@@ -201,7 +201,7 @@ Verilog, KLayout, ImageMagick and Python 3, with the IHP SG13G2 kit under
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the lane's own bench, four-state simulation, the random-start bench, sign-off's lock, design, bench, coverage and mutants checks, then the flow through placement with its checks and `signoff run --early` |
-| `make signoff` | the flow to GDS with the ECO and fill, `signoff run signoff/hatysa_eq.toml`, then the floorplan check, scan shift, four-state, power ratios, IR drop at the chip's feeds, the fill bound, density windows, spare report and their failing cases, the random-start bench, the ECO engine's failing cases, and every ECO in eco/ with its sign-off and record checks, all on the same database; fails at the end if any part failed (`SIGNOFF_ARGS=--record` writes runs/signoff.csv) |
+| `make signoff` | the flow to GDS with the ECO and fill, `signoff run signoff/hatysa_eq.toml`, then the floorplan check, scan shift, four-state, power ratios, IR drop at the chip's feeds, the fill bound, density windows, spare report and their failing cases, the random-start bench, the ECO engine's failing cases, and every ECO in eco/ with its sign-off and record checks, all on the same database, in chains side by side; fails at the end if any part failed (`SIGNOFF_ARGS=--record` writes runs/signoff.csv, `SIGNOFF_SERIAL=1` runs one part at a time, `make signoff-chains` lists the chains) |
 | `make views` | the hand-off views of the final database, each read back (`make views-fails` shows every readback refusing a damaged copy) |
 | `make fill` | the metal fill stage on the final database (`make fill-fails` shows it refusing rules that leave layers unfilled) |
 | `make ir-feeds` | the block's IR drop fed at the chip's TopMetal2 crossings at two pitches (`make ir-feeds-fails` shows it refusing bad feed files) |
@@ -226,6 +226,16 @@ in about 10 minutes.
 `make signoff` took 99 minutes on 15 cores, beside other runs, with the drill's build and sign-off (run 25). It needs HOME set,
 if only to an empty folder, because Magic, which sign-off's LVS runs,
 crashes without it.
+
+Once the base's filled database and GDS exist, `make signoff` runs its
+parts in four chains or more, each at a fixed thread count within the 15
+cores. The base's sign-off leads a chain at 5 threads, the project's own
+checks run in one at 2, the ECO engine's failing cases in one at 2 after
+the drill's build, and each ECO is built, signed off and recorded in one
+of at most two lanes that share the remaining 6 cores. Parts that write
+the same folder stay in one chain. Each part writes
+build/signoff_logs/PART.log, which starts and ends with a time stamp, and
+the run ends with a table of every part with its result and minutes.
 
 ## Layout of the repository
 
