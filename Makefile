@@ -283,7 +283,7 @@ include eco_match.mk
 include wires.mk
 include signoff.mk
 
-ci: model-test lane-unit four-state four-state-fails bench-random bench-random-fails signoff-function ci-flow
+ci: model-test lane-unit four-state four-state-fails bench-random bench-random-fails signoff-function eco-ci ci-flow
 
 clean-flow:
 	rm -rf build/flow

@@ -368,3 +368,15 @@ eco-function: $(ECO_DIR)/design.json $(ECO_DIR)/synth.v
 	@test -n "$$HOME" || { echo "eco-function: HOME is unset"; exit 1; }
 	signoff run eco/$(ECO)/signoff.toml --only design,bench,coverage,mutants -j $(or $(SIGNOFF_CORES),4) \
 	    --out build/signoff/$(DESIGN)-$(ECO)-function
+
+# For CI: the model tests and the patched bench, on the patched and the base
+# RTL, of every ECO that changes the function
+ECO_FUNCTION_NAMES = $(patsubst eco/%/rtl.patch,%,$(wildcard eco/*/rtl.patch))
+
+.PHONY: eco-ci
+eco-ci:
+	for name in $(ECO_FUNCTION_NAMES); do \
+	    for goal in eco-model-test eco-bench eco-bench-base; do \
+	        $(MAKE) --no-print-directory $$goal ECO=$$name || exit 1; \
+	    done; \
+	done

@@ -200,7 +200,7 @@ Verilog, KLayout, ImageMagick and Python 3, with the IHP SG13G2 kit under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the lane's own bench, four-state simulation, the random-start bench, sign-off's lock, design, bench, coverage and mutants checks, then the flow through placement with its checks and `signoff run --early` |
+| `make ci` | the test command: model tests, the lane's own bench, four-state simulation, the random-start bench, sign-off's lock, design, bench, coverage and mutants checks, the saturation change's patched model and bench (passing on the patched RTL, failing in bit 9 alone on the base RTL), then the flow through placement with its checks and `signoff run --early` |
 | `make signoff` | the flow to GDS with the ECO and fill, `signoff run signoff/hatysa_eq.toml`, then the floorplan check, scan shift, four-state, power ratios, IR drop at the chip's feeds, the fill bound, density windows, spare report and their failing cases, the random-start bench, the ECO engine's failing cases, and every ECO in eco/ with its sign-off and record checks, all on the same database, in chains side by side; fails at the end if any part failed (`SIGNOFF_ARGS=--record` writes runs/signoff.csv, `SIGNOFF_SERIAL=1` runs one part at a time, `make signoff-chains` lists the chains) |
 | `make views` | the hand-off views of the final database, each read back (`make views-fails` shows every readback refusing a damaged copy) |
 | `make fill` | the metal fill stage on the final database (`make fill-fails` shows it refusing rules that leave layers unfilled) |
