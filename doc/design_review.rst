@@ -151,3 +151,52 @@ review's findings already use those numbers.
      - medium
      - The drill's configuration is named ``hatysa_eq-drill``, includes the locked limits and the feeds, and ``make signoff`` runs it after the base with the same arguments, so a recorded run records both rows.
      - the release's recorded ``make signoff``
+
+Functional ECO review
+---------------------
+
+The plan for release 1.4, a sticky saturation flag added by a metal-only
+ECO, was read against the requirements and the project before the work
+began. Five faults were found that would stop the ECO or pass it on a false
+result (F1 to F5). A sixth (F6) came out of the work itself, when the new
+cones were searched for in the base netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The engine has no command that joins an open input to an existing net or starts a new net at a spare's output, so no change of function can be written as a patch.
+     - high
+     - ``eco_connect`` and ``eco_drive``, which record the touched nets for routing like the other commands, each with a failing case.
+     - ``make eco-fails`` (a connection to a pin that is not open, a new net under a name that is taken, and the other misuses); the saturation trial used both commands for 439 nets (run 27).
+   * - F2
+     - The frozen check counts a renamed spare as one cell added and one removed, so goals of 0 fail.
+     - high
+     - Goals of cells_added and cells_removed equal to the new registers, each with a min and a max, and cells_moved equal to the renames of swaps.
+     - eco/saturation/signoff.toml holds the goals (5 added, 5 removed, none resized or moved); its sign-off record is open (F6)
+   * - F3
+     - The ECO's bench is a patched copy that no lock covers, and eco.mk copies neither the model nor the vectors.
+     - high
+     - eco.mk copies rtl/, tb/, model/ and tests/cases/ and points the copy's bench at its own vectors. The bench patch was written apart from the RTL patch, from the interface specification alone, and committed before it.
+     - ``make eco-bench-base ECO=saturation`` (the new tests fail on the 1.3 RTL in bit 9 alone), ``make eco-bench ECO=saturation`` (11 of 11 runs) and ``make eco-mutants ECO=saturation`` (16 of 16)
+   * - F4
+     - New registers on trunk slots are clocked about 0.3 ns early, in shift as well as in func, and a clear from ``begin_start`` would put the sticky register on a port path.
+     - high
+     - The flag clears from the registered ``start_begun``. Hold of each trunk-slot register in both modes at the fast corner before it is stitched.
+     - the RTL patch (clear from ``start_begun``); the trial put every new register on a leaf of its own domain with room rather than a trunk slot. The hold and port-skew figures of a signed-off ECO are open (F6).
+   * - F5
+     - The clamp selects fire on an exact 32767 and on -32768.5, which do not saturate.
+     - high
+     - The interface specification defines saturation by the rounded value, and the RTL, the model and the bench follow it.
+     - the boundary cases of the bench patch on the patched RTL, and the mutants that flag an exact 32767 or -32768.5; on an ECO netlist open (F6)
+   * - F6
+     - The base netlist has no net that tells -32768.5 from a larger negative value in the product scale. The clamp select, the rounding bit and the low bits of the truncated value are there, but not whether bits 30 to 16 of the truncated value are all ones, which depends on the shift. The patched RTL's cones need 67 gates in lane 0 and 52 in lane 1 beyond what the base computes. Built from spares, the exact flag took 194 gates from 45 clusters and missed setup by 8.05 ns, and its taps took 1.11 ns from the base's own product scale paths.
+     - high
+     - None in this release: release 1.4 is not built and 1.3 stays the release. Counting the negative clamp as a saturation needs only terms the base has (about a dozen spare gates in each lane) but changes the specification's definition at -32768.5, which is the specification's owner's decision. Otherwise the flag waits for a base with the test in it.
+     - ``make eco-net-match ECO=saturation`` (run 26) and ``make eco-trial ECO=saturation`` (run 27), runs/26_saturation_eco.rst

@@ -365,6 +365,24 @@ every load. In release 1.3 the clock group reads 9.82 mW at full load
 against 9.73 mW, the 1,564 spares 0.3 uW, and the eight-masked ratio
 59.5% (run 25).
 
+The first change of the table, the sticky status bit of release 1.4,
+turned out larger than it foresaw. The table counted an OR2, an AND2 and
+an inverter for the flag, on the assumption that each lane's saturation
+was a net of the base. It is not: the clamp selects fire on an exact
+32767 and on -32768.5 as well, and the base computes the first exception
+(the clamp select with the rounding bit and the value above 32767) but not
+the second, which needs the AND of the truncated value's bits 30 to 16
+under the shift. Built from spares, the exact flag took 194 gates from 45
+of the 51 clusters against the foreseen three, and missed setup by 8 ns,
+because the cones are about 20 two-input gates deep and the clusters 185 um
+apart (runs 26 and 27). The clock and reset plan of the table held: each
+new register found a leaf of its own domain with room (the lanes' free
+leaves of ``write_enable``, a control leaf, a leaf of each status gate),
+so no trunk slot was needed, and each found a reset and a scan enable net
+with room among its neighbours'. A test that the base does not compute is out of
+reach of a metal change of this block, and the spare mix has no answer to
+it.
+
 Budgets
 -------
 
@@ -440,6 +458,15 @@ counts a renamed cell as moved, so each cell that swaps names with a spare
 shows up as one moved cell, and the ECO's goals hold the added, removed and
 resized counts at zero. ``make signoff`` builds and signs off every ECO in
 eco/ from the base's filled database, beside the base's own sign-off.
+
+A change of function joins spare inputs to existing nets with
+``eco_connect`` and starts new nets at spare outputs with ``eco_drive``.
+Its RTL patch and bench patch go on a copy of the sources under
+build/eco/NAME, whose bench reads the copy's vectors, and the copy is
+checked by its bench on the patched and on the base RTL, by hand mutants
+and by sign-off's function group, before any layout. ``make
+eco-net-match`` then shows which terms of the new cones the base already
+computes and how many gates the rest would take.
 
 The drill in eco/drill keeps the function and moves a lane 0 register and
 a beam-power gate onto spares 61 um away (runs 23 and 25). It showed three

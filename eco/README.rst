@@ -20,8 +20,14 @@ File             Contents
 ``patch.tcl``    The netlist change, written with the commands below only
 ``signoff.toml`` Its sign-off configuration, with the block's limits, a
                  ``[frozen]`` table against the base and its own goals
-``rtl.patch``    Optional. A unified diff against ``rtl/`` and ``tb/``, for an
-                 ECO that changes the function
+``rtl.patch``    Optional. A unified diff against ``rtl/``, for an ECO that
+                 changes the function
+``bench.patch``  Optional. A unified diff against ``tb/``, ``model/``,
+                 ``tests/cases/`` and ``design.json``: the bench, the model and
+                 the vectors of the changed function
+``chains``       The scan chain lengths after the ECO, one line a chain
+                 (``chain 3: 658``), which ``eco-record`` checks
+``mutants/``     Optional. Hand mutants of the RTL patch, one diff each
 ================ ==============================================================
 
 A patch names cells by instance and pin. Where a command takes an existing
@@ -145,12 +151,46 @@ and no added, removed or resized one.
 ECOs that change the function
 -----------------------------
 
-With an ``rtl.patch``, make copies ``rtl/`` and ``tb/`` to
-``build/eco/NAME/src`` and applies the patch there with ``patch -p1``. It
-writes ``build/eco/NAME/design.json`` with the copy's paths and synthesizes
-the copy as the flow does, into ``build/eco/NAME/synth.v``. The ECO's ``signoff.toml``
-then names that netlist as ``synth`` and that ``design.json`` as ``design``,
-and the patch reconnects spares until the database matches it.
+With an ``rtl.patch`` or a ``bench.patch``, ``make eco-source`` copies
+``rtl/``, ``tb/``, ``model/``, ``tests/cases/``, ``design.json`` and the
+interface specification to ``build/eco/NAME/src`` and applies both patches
+there with ``patch -p1``. The copy's bench reads the copy's vectors, and
+``build/eco/NAME/design.json`` names only paths in the copy, since sign-off
+runs a bench from the project's root. The lock compares the project's own
+files, so nothing locks the copy. Make then synthesizes the copy as the flow
+does, into ``build/eco/NAME/synth.v``. The ECO's ``signoff.toml`` names that
+netlist as ``synth`` and that ``design.json`` as ``design``, and the patch
+reconnects spares until the database matches it.
+
+The copy is checked before any layout:
+
+============================ ==================================================
+Target                       Check
+============================ ==================================================
+``eco-model-test``           the patched model's own tests
+``eco-bench``                every run of the patched bench on the patched RTL
+``eco-bench-base``           the patched bench on the base RTL, where the runs
+                             it lists must fail in the changed bits alone
+``eco-mutants``              each patch in ``mutants/`` on the patched RTL
+                             must fail at least one run
+``eco-function``             sign-off's design, bench, coverage and mutants
+                             checks on the copy
+``eco-net-match``            which terms of the new cones the base's netlist
+                             has (``match_*.py``), and the gates each new
+                             register of ``registers`` needs beyond it
+============================ ==================================================
+
+``make eco-wire-diff ECO=NAME`` compares the wires of the base's and the
+ECO's databases net by net and names every net that differs, with the nets
+of the patch marked.
+
+The saturation flag of release 1.4 in ``eco/saturation`` has its patches,
+its checks and its sign-off configuration but no ``patch.tcl``: the base
+does not compute the test that tells -32768.5 from a larger negative
+product, and the exact flag built from spares by ``make eco-trial``
+(``generate_patch.py``) missed timing by 8 ns (runs 26 and 27). Without a
+``patch.tcl`` it is no ECO, and ``make signoff`` runs only its checks of
+the copy.
 
 Failing cases
 -------------

@@ -37,6 +37,8 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 23  :doc:`23_eco_drill`              ECO          \-         \-         \-         \-         0       703,022       +0.442 / +0.031
 24  :doc:`25_release_1_3`            sign-off     +0.512     0          +0.030     0          0       703,403       +0.512 / +0.030
 25  :doc:`25_release_1_3`            release      +0.512     0          +0.030     0          0       703,403       +0.512 / +0.030
+26  :doc:`26_saturation_eco`         net search   \-         \-         \-         \-         \-      703,403       \-
+27  :doc:`26_saturation_eco`         ECO trial    -8.048     -32.84     +0.031     \-         0       703,403       \-
 === ================================ ============ ========== ========== ========== ========== ======= ============= ==================
 
 The floorplan and grid decisions that runs 2 to 4 share are in
@@ -71,3 +73,11 @@ base's, since an ECO adds no cell. Runs 24 and 25 are clean
 ``make signoff`` runs of release 1.3; run 24's sign-off failed its grid
 and IR checks on 38 trunk buffers without supply, and run 25 is the
 release, with the drill's sign-off on its base.
+
+Run 26 searched run 25's netlist for the terms of the saturation flag of
+release 1.4, and run 27 built the exact flag from spares as a trial. Run
+27's timing is the engine's own report on its fourth build, made with a
+copy of the engine whose antenna stop was taken out for that measurement,
+since three nets stayed over the antenna ratio; its area is the base's. It
+is no release, and 1.4 is not built.
+
