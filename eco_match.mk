@@ -41,7 +41,7 @@ eco-net-match-fails: $(ECO_DIR)/base.v
 # leaves it out. The engine stops it on its antenna check.
 ECO_TRIAL_DIR = build/eco/$(ECO)_trial
 
-.PHONY: eco-trial eco-trial-patch
+.PHONY: eco-trial eco-trial-patch eco-trial-picture
 eco-trial-patch: $(ECO_DIR)/base.v
 	@mkdir -p $(ECO_TRIAL_DIR)/logs
 	python3 eco/$(ECO)/generate_patch.py --netlist $(ECO_DIR)/base.v --liberty $(ECO_MATCH_LIB) \
@@ -52,3 +52,9 @@ eco-trial: eco-trial-patch
 	rm -f $(ECO_TRIAL_DIR)/*.odb $(ECO_TRIAL_DIR)/*.odb.part
 	OUT=$(ECO_TRIAL_DIR) ECO_BASE=$(BASE) ECO_PATCH=$(ECO_TRIAL_DIR)/patch.tcl FILL_RULES=$(BASE)/fill.json \
 	    $(OPENROAD) -log $(ECO_TRIAL_DIR)/logs/eco.log $(FLOW_LIB)/metal_eco.tcl
+
+# Picture of the trial's spares and their input wires over the base's cells
+eco-trial-picture: eco-trial-patch
+	python3 scripts/eco_trial_picture.py --places $(ECO_DIR)/base.v.places --patch $(ECO_TRIAL_DIR)/patch.tcl \
+	    --out $(ECO_TRIAL_DIR)/trial.png \
+	    --title "Saturation trial (run 27): spares taken (red) and their input wires, over run 25's cells"
