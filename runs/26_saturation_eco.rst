@@ -93,8 +93,7 @@ clock leaves, resets, scan enables and chain places, are written by hand
 in the same script.
 
 The trial took 194 gates (98 and 93 in the lanes' cones, 3 for the sticky
-flag), 3 buffers, 5 flops, a mux2 and 33 diodes from 45
-of the 51 clusters. The median spare stood 123 um from the centre of its
+flag), 3 buffers, 5 flops, a mux2 and 33 diodes from 45 of the 51 clusters. The median spare stood 123 um from the centre of its
 inputs, one in ten over 275 um and the farthest 514 um. The engine routed
 439 nets with no router violation left, and stopped on antennas: 21 nets
 over the ratio in the first build, then 4, 8 and 3 after each round of
@@ -120,7 +119,12 @@ lane 0 shift to scaled_i_7[13]             -0.60       the same
 base (run 25)                              +0.512
 ========================================== =========== =================
 
-Hold stayed at +0.031 ns. The cones are about 20 levels deep once split
+.. image:: eco/run27_trial.png
+   :alt: The trial's spares and the wires to their inputs over run 25's cells
+
+The picture (``make eco-trial-picture``) shows each spare the trial took
+and a line from each of its inputs to that input's driver. Hold stayed at
++0.031 ns. The cones are about 20 levels deep once split
 into two-input gates, and the spares that can hold them are 185 um apart,
 so each level adds a long wire. A pipeline would need more spare flops on
 clock leaves near the lanes and the flag's setting edges would move, and
