@@ -1,6 +1,31 @@
 Hatysa-EQ releases
 ==================
 
+Release 1.4, not built
+----------------------
+
+Release 1.4 was to be the 1.3 base with a sticky saturation flag in status
+bit 9, added as a metal-only ECO (interface specification, section
+"Release 1.4 and later: saturation status"). It is not built, and no mask
+changes. The RTL patch and the bench patch are in eco/saturation and pass
+together: 11 of 11 bench runs on the patched RTL, the new cases failing in
+bit 9 alone on the 1.3 RTL, 16 of 16 hand mutants caught, and sign-off's
+design, bench, coverage and mutants checks on the patched copy. The base
+netlist holds the clamp selects, the rounding bits and the tap overflows,
+but not the test that tells -32768.5 from a larger negative product, which
+the specification's definition needs. Built from spares, the exact flag took
+194 gates from 45 of the 51 clusters and missed setup by 8.05 ns (runs 26
+and 27, design review F6). The specification's owner decides between a
+definition that counts the negative clamp as a saturation, which about a
+dozen spare gates in each lane would give, and a new base.
+
+What did change on the way, in the ECO tools and the flow's scripts,
+leaves the base's databases as they were: ``eco_connect`` and ``eco_drive``
+in the engine with a failing case for every command and stop,
+``make eco-wire-diff``, scan lengths for ECOs, the checks of a patched
+copy, and ``make signoff`` in parallel chains. The base and the drill were
+built and signed off again with them (run 28).
+
 Release 1.3
 -----------
 

@@ -39,6 +39,7 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 25  :doc:`25_release_1_3`            release      +0.512     0          +0.030     0          0       703,403       +0.512 / +0.030
 26  :doc:`26_saturation_eco`         net search   \-         \-         \-         \-         \-      703,403       \-
 27  :doc:`26_saturation_eco`         ECO trial    -8.048     -32.84     +0.031     \-         0       703,403       \-
+28  :doc:`28_parallel_signoff`       sign-off     +0.512     0          +0.030     0          0       703,403       +0.512 / +0.030
 === ================================ ============ ========== ========== ========== ========== ======= ============= ==================
 
 The floorplan and grid decisions that runs 2 to 4 share are in
@@ -80,4 +81,7 @@ release 1.4, and run 27 built the exact flag from spares as a trial. Run
 copy of the engine whose antenna stop was taken out for that measurement,
 since three nets stayed over the antenna ratio; its area is the base's. It
 is no release, and 1.4 is not built.
+
+Run 28 is a clean ``make signoff`` with the parts in parallel chains; it
+rebuilt run 25's databases and passed every part in 63.7 minutes.
 
