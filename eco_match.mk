@@ -39,14 +39,18 @@ eco-net-match-fails: $(ECO_DIR)/base.v
 # builds, into a folder of its own. It is a study and no ECO: its patch is
 # written under build/, and eco/saturation has no patch.tcl, so make signoff
 # leaves it out. The engine stops it on its antenna check.
+# ECO_TRIAL_ARGS=--negative-clamp ECO_TRIAL_DIR=build/eco/saturation_clamp
+# builds the flag with the negative clamp counted as a saturation instead
+# (run 29), without the diodes, which that build did not need.
 ECO_TRIAL_DIR = build/eco/$(ECO)_trial
+ECO_TRIAL_ARGS = --antennas eco/$(ECO)/trial_antennas.rpt
 
 .PHONY: eco-trial eco-trial-patch eco-trial-picture
 eco-trial-patch: $(ECO_DIR)/base.v
 	@mkdir -p $(ECO_TRIAL_DIR)/logs
 	python3 eco/$(ECO)/generate_patch.py --netlist $(ECO_DIR)/base.v --liberty $(ECO_MATCH_LIB) \
 	    --work $(ECO_TRIAL_DIR)/generate --out $(ECO_TRIAL_DIR)/patch.tcl --chains $(ECO_TRIAL_DIR)/chains \
-	    --antennas eco/$(ECO)/trial_antennas.rpt
+	    $(ECO_TRIAL_ARGS)
 
 eco-trial: eco-trial-patch
 	rm -f $(ECO_TRIAL_DIR)/*.odb $(ECO_TRIAL_DIR)/*.odb.part

@@ -198,5 +198,5 @@ cones were searched for in the base netlist.
    * - F6
      - The base netlist has no net that tells -32768.5 from a larger negative value in the product scale. The clamp select, the rounding bit and the low bits of the truncated value are there, but not whether bits 30 to 16 of the truncated value are all ones, which depends on the shift. The patched RTL's cones need 67 gates in lane 0 and 52 in lane 1 beyond what the base computes. Built from spares, the exact flag took 194 gates from 45 clusters and missed setup by 8.05 ns, and its taps took 1.11 ns from the base's own product scale paths.
      - high
-     - None in this release: release 1.4 is not built and 1.3 stays the release. Counting the negative clamp as a saturation needs only terms the base has (about a dozen spare gates in each lane) but changes the specification's definition at -32768.5, which is the specification's owner's decision. Otherwise the flag waits for a base with the test in it.
-     - ``make eco-net-match ECO=saturation`` (run 26) and ``make eco-trial ECO=saturation`` (run 27), runs/26_saturation_eco.rst
+     - None in this release: release 1.4 is not built and 1.3 stays the release. Counting the negative clamp as a saturation needs only terms the base has: built so, the flag took 34 spare gates and came within 0.88 ns, which a flop beside lane 0's tap update would close a cycle later than the specification's edge (run 29). Both change the specification, which is its owner's decision. Otherwise the flag waits for a base with the test in it.
+     - ``make eco-net-match ECO=saturation`` (run 26) and ``make eco-trial ECO=saturation`` (runs 27 and 29), runs/26_saturation_eco.rst

@@ -16,8 +16,8 @@ but not the test that tells -32768.5 from a larger negative product, which
 the specification's definition needs. Built from spares, the exact flag took
 194 gates from 45 of the 51 clusters and missed setup by 8.05 ns (runs 26
 and 27, design review F6). The specification's owner decides between a
-definition that counts the negative clamp as a saturation, which about a
-dozen spare gates in each lane would give, and a new base.
+definition that counts the negative clamp as a saturation, which 34 spare
+gates gave within 0.88 ns of timing (run 29), and a new base.
 
 What did change on the way, in the ECO tools and the flow's scripts,
 leaves the base's databases as they were: ``eco_connect`` and ``eco_drive``

@@ -1,5 +1,5 @@
-Saturation flag from spares (runs 26 and 27)
-============================================
+Saturation flag from spares (runs 26, 27 and 29)
+================================================
 
 Release 1.4 was to add the sticky saturation flag of status bit 9 to the
 1.3 base as a metal-only ECO. The interface specification's section for
@@ -135,11 +135,52 @@ trial, since it fails its own antenna stop and timing. Its patch is written
 under build/ and eco/saturation has no patch.tcl, so ``make signoff``
 leaves it out.
 
+Run 29: the negative clamp counted as a saturation
+--------------------------------------------------
+
+For the decision below, the same script built the flag with the negative
+clamp counted as a saturation, which the specification does not do
+(``make eco-trial ECO=saturation ECO_TRIAL_ARGS=--negative-clamp
+ECO_TRIAL_DIR=build/eco/saturation_clamp``). It took 34 gates (18 in lane
+0, 16 in lane 1), 5 flops and the mux2, with the median spare 58 um from
+its inputs and the farthest 145 um. The committed engine routed it with no
+router violation and no antenna over its ratio, and saved it
+(runs/eco/run29_clamp_timing.txt):
+
+========================================== =========== =================
+Path (slow corner)                         Setup (ns)  Cause
+========================================== =========== =================
+status_hold[9] to status_copy[9]           -1.89       the engine's own
+                                                       report reads the
+                                                       SDC before the
+                                                       rename, so the
+                                                       crossing's bound
+                                                       misses the new
+                                                       register
+lane 0 step shift to lane 0 flag           -0.88       the tap overflow
+                                                       arrives at 7.20 ns,
+                                                       then five spares
+                                                       over 220 um
+others                                     at least    the flow's own
+                                           -0.31       bound on scan_en,
+                                                       as in the base
+========================================== =========== =================
+
+The base's own paths kept their slack, since each tap now drives a wire to
+a spare 58 um away at the median. The lane 0 miss is the one the plan for
+this change warned of: the tap overflow sits late in its stage, so that
+flag would need a flop of its own beside the tap update, a cycle later
+than the specification's edge t + 10. This variant was not signed off,
+and its equivalence, scan and crossings were not checked.
+
 What it leaves to decide
 ------------------------
 
 The exact definition cannot be met in metal on the 1.3 base within a
-cycle. Counting the negative clamp as a saturation would need only the
-terms found above, about a dozen spare gates in each lane, but changes the
-specification's definition at -32768.5, which is the specification's
-owner's decision. Otherwise the flag waits for a base with the test in it.
+cycle. Counting the negative clamp as a saturation needs only the terms
+found above, 34 spare gates in all (run 29), and comes within 0.88 ns,
+which a flop beside lane 0's tap update would close at the cost of one
+cycle on tap saturations. Both change the specification, the first its
+definition at -32768.5 and the second the tap's setting edge, which is the
+specification's owner's decision. Otherwise the flag waits for a base with
+the test in it.

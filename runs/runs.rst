@@ -40,6 +40,7 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 26  :doc:`26_saturation_eco`         net search   \-         \-         \-         \-         \-      703,403       \-
 27  :doc:`26_saturation_eco`         ECO trial    -8.048     -32.84     +0.031     \-         0       703,403       \-
 28  :doc:`28_parallel_signoff`       sign-off     +0.512     0          +0.030     0          0       703,403       +0.512 / +0.030
+29  :doc:`26_saturation_eco`         ECO trial    -1.887     -5.60      +0.029     \-         0       703,403       \-
 === ================================ ============ ========== ========== ========== ========== ======= ============= ==================
 
 The floorplan and grid decisions that runs 2 to 4 share are in
@@ -84,4 +85,9 @@ is no release, and 1.4 is not built.
 
 Run 28 is a clean ``make signoff`` with the parts in parallel chains; it
 rebuilt run 25's databases and passed every part in 63.7 minutes.
+
+Run 29 built the saturation flag with the negative clamp counted as a
+saturation, which the specification does not do, to size that option; its
+worst setup is a path whose SDC exception the engine's report misses, and
+the real miss is 0.88 ns on lane 0's flag.
 

@@ -268,7 +268,7 @@ def place_of(design, patch_places, net):
     return patch_places[value]
 
 
-def lane_cone(design, patch, lane, work, liberty):
+def lane_cone(design, patch, lane, work, liberty, negative_clamp=False):
     """Map the lane's flag cone with Yosys and build it on spares; returns the flag's D net."""
     prefix = LANES[lane]
     terms = TERMS[lane]
@@ -308,8 +308,11 @@ def lane_cone(design, patch, lane, work, liberty):
         for shift, term in enumerate(upper[component]):
             body.append("        4'd%d: ho16_%s = %s;" % (shift, component, term))
         body.append("    endcase")
-        body.append("    wire sat_%s = (pc_%s & (rnd_%s | big_%s)) | (nc_%s & ~(rnd_%s & low_%s & ~t15_%s & ho16_%s));"
-                    % ((component,) * 9))
+        if negative_clamp:
+            body.append("    wire sat_%s = (pc_%s & (rnd_%s | big_%s)) | nc_%s;" % ((component,) * 5))
+        else:
+            body.append("    wire sat_%s = (pc_%s & (rnd_%s | big_%s)) | (nc_%s & ~(rnd_%s & low_%s & ~t15_%s & ho16_%s));"
+                        % ((component,) * 9))
     kept_tap = "uns" if "uns" in terms else "(upd8 & ~start8)"
     body.append("    assign flag_d = (e7 & ~start6 & (sat_i | sat_q)) | (e9 & %s & (tpos_i | tneg_i | tov_q));" % kept_tap)
     verilog = "module lane_flag (%s, flag_d);\n    output flag_d;\n%s\nendmodule\n" % (
@@ -443,6 +446,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains", required=True, help="the chain lengths after the ECO, written here")
+    parser.add_argument("--negative-clamp", action="store_true",
+                        help="count the negative clamp as a saturation, as the specification does not")
     parser.add_argument("--antennas", action="append", default=[],
                         help="an engine antenna report of an earlier build; each violating pin gets a spare diode")
     args = parser.parse_args()
@@ -465,7 +470,7 @@ def main():
     for lane in (0, 1):
         patch.say()
         patch.say("# Lane %d flag cone" % lane)
-        flag, places, counts = lane_cone(design, patch, lane, args.work, args.liberty)
+        flag, places, counts = lane_cone(design, patch, lane, args.work, args.liberty, args.negative_clamp)
         print("lane %d: %s" % (lane, dict(counts)))
         prefix = LANES[lane]
         leaf = design.instances[design.register(prefix + "write_enable")][1]["CLK"]
