@@ -172,6 +172,10 @@ Open and weak points:
 - The flow's own SDC bounds `scan_en` to the clock gates by one core
   period and misses it by 0.25 ns in run 25; sign-off holds `scan_en` by
   case analysis in both modes, so the path has no sign-off check.
+- The ECO engine's own timing report reads the SDC before the patch
+  renames its spares, so exceptions that name registers miss a new one
+  (run 29's status_hold[9] crossing read -1.89 ns there); sign-off reads
+  the SDC on the final netlist.
 - No ECO that changes the function has been through sign-off. The
   saturation trial went through the engine's patch, routing and antenna
   stop, and was not checked for equivalence or scan.
