@@ -263,7 +263,7 @@ Verilog, KLayout, ImageMagick and Python 3, with the IHP SG13G2 kit under
 
 `.ci/run` installs what it needs and runs the test command, `make ci`, one
 prerequisite at a time, so that it can count the steps that passed. A
-fresh clone with an empty HOME passed 9 of 9 steps at commit `0c549b5`
+fresh clone with an empty HOME passed 9 of 9 steps at commits `0c549b5` and `efa83f0`
 in about 8 minutes.
 `make signoff` from a fresh clone of `0c549b5` took 63.7 minutes on the
 15-core machine (run 28): 25.0 for the flow, then 38.9 for its longest
