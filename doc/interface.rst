@@ -423,23 +423,40 @@ Bits    Field              Meaning
 What saturates
 ~~~~~~~~~~~~~~
 
-A value saturates when the rounded value lies outside the 16-bit range
-[-32768, 32767], so that sat16 changes it. Two places count, in either
-lane and for I and Q alike:
+A value saturates when sat16 has to replace it. Two places count, in
+either lane and for I and Q alike:
 
-* Scaling (step 4 of Arithmetic): the product saturates when
-  ``floor((p + h) / 2^shift)`` is above 32767 or below -32768.
-* Tap update (step 6): the tap saturates when ``w + inc`` is above 32767 or
-  below -32768.
+* Scaling (step 4 of Arithmetic). Let ``x = p / 2^shift`` be the scaled
+  product before rounding. The product saturates when x >= 32767.5 or
+  x < -32768.
+* Tap update (step 6). The tap saturates when ``w + inc`` is above 32767
+  or below -32768.
 
-A value that lands on a limit without rounding past it does not saturate.
-For the scaling, ``p / 2^shift`` of exactly 32767, or anything up to but
-not including 32767.5, gives 32767 and does not saturate, while 32767.5
-rounds half up to 32768 and saturates. At the other end, -32768.5
-rounds half up to -32768 and does not saturate, while anything below it,
--32768.75 or -32769 for example, saturates. For the tap update, ``w + inc``
-of exactly 32767 or -32768 does not saturate, and 32768 or -32769 does.
-The accumulation's own sat16 (step 5) does not set the flag.
+On the positive side the rule is the rounded value's: 32767.5 rounds half
+up to 32768, which sat16 clamps. On the negative side the rule follows the
+clamp select of the scaling stage, which tests the value before rounding.
+Every x in [-32768.5, -32768) therefore counts, although it rounds half up
+to -32768 and the output equals the rounded value. We accept this because
+the flag tells the host that the shift or the step exponent is too small,
+and a value within half an LSB of the limit tells it that as well as one a
+whole LSB past it.
+
+=================== ============ ==========================================
+x (shift 2 and up)  Scaled       Saturates
+=================== ============ ==========================================
+32767               32767        no
+32767.25            32767        no
+32767.5             32767        yes
+-32768              -32768       no
+-32768.25           -32768       yes
+-32768.5            -32768       yes
+-32768.75           -32768       yes
+-32769              -32768       yes
+=================== ============ ==========================================
+
+For the tap update, ``w + inc`` of exactly 32767 or -32768 does not
+saturate, and 32768 or -32769 does. The accumulation's own sat16 (step 5)
+does not set the flag.
 
 Which beats count
 ~~~~~~~~~~~~~~~~~
@@ -464,16 +481,24 @@ rising ``clk`` edge after the edge on which the beat is accepted.
 
 * A product that saturates on a beat accepted on edge t sets the flag on
   edge t + 8, one edge after its scaled value is registered. A tap that
-  saturates sets it on edge t + 10, one edge after the tap is registered.
-  The flag thus follows the beat by one or two core cycles more than the
-  value that saturated, which the ring's status read cannot resolve.
+  saturates sets it on edge t + 11, two edges after the tap is registered.
+  The same edges hold in both lanes. The ring's status read cannot resolve
+  the difference of a few core cycles.
 * When a start block begins, with its first beat accepted on edge s, the
   flag reads 0 from edge s + 1 on, the edge on which the update count is
   cleared. A saturation whose setting edge is s + 1 is lost. One whose
   setting edge is s + 2 or later sets the flag, even when its beat was
-  accepted before s: the products of beats of an earlier block accepted on
-  edges s - 6 to s - 1 and its tap updates accepted on edges s - 8 to s - 1
-  therefore count in the new integration.
+  accepted before s.
+
+============ ======================== ======================== ============
+Source       Setting edge             Beats of an earlier      First beat
+                                      block that count after   lost
+                                      the clear
+============ ======================== ======================== ============
+product      t + 8                    s - 6 to s - 1           s - 7
+tap update   t + 11                   s - 9 to s - 1           s - 10
+============ ======================== ======================== ============
+
 * A core reset clears the flag, and no beat accepted before the reset sets
   it afterwards, since the reset empties the pipeline. A ring reset clears
   the ring's copy of the status as before.
