@@ -238,10 +238,14 @@ ECO_BENCH_ONLY = python3 -c 'import json; print(" ".join(json.load(open("$(ECO_D
 
 # Release 1.4's saturation flag. Besides the two new runs, review, config and
 # cases saturate products or taps before a status read, so bit 9 reads 1 there.
+# The quiet cases hold products at x = 32767, 32767.25 and -32768 and taps at
+# w + inc = 32767 and -32768, which must not set the flag.
 ECO_BASE_FAILS_saturation = review config cases saturation saturation_edges
 ECO_BASE_CASES_saturation = saturation_lanes saturation_taps saturation_masked saturation_hold \
-    saturation_product_bounds saturation_tap_bounds saturation_timing
-ECO_BASE_QUIET_saturation = saturation_none
+    saturation_product_bounds saturation_product_band saturation_tap_bounds \
+    saturation_product_edges saturation_tap_edges
+ECO_BASE_QUIET_saturation = saturation_product_max saturation_product_round saturation_product_min \
+    saturation_tap_max saturation_tap_min
 
 # Each error line of a log must be a difference in bit 9 alone.
 ECO_BIT9_ONLY = gawk '/^error at / { line = $$0; sub(/^error at [0-9.]+ ns: /, "", line); \
