@@ -150,7 +150,7 @@ diff -ruN a/rtl/hatysa_lane.sv b/rtl/hatysa_lane.sv
      );
  
      logic        write_enable_9;
-@@ -676,6 +688,28 @@
+@@ -676,6 +688,33 @@
      assign write_address = {element_9[3:2], bin_9};
      assign write_data = write_data_9;
  
@@ -158,8 +158,12 @@ diff -ruN a/rtl/hatysa_lane.sv b/rtl/hatysa_lane.sv
 +    // The data stages hold their operands between beats, so each stage's
 +    // test counts only on the edge that takes a kept beat from it. Products
 +    // of a start block and taps of any block but an update are not kept.
++    // The tap test is registered on its own edge and reaches the flag one
++    // edge later. Both registers run on the free clock, because one on a
++    // gated clock would hold a 1 across an input gap.
 +    logic product_kept;
 +    logic tap_kept;
++    logic tap_saturated;
 +    logic saturated_flag;
 +
 +    assign product_kept = valid[6] & ~masked[6] & ~start_6;
@@ -167,10 +171,11 @@ diff -ruN a/rtl/hatysa_lane.sv b/rtl/hatysa_lane.sv
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
++            tap_saturated <= 1'b0;
 +            saturated_flag <= 1'b0;
 +        end else begin
-+            saturated_flag <= (product_kept & (product_saturated_i | product_saturated_q))
-+                            | (tap_kept & (tap_saturated_i | tap_saturated_q));
++            tap_saturated <= tap_kept & (tap_saturated_i | tap_saturated_q);
++            saturated_flag <= (product_kept & (product_saturated_i | product_saturated_q)) | tap_saturated;
 +        end
 +    end
 +
@@ -192,24 +197,23 @@ diff -ruN a/rtl/hatysa_product_scale.sv b/rtl/hatysa_product_scale.sv
  );
  
      logic signed [31:0] doubled;
-@@ -19,6 +20,8 @@
+@@ -19,6 +20,7 @@
      logic               at_maximum;
      logic               positive_clamp;
      logic               negative_clamp;
 +    logic               exact_maximum;
-+    logic               half_minimum;
  
      // One extra fraction bit is shifted along as the rounding bit
      assign doubled = {product, 1'b0};
-@@ -35,4 +38,10 @@
+@@ -35,4 +37,10 @@
      assign scaled = positive_clamp ? 16'sh7fff : (negative_clamp ? 16'sh8000 : truncated[15:0]);
      assign round_carry = shifted[0] & ~positive_clamp & ~negative_clamp;
  
-+    // A clamp that leaves the rounded value as it is does not saturate: an
-+    // exact 32767, and -32768.5, which rounds half up to -32768.
++    // An exact 32767 is clamped to itself and does not saturate. The
++    // negative side counts every clamp, -32768.5 included, which the
++    // specification accepts to keep the test to the clamp select.
 +    assign exact_maximum = at_maximum & ~shifted[0];
-+    assign half_minimum = (truncated == -31'sd32769) & shifted[0];
-+    assign saturated = (positive_clamp & ~exact_maximum) | (negative_clamp & ~half_minimum);
++    assign saturated = (positive_clamp & ~exact_maximum) | negative_clamp;
 +
  endmodule
 diff -ruN a/rtl/hatysa_tap_update.sv b/rtl/hatysa_tap_update.sv
