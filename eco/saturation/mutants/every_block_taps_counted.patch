@@ -1,7 +1,7 @@
 diff -ruN a/rtl/hatysa_lane.sv b/rtl/hatysa_lane.sv
 --- a/rtl/hatysa_lane.sv
 +++ b/rtl/hatysa_lane.sv
-@@ -697,7 +697,7 @@
+@@ -701,7 +701,7 @@
      logic saturated_flag;
  
      assign product_kept = valid[6] & ~masked[6] & ~start_6;

@@ -1,11 +1,11 @@
 diff -ruN a/rtl/hatysa_product_scale.sv b/rtl/hatysa_product_scale.sv
 --- a/rtl/hatysa_product_scale.sv
 +++ b/rtl/hatysa_product_scale.sv
-@@ -42,6 +42,6 @@
-     // exact 32767, and -32768.5, which rounds half up to -32768.
+@@ -41,6 +41,6 @@
+     // negative side counts every clamp, -32768.5 included, which the
+     // specification accepts to keep the test to the clamp select.
      assign exact_maximum = at_maximum & ~shifted[0];
-     assign half_minimum = (truncated == -31'sd32769) & shifted[0];
--    assign saturated = (positive_clamp & ~exact_maximum) | (negative_clamp & ~half_minimum);
-+    assign saturated = positive_clamp | (negative_clamp & ~half_minimum);
+-    assign saturated = (positive_clamp & ~exact_maximum) | negative_clamp;
++    assign saturated = positive_clamp | negative_clamp;
  
  endmodule

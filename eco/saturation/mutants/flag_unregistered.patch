@@ -1,7 +1,7 @@
 diff -ruN a/rtl/hatysa_lane.sv b/rtl/hatysa_lane.sv
 --- a/rtl/hatysa_lane.sv
 +++ b/rtl/hatysa_lane.sv
-@@ -708,7 +708,8 @@
+@@ -713,7 +713,8 @@
          end
      end
  

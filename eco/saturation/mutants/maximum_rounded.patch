@@ -2,11 +2,11 @@ diff -ruN a/rtl/hatysa_product_scale.sv b/rtl/hatysa_product_scale.sv
 --- a/rtl/hatysa_product_scale.sv
 +++ b/rtl/hatysa_product_scale.sv
 @@ -40,7 +40,7 @@
- 
-     // A clamp that leaves the rounded value as it is does not saturate: an
-     // exact 32767, and -32768.5, which rounds half up to -32768.
+     // An exact 32767 is clamped to itself and does not saturate. The
+     // negative side counts every clamp, -32768.5 included, which the
+     // specification accepts to keep the test to the clamp select.
 -    assign exact_maximum = at_maximum & ~shifted[0];
 +    assign exact_maximum = at_maximum;
-     assign half_minimum = (truncated == -31'sd32769) & shifted[0];
-     assign saturated = (positive_clamp & ~exact_maximum) | (negative_clamp & ~half_minimum);
+     assign saturated = (positive_clamp & ~exact_maximum) | negative_clamp;
  
+ endmodule

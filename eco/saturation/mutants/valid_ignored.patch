@@ -1,8 +1,8 @@
 diff -ruN a/rtl/hatysa_lane.sv b/rtl/hatysa_lane.sv
 --- a/rtl/hatysa_lane.sv
 +++ b/rtl/hatysa_lane.sv
-@@ -696,8 +696,8 @@
-     logic tap_kept;
+@@ -700,8 +700,8 @@
+     logic tap_saturated;
      logic saturated_flag;
  
 -    assign product_kept = valid[6] & ~masked[6] & ~start_6;

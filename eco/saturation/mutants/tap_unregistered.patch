@@ -1,0 +1,17 @@
+diff -ruN a/rtl/hatysa_lane.sv b/rtl/hatysa_lane.sv
+--- a/rtl/hatysa_lane.sv
++++ b/rtl/hatysa_lane.sv
+@@ -705,11 +705,10 @@
+ 
+     always_ff @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+-            tap_saturated <= 1'b0;
+             saturated_flag <= 1'b0;
+         end else begin
+-            tap_saturated <= tap_kept & (tap_saturated_i | tap_saturated_q);
+-            saturated_flag <= (product_kept & (product_saturated_i | product_saturated_q)) | tap_saturated;
++            saturated_flag <= (product_kept & (product_saturated_i | product_saturated_q))
++                            | (tap_kept & (tap_saturated_i | tap_saturated_q));
+         end
+     end
+ 
