@@ -6,6 +6,7 @@ BASE ?= $(OUT)
 ECO_DIR = build/eco/$(ECO)
 ECO_NAMES = $(patsubst eco/%/patch.tcl,%,$(wildcard eco/*/patch.tcl))
 ECO_RTL_PATCH = $(wildcard eco/$(ECO)/rtl.patch)
+KLAYOUT_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 .PHONY: eco-build eco-signoff ecos eco-signoffs eco-fails
 
@@ -14,8 +15,8 @@ eco-build: $(ECO_DIR)/final.gds
 # The base comes through the flow's own targets when BASE is the flow's folder.
 $(ECO_DIR)/eco.digest: $(BASE)/fill.odb $(BASE)/fill.json $(BASE)/final.gds FORCE
 	$(call digest,$(BASE)/fill.odb $(BASE)/fill.json eco/$(ECO)/patch.tcl $(VIEW_DIR)/*.lib \
-	    $(FLOW_LIB)/common.tcl $(FLOW_LIB)/metal_eco.tcl $(FLOW_LIB)/metal_eco_checks.tcl $(BLOCK_DIR)/setup.tcl \
-	    $(SDC) $(FUNC_SDC) \
+	    $(FLOW_LIB)/common.tcl $(FLOW_LIB)/metal_eco.tcl $(FLOW_LIB)/metal_eco_checks.tcl $(FLOW_LIB)/metal_eco_sdc.tcl \
+	    $(BLOCK_DIR)/setup.tcl $(SDC) $(FUNC_SDC) /opt/signoff/sdc.tcl \
 	    $(if $(ECO_RTL_PATCH),$(ECO_RTL_PATCH) $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(FLOW_LIB)/synth.tcl \
 	        $(FLOW_LIB)/abc.script $(FLOW_LIB)/adder_map.v))
 
@@ -111,7 +112,8 @@ ECO_CASE_THREADS = $(or $(ECO_THREADS),$(THREADS))
 ECO_CASE_PATCH = tests/cases/eco_$*.tcl
 ECO_CASE_RULES = $(BASE)/fill.json
 ECO_FAIL_CASES = route_one_pass long_net fill_no_metal5 adds_cell cuts_signal uses_logic moves_onto_tie ties_ninth_load \
-    diode_twice rename_taken net_open connects_tied_pin connects_tie_net drives_taken_name drives_input
+    diode_twice rename_taken net_open connects_tied_pin connects_tie_net drives_taken_name drives_input sdc_held \
+    sdc_query_empty
 ECO_FAIL_TARGETS = $(addprefix eco-fail-,$(ECO_FAIL_CASES))
 
 .PHONY: $(ECO_FAIL_TARGETS) eco-fail-wire_removed eco-fail-blocks_pin
@@ -142,6 +144,13 @@ eco-fail-connects_tied_pin: ECO_CASE_STOP = eco_connect: spare_c00_inv_0/A is on
 eco-fail-connects_tie_net: ECO_CASE_STOP = eco_connect: spare_c00_tielo_5_net is a spare tie net
 eco-fail-drives_taken_name: ECO_CASE_STOP = eco_drive: u_lane_0.residual_q_4.* is taken
 eco-fail-drives_input: ECO_CASE_STOP = eco_drive: spare_c00_inv_0/A is not an output
+
+# Stale SDC queries
+# A patch that reads the SDC before a rename holds the status crossing's
+# cells without the new register. A register retired under a spare's name
+# leaves its pattern of the base with no match.
+eco-fail-sdc_held: ECO_CASE_STOP = SDC query get_cells {request\* status_hold\* status_toggle\*}: pattern status_hold\* matches status_hold\[9\]$$_DFF_PN0_, a cell renamed in the patch
+eco-fail-sdc_query_empty: ECO_CASE_STOP = SDC query get_cells {config_image\* image_toggle\* status_ack\*}: pattern status_ack\* matched 1 on the base
 
 # Stops after routing and fill
 # The drill routed with a single pass of the detailed router keeps the
@@ -213,6 +222,30 @@ eco-record: $(ECO_DIR)/final.gds
 	        done; \
 	    done < $(ECO_LEAF_REGISTERS); \
 	fi; \
+	$(MAKE) --no-print-directory fill-bound FLOW=$(ECO_DIR) > $(ECO_DIR)/logs/fill_bound.log 2>&1 \
+	    || failed="$$failed fill-bound"; \
+	for mode in func shift; do \
+	    summary=$(ECO_DIR)/reports/final_fill_bound_$$mode.summary; \
+	    awk -v mode=$$mode '/_wns_/ { print "fill bound " mode ": " $$0; if ($$2 < 0) bad = 1; seen++ } \
+	        END { exit bad || seen != 4 }' $$summary || failed="$$failed fill-bound-$$mode"; \
+	done; \
+	$(MAKE) --no-print-directory density-windows GDS=$(ECO_DIR)/final.gds DENSITY_DIR=$(ECO_DIR)/density \
+	    > $(ECO_DIR)/logs/density_windows.log 2>&1 || failed="$$failed density-windows"; \
+	tail -n 1 $(ECO_DIR)/logs/density_windows.log; \
+	$(MAKE) --no-print-directory ir-feeds FLOW=$(ECO_DIR) IR_OUT=$(ECO_DIR)/ir IR_VCD=$(ECO_DIR)/gate/power/workload.vcd \
+	    IR_SIGNOFF_REPORT=build/signoff/$(DESIGN)-$(ECO)/report.json > $(ECO_DIR)/logs/ir_feeds.log 2>&1 \
+	    || failed="$$failed ir-feeds"; \
+	grep '^IR ' $(ECO_DIR)/logs/ir_feeds.log | tail -n 3; \
+	$(PYTHON_EXE) scripts/gds_xor.py --base $(BASE)/final.gds --changed $(ECO_DIR)/final.gds --top $(DESIGN) \
+	    --names $(KLAYOUT_LAYERS) --threads $(THREADS) --out $(ECO_DIR)/masks.txt > $(ECO_DIR)/logs/masks.log 2>&1 \
+	    || failed="$$failed masks"; \
+	tail -n 1 $(ECO_DIR)/logs/masks.log; \
+	python3 scripts/eco_masks.py $(ECO_DIR)/masks.txt >> $(ECO_DIR)/logs/masks.log 2>&1 || failed="$$failed masks"; \
+	tail -n 1 $(ECO_DIR)/logs/masks.log; \
+	awk '$$1 == "Activ.drawing" { $$3 = 3 } { print }' $(ECO_DIR)/masks.txt > $(ECO_DIR)/masks_activ.txt; \
+	if python3 scripts/eco_masks.py $(ECO_DIR)/masks_activ.txt > $(ECO_DIR)/logs/masks_activ.log 2>&1; then \
+	    echo "eco_masks.py passed a changed Activ mask"; failed="$$failed masks-fails"; \
+	else tail -n 1 $(ECO_DIR)/logs/masks_activ.log; fi; \
 	if [ -n "$$failed" ]; then echo "make eco-record $(ECO): FAIL in$$failed"; exit 1; fi; \
 	echo "make eco-record $(ECO): every check passed"
 

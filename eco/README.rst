@@ -111,8 +111,9 @@ File                 Contents
 ``final.odb``        The routed database without fill
 ``final.spef``       Its extraction at nominal RC
 ``final.gds``        The GDS
-``reports/``         ``patch.rpt``, router and antenna reports, and timing on
-                     the extraction (``final.summary``)
+``reports/``         ``patch.rpt``, the SDC queries (``sdc_queries.rpt``),
+                     router and antenna reports, and timing on the
+                     extraction (``final.summary``)
 ==================== ==========================================================
 
 The folder has the same files as a flow folder, so the gate-level scripts
@@ -140,6 +141,28 @@ patch, with ``eco_diode`` or another choice of spare, since
 ``repair_antennas`` would add cells. The unfilled database is saved only
 after the new fill has been checked, and the run stops when a layer that
 the base filled gets no fill.
+
+The engine reads the SDC only after the patch and the first comparison,
+because a constraint holds the objects that its queries found at the read.
+Read before the patch, the crossing bound on ``status_hold*`` would leave
+out a spare renamed to ``status_hold[9]``, and the engine's own timing
+would report that crossing without its bound. From the start of the patch
+to the end of that read, every object query (``get_cells``, ``get_ports``,
+``all_inputs`` and the others, with the clock arrival queries of the
+sign-off SDC library) is recorded with the objects that it returned and
+their names. After the read each query runs again, pattern by pattern, and
+any difference stops the run. The stop names the query, the pattern and
+the object, and an object that the patch renamed or created comes first.
+
+Before the patch the engine also sources the SDC in a Tcl interpreter of
+its own, in which the object queries reach the base's netlist and every
+constraint command does nothing. A pattern that matched on the base and
+matches nothing after the patch stops the run as well. No clock exists in
+that interpreter, so the clock queries are left out of this comparison and
+the log gives their number. ``reports/sdc_queries.rpt`` lists each query
+with its counts as held from the read, as run again and on the base. The
+drill records 33 queries, 23 of them distinct, with 49 patterns. Of these,
+18 are compared with the base and 5 clock queries are not.
 
 In ``signoff.toml``, ``keep`` holds ``base_layers`` (the same cells in the
 same places), the pins and the outline. The ``layers`` list names the layers
@@ -217,6 +240,11 @@ connects_tied_pin   ``eco_connect`` on an input not cut         ``eco_connect``
 connects_tie_net    ``eco_connect`` to a spare tie net          ``eco_connect``
 drives_taken_name   ``eco_drive`` onto an existing net name     ``eco_drive``
 drives_input        ``eco_drive`` from an input                 ``eco_drive``
+sdc_held            A patch that reads the SDC itself and then  Held SDC
+                    renames a spare flop to                     query
+                    ``status_hold[9]$_DFF_PN0_``
+sdc_query_empty     A patch that retires ``status_ack`` under   Empty SDC
+                    a spare's name                              pattern
 route_one_pass      The drill with the detailed router cut to   Router
                     one pass (``ECO_ROUTE_ITERATIONS=1``)       violations
 wire_removed        The drill's routed block with one touched   Nets without
@@ -235,9 +263,10 @@ drill's database. The comparison after routing has no case of its own,
 because it is the same procedure as after the patch and nothing in the
 engine moves a cell during routing.
 
-At four threads a case that stops in the patch takes about 8 seconds, and
-``route_one_pass``, ``long_net`` and ``fill_no_metal5`` take about 4 to 5
-minutes each. The drill's first pass leaves 6 violations when the router
+At four threads a case that stops in the patch takes about 5 seconds.
+``sdc_held`` and ``sdc_query_empty`` take 21 and 14 seconds, because they
+read the SDC and time the clock arrivals for it. ``route_one_pass``,
+``long_net`` and ``fill_no_metal5`` take about 4 to 5 minutes each. The drill's first pass leaves 6 violations when the router
 stops after it. A second case of the router stop, ``make eco-fail-blocks_pin``,
 puts a Metal2 blockage over a connected pin, which leaves 5 shorts that the
 router can't clear at all. It is not part of ``eco-fails``, because the

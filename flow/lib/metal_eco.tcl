@@ -7,11 +7,14 @@ file mkdir $build/reports
 read_views
 read_db $base/fill.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-set_parasitics
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# SDC object queries on the base
+# The SDC itself is read after the patch, because a constraint keeps the
+# objects that its queries found at the read.
+source $::env(FLOW_LIB)/metal_eco_sdc.tcl
+eco_sdc::read_base $::env(SDC)
 
 # Masters and places
 proc cell_places {} {
@@ -61,6 +64,8 @@ set count_before [llength [$block getInsts]]
 # routed again.
 set patch_report [open $build/reports/patch.rpt w]
 set touched_nets {}
+set renamed_cells {}
+set created_nets {}
 
 proc note {line} {
     global patch_report
@@ -194,7 +199,7 @@ proc eco_move {from to} {
 set tie_load_limit 8
 
 proc eco_tie {pin tie} {
-    global tie_low tie_high tie_load_limit
+    global tie_low tie_high tie_load_limit created_nets
     set iterm [find_pin eco_tie $pin]
     if {[$iterm getNet] ne "NULL"} {
         misuse eco_tie "$pin is on [[$iterm getNet] getName], not open"
@@ -221,6 +226,7 @@ proc eco_tie {pin tie} {
         }
         set net [odb::dbNet_create [ord::get_db_block] ${tie}_net]
         $output connect $net
+        lappend created_nets ${tie}_net
     }
     if {[load_count $net] >= $tie_load_limit} {
         misuse eco_tie "[$net getName] already has [load_count $net] loads"
@@ -299,6 +305,7 @@ proc eco_connect {pin name} {
 }
 
 proc eco_drive {pin name} {
+    global created_nets
     set iterm [find_pin eco_drive $pin]
     if {![$iterm isOutputSignal]} {
         misuse eco_drive "$pin is not an output"
@@ -311,15 +318,18 @@ proc eco_drive {pin name} {
         misuse eco_drive "$name is taken"
     }
     connect_pin $iterm [odb::dbNet_create $block $name]
+    lappend created_nets $name
     note "drive $name from $pin"
 }
 
 proc eco_rename {name new_name} {
+    global renamed_cells
     set inst [find_inst eco_rename $name]
     if {[[ord::get_db_block] findInst $new_name] ne "NULL"} {
         misuse eco_rename "$new_name is taken"
     }
     $inst rename $new_name
+    lappend renamed_cells $new_name
     # A retired cell is a spare again, and keeps out of repair as the others
     # do. Flops stay free of dont_touch, as in the base.
     set retired [expr {[string match spare_* $new_name] && [[$inst getMaster] findMTerm SCD] eq "NULL"}]
@@ -338,9 +348,19 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -start_incremental
 
 note "patch $patch on $base/fill.odb"
+eco_sdc::start
 source $patch
 close $patch_report
 check_places patch
+
+# Constraints on the patched netlist
+# Every object query since the start of the patch is run again, and the run
+# stops where a held result differs or a pattern of the base went empty.
+read_sdc $::env(SDC)
+eco_sdc::stop
+eco_sdc::check $build/reports/sdc_queries.rpt $renamed_cells $created_nets
+set_propagated_clock [all_clocks]
+set_parasitics
 
 # Fill out, then new wires for the nets whose pins changed
 set fill_layers [dict create]
