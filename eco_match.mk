@@ -34,16 +34,23 @@ eco-net-match-fails: $(ECO_DIR)/base.v
 	grep -q '^no source registers found in ' $(ECO_DIR)/logs/net_match_missing.log
 	@echo "eco_net_match.py refused the match file with missing registers"
 
-# The saturation trial: the exact flag built from spares by
-# eco/saturation/generate_patch.py, with the spare diodes of its first three
-# builds, into a folder of its own. It is a study and no ECO: its patch is
-# written under build/, and eco/saturation has no patch.tcl, so make signoff
-# leaves it out. The engine stops it on its antenna check.
-# ECO_TRIAL_ARGS=--negative-clamp ECO_TRIAL_DIR=build/eco/saturation_clamp
-# builds the flag with the negative clamp counted as a saturation instead
-# (run 29), without the diodes, which that build did not need.
+# The saturation ECO's patch, generated from run 25's netlist and placement
+# by eco/saturation/generate_patch.py and committed as eco/saturation/patch.tcl
+# with its chain lengths. It is written again only on request, since its
+# spares and nets are those of run 25's database.
+.PHONY: eco-patch
+eco-patch: $(ECO_DIR)/base.v
+	@mkdir -p $(ECO_DIR)/generate
+	python3 eco/$(ECO)/generate_patch.py --netlist $(ECO_DIR)/base.v --liberty $(ECO_MATCH_LIB) \
+	    --work $(ECO_DIR)/generate --out eco/$(ECO)/patch.tcl --chains eco/$(ECO)/chains $(ECO_PATCH_ARGS)
+
+# The saturation trial of run 27: the exact flag built from spares by the
+# same script, with the spare diodes of its first three builds, into a
+# folder of its own. It is a study and no ECO, and the engine stops it on its
+# antenna check. Since 1.4 the script builds the tap test in a flop of its
+# own, which run 27 did not.
 ECO_TRIAL_DIR = build/eco/$(ECO)_trial
-ECO_TRIAL_ARGS = --antennas eco/$(ECO)/trial_antennas.rpt
+ECO_TRIAL_ARGS = --rule exact --antennas eco/$(ECO)/trial_antennas.rpt
 
 .PHONY: eco-trial eco-trial-patch eco-trial-picture
 eco-trial-patch: $(ECO_DIR)/base.v
@@ -62,3 +69,26 @@ eco-trial-picture: eco-trial-patch
 	python3 scripts/eco_trial_picture.py --places $(ECO_DIR)/base.v.places --patch $(ECO_TRIAL_DIR)/patch.tcl \
 	    --out $(ECO_TRIAL_DIR)/trial.png \
 	    --title "Saturation trial (run 27): spares taken (red) and their input wires, over run 25's cells"
+
+# Free-running clocks near each lane's late tap overflow nets, with the setup
+# budget and hold that each leaves a spare flop (eco/NAME/clock_budget), one
+# corner a session
+ECO_BUDGET_DIR = $(ECO_DIR)/clock_budget
+ECO_BUDGET_RADIUS = 400
+
+.PHONY: eco-clock-budget
+eco-clock-budget: $(BASE)/fill.odb $(BASE)/final.spef | sram-libs
+	@test -f eco/$(ECO)/clock_budget || { echo "eco-clock-budget: eco/$(ECO)/clock_budget is missing"; exit 1; }
+	@mkdir -p $(ECO_BUDGET_DIR)
+	grep -v '^#' eco/$(ECO)/clock_budget | while read -r lane flag late; do \
+	    for corner in slow fast; do \
+	        BUDGET_DB=$(BASE)/fill.odb BUDGET_SPEF=$(BASE)/final.spef BUDGET_SDC=$(FUNC_SDC) BUDGET_CORNER=$$corner \
+	        BUDGET_LATE="$$late" BUDGET_FLAG="$$flag" BUDGET_RADIUS=$(ECO_BUDGET_RADIUS) \
+	        BUDGET_OUT=$(ECO_BUDGET_DIR)/lane$$lane.$$corner.txt \
+	            $(OPENROAD) scripts/eco_clock_budget.tcl > $(ECO_BUDGET_DIR)/lane$$lane.$$corner.log 2>&1 \
+	            || { tail -n 3 $(ECO_BUDGET_DIR)/lane$$lane.$$corner.log; exit 1; }; \
+	    done; \
+	done
+	python3 scripts/eco_clock_budget.py $$(grep -v '^#' eco/$(ECO)/clock_budget | \
+	    awk '{printf " --lane %s:$(ECO_BUDGET_DIR)/lane%s.slow.txt:$(ECO_BUDGET_DIR)/lane%s.fast.txt", $$1, $$1, $$1}') \
+	    | tee $(ECO_BUDGET_DIR)/budget.txt

@@ -237,3 +237,14 @@ views-fails: $(VIEW_FILES)
 	    echo "pin_order.tcl passed a swapped order file"; exit 1; fi
 	grep -q 'places "south snap_elem0_i\[0\]" where .* has "south snap_elem0_i\[1\]"' $(VIEWS_CASES)/pin_order.log
 	@echo "every view check refused its damaged copy"
+
+# Views of an ECO's database from its sign-off's timing. A metal-only change
+# keeps the block's abstract and pin order, so both must equal the base's.
+.PHONY: eco-views
+eco-views:
+	$(MAKE) --no-print-directory views views-fails FLOW=$(ECO_DIR) VIEWS_OUT=$(ECO_DIR)/views \
+	    VIEWS_TIMING=build/signoff/$(DESIGN)-$(ECO)/timing
+	$(MAKE) --no-print-directory build/views/$(DESIGN).lef build/views/$(DESIGN).pin_order.cfg
+	cmp $(ECO_DIR)/views/$(DESIGN).lef build/views/$(DESIGN).lef
+	cmp $(ECO_DIR)/views/$(DESIGN).pin_order.cfg build/views/$(DESIGN).pin_order.cfg
+	@echo "views of $(ECO): LEF and pin order equal to the base's"

@@ -67,20 +67,22 @@ proc pin {name} {
     return $found
 }
 
-# A leaf is free-running when no clock gate lies between it and the port
-proc gated {net} {
+# The port that a clock net comes from, or "gated" when a clock gate lies
+# between them
+proc clock_root {net} {
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return 0
+            set ports [$net getBTerms]
+            return [expr {[llength $ports] ? [[lindex $ports 0] getName] : "none"}]
         }
         set master [[[$driver getInst] getMaster] getName]
         if {[string match *lgcp* $master]} {
-            return 1
+            return gated
         }
         set input [[$driver getInst] findITerm A]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return 0
+            return none
         }
         set net [$input getNet]
     }
@@ -140,7 +142,7 @@ foreach net [$block getNets] {
     set registers [register_loads $net]
     if {![llength $registers]} continue
     set d [distance $here [inst_xy [$driver getInst]]]
-    if {$d > $radius || [gated $net]} continue
+    if {$d > $radius || [clock_root $net] ne "clk"} continue
     set loads [signal_loads $net]
     if {$loads >= 8} continue
 

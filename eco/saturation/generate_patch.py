@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
-"""Write the saturation trial's patch from the base's netlist and placement.
+"""Write the saturation ECO's patch from the base's netlist and placement.
 
-Each lane's flag cone is written in Verilog over nets that the base already
-has (the clamp selects, rounding bits and the other terms found by make
-eco-net-match, the product and shift registers, the stage enables), mapped
-by Yosys and ABC onto the two-input kinds that the spare clusters hold, and
-placed gate by gate on the nearest free spare of a kind that can serve.
-The sticky flag in control, the two status bits of the crossing and the ring
-node's load of bit 9 are written by hand. Every new register takes a spare
-flop, a clock leaf of its own domain with room, a reset and a scan enable net
-with room, and a place in a scan chain next to it.
+Each lane's product test is written in Verilog over nets that the base
+already has (the clamp selects, rounding bits and the other terms found by
+make eco-net-match, the product and shift registers, the stage enables),
+mapped by Yosys and ABC onto the two-input kinds that the spare clusters
+hold, and placed gate by gate on the nearest free spare of a kind that can
+serve. The tap test sits on the tap update's overflow nets, which arrive
+late in their cycle, so it is built by hand in two levels and registered
+in a flop beside the update on a free-running clock. The sticky flag in
+control, the two status bits of the crossing and the ring node's load of
+bit 9 are written by hand. Every new register takes a spare flop, a clock
+of its own domain with room, a reset and a scan enable net with room, and a
+place in a scan chain next to it.
 """
 import argparse
 import collections
@@ -48,20 +51,28 @@ TERMS = {
 
 # Spare kinds that can serve each mapped cell, first choice first, with the
 # spare's pins for the cell's inputs and output. An input left out stays on
-# its tie-low cell: an a21oi with B1 low is a NAND2, an o21ai with A2 low is
-# a NAND2, a mux2 with A0 low is an AND2, an xnor2 with B low is an inverter
-# and an xor2 with B low is a buffer.
+# its tie-low cell: a mux2 with A0 low is an AND2, an xnor2 with B low is an
+# inverter and an xor2 with B low is a buffer.
 SERVES = {
-    "nand2": [("nand2", ("A", "B"), "Y"), ("a21oi", ("A1", "A2"), "Y"), ("o21ai", ("A1", "B1"), "Y")],
+    "nand2": [("nand2", ("A", "B"), "Y")],
     "nor2": [("nor2", ("A", "B"), "Y")],
     "and2": [("and2", ("A", "B"), "X"), ("mux2", ("S", "A1"), "X")],
     "or2": [("or2", ("A", "B"), "X")],
     "inv": [("inv", ("A",), "Y"), ("xnor2", ("A",), "Y")],
     "buf": [("xor2", ("A",), "X"), ("buffer", ("A",), "X")],
+    "aoi21": [("aoi21", ("A1", "A2", "B1"), "Y")],
+    "oai21": [("oai21", ("A1", "A2", "B1"), "Y")],
 }
 MAPPED = {"sg13g2_nand2_1": "nand2", "sg13g2_nor2_1": "nor2", "sg13g2_and2_1": "and2", "sg13g2_or2_1": "or2",
           "sg13g2_inv_1": "inv", "sg13g2_buf_1": "buf"}
 ALLOWED = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_and2_1", "sg13g2_or2_1", "sg13g2_inv_1", "sg13g2_buf_1"]
+
+
+# Clocks of the tap flops, from make eco-clock-budget on run 25 (run 30).
+# Lane 0 has a free-running leaf with room 74 um from its overflow nets,
+# that of tap_valid. Lane 1 has none within 300 um, so its flop takes a spare
+# clock gate on the trunk with its enable tied high.
+TAP_CLOCKS = {0: ("leaf", "u_lane_0.tap_valid"), 1: ("trunk", "spare_c48_clock_gate_0")}
 
 
 def tcl_name(name):
@@ -132,6 +143,8 @@ class Patch:
         self.added = collections.Counter()
         self.serial = 0
         self.fresh = set()
+        self.places = {}
+        self.late = set()
         self.distances = []
         self.kinds = collections.Counter()
         self.spares = collections.defaultdict(list)
@@ -215,19 +228,25 @@ class Patch:
         for pin in inputs:
             self.say("eco_cut %s/%s" % (spare, pin))
 
-    def gate(self, cell, inputs, place, output=None):
+    def reserve(self, cell, place):
+        """Take the nearest spare that can serve a cell, for a later gate.
+        A kind of its own comes first unless another is 40 um nearer."""
+        choices = []
+        for rank, (kind, pins, out_pin) in enumerate(SERVES[cell]):
+            free = [(math.dist(place, where), name) for name, where in self.spares[kind] if name not in self.used]
+            if free:
+                distance, name = min(free)
+                choices.append((distance + (40 if rank else 0), name, kind, pins, out_pin))
+        if not choices:
+            sys.exit("no spare left for a %s near %s" % (cell, place))
+        score, name, kind, pins, out_pin = min(choices)
+        self.take(kind, self.design.place[name])
+        self.distances[-1] = math.dist(place, self.design.place[name])
+        return name, pins, out_pin
+
+    def gate(self, cell, inputs, place, output=None, reserved=None):
         """Build one mapped cell on a spare; inputs are nets. Returns its output net."""
-        for kind, pins, out_pin in SERVES[cell]:
-            spare = self.take(kind, place, near=260)
-            if spare:
-                break
-        else:
-            for kind, pins, out_pin in SERVES[cell]:
-                spare = self.take(kind, place)
-                if spare:
-                    break
-            else:
-                sys.exit("no spare left for a %s near %s" % (cell, place))
+        spare, pins, out_pin = reserved or self.reserve(cell, place)
         self.use(spare, pins)
         for pin, net in zip(pins, inputs):
             self.connect("%s/%s" % (spare, pin), net, self.design.place[spare])
@@ -268,8 +287,8 @@ def place_of(design, patch_places, net):
     return patch_places[value]
 
 
-def lane_cone(design, patch, lane, work, liberty, negative_clamp=False):
-    """Map the lane's flag cone with Yosys and build it on spares; returns the flag's D net."""
+def lane_ports(design, lane):
+    """Base nets of the lane's terms and registers, as (pin, inverted)."""
     prefix = LANES[lane]
     terms = TERMS[lane]
     ports = {}
@@ -284,64 +303,53 @@ def lane_cone(design, patch, lane, work, liberty, negative_clamp=False):
         ports["upd8"] = ("%s/Q" % design.register(prefix + "update_8"), False)
         ports["start8"] = ("%s/Q" % design.register(prefix + "start_8"), False)
     ports.update(terms)
+    return ports
 
-    # The cone over the base's nets, each port taking its net's own value
-    body = []
-    for name, (pin, inverted) in sorted(ports.items()):
-        body.append("    input n_%s;" % name)
-        body.append("    wire %s = %sn_%s;" % (name, "~" if inverted else "", name))
-    upper = {}
-    for component in "iq":
-        bits = ["p_%s_%d" % (component, bit) for bit in range(17, 31)]
-        # Bits 30 down to 16 + shift all ones, for shifts 1 to 14; a shift of
-        # 0 has no rounding bit and one of 15 or more no negative clamp, so
-        # those take the neighbouring entries.
-        cases = []
-        for shift in range(16):
-            low = 16 + min(max(shift, 1), 14)
-            cases.append("(%s)" % " & ".join(bits[low - 17:]))
-        upper[component] = cases
-    body.append("    wire [3:0] s = {s_3, s_2, s_1, s_0};")
-    for component in "iq":
-        body.append("    reg ho16_%s;" % component)
-        body.append("    always @* case (s)")
-        for shift, term in enumerate(upper[component]):
-            body.append("        4'd%d: ho16_%s = %s;" % (shift, component, term))
-        body.append("    endcase")
-        if negative_clamp:
-            body.append("    wire sat_%s = (pc_%s & (rnd_%s | big_%s)) | nc_%s;" % ((component,) * 5))
-        else:
-            body.append("    wire sat_%s = (pc_%s & (rnd_%s | big_%s)) | (nc_%s & ~(rnd_%s & low_%s & ~t15_%s & ho16_%s));"
-                        % ((component,) * 9))
-    kept_tap = "uns" if "uns" in terms else "(upd8 & ~start8)"
-    body.append("    assign flag_d = (e7 & ~start6 & (sat_i | sat_q)) | (e9 & %s & (tpos_i | tneg_i | tov_q));" % kept_tap)
-    verilog = "module lane_flag (%s, flag_d);\n    output flag_d;\n%s\nendmodule\n" % (
-        ", ".join("n_" + name for name in sorted(ports)), "\n".join(body))
+
+def map_cone(design, patch, name, ports, body, outputs, new_ports, work, liberty):
+    """Map a cone over base nets (ports) and new nets (new_ports, name to net)
+    with Yosys and ABC and build it on spares; returns each output's net."""
+    lines = []
+    used = {port: value for port, value in ports.items() if re.search(r"\b%s\b" % port, body)}
+    for port, (pin, inverted) in sorted(used.items()):
+        lines.append("    input n_%s;" % port)
+        lines.append("    wire %s = %sn_%s;" % (port, "~" if inverted else "", port))
+    for port in sorted(new_ports):
+        lines.append("    input n_%s;" % port)
+        lines.append("    wire %s = n_%s;" % (port, port))
+    for output in outputs:
+        lines.append("    output %s;" % output)
+    lines.append(body)
+    names = ["n_" + port for port in sorted(used)] + ["n_" + port for port in sorted(new_ports)] + list(outputs)
+    verilog = "module %s (%s);\n%s\nendmodule\n" % (name, ", ".join(names), "\n".join(lines))
     os.makedirs(work, exist_ok=True)
-    source = os.path.join(work, "lane_%d.v" % lane)
-    mapped = os.path.join(work, "lane_%d_mapped.v" % lane)
+    source = os.path.join(work, "%s.v" % name)
+    mapped = os.path.join(work, "%s_mapped.v" % name)
     open(source, "w").write(verilog)
     cells = re.findall(r"cell \((sg13g2_\w+)\)", open(liberty).read())
     dont_use = " ".join("-dont_use " + cell for cell in cells if cell not in ALLOWED)
-    script = ("read_verilog %s; synth -top lane_flag -flatten; abc -liberty %s %s; opt_clean; "
-              "write_verilog -noattr %s" % (source, liberty, dont_use, mapped))
+    script = ("read_verilog %s; synth -top %s -flatten; abc -liberty %s %s; opt_clean; "
+              "write_verilog -noattr %s" % (source, name, liberty, dont_use, mapped))
     subprocess.run(["yosys", "-q", "-p", script], check=True)
 
     # Mapped cells, in an order where every input is driven first
     text = open(mapped).read()
     gates = []
-    for master, name, body_text in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.S | re.M):
+    for master, instance, body_text in re.findall(r"^\s*(sg13g2_\w+)\s+(\S+)\s*\((.*?)\);", text, re.S | re.M):
         pins = dict(re.findall(r"\.(\w+)\(([^()]*?)\)", body_text))
         gates.append((MAPPED[master], {pin: net.strip() for pin, net in pins.items()}))
     assigns = dict(re.findall(r"assign\s+(\S+)\s*=\s*(\S+);", text))
     nets = {}
     places = {}
-    for name, (pin, inverted) in ports.items():
-        nets["n_" + name] = ("base", pin)
+    for port, (pin, inverted) in used.items():
+        nets["n_" + port] = ("base", pin)
+    for port, net in new_ports.items():
+        nets["n_" + port] = ("new", net)
+        places[net] = patch.places[net]
     uses = collections.Counter(net for kind, pins in gates for pin, net in pins.items() if pin in ("A", "B"))
-    for name, (pin, inverted) in ports.items():
-        if uses["n_" + name]:
-            patch.widen(pin, uses["n_" + name])
+    for port, (pin, inverted) in used.items():
+        if uses["n_" + port]:
+            patch.widen(pin, uses["n_" + port])
     pending = list(gates)
     counts = collections.Counter()
     while pending:
@@ -358,13 +366,203 @@ def lane_cone(design, patch, lane, work, liberty, negative_clamp=False):
             output, spare = patch.gate(kind, input_nets, centre)
             nets[pins[output_pin]] = output
             places[output[1]] = design.place[spare]
+            patch.places[output[1]] = design.place[spare]
             counts[kind] += 1
             pending.remove(entry)
             progress = True
         if not progress:
-            sys.exit("lane %d: mapped cells with undriven inputs: %s" % (lane, pending[:3]))
-    flag = assigns.get("flag_d", "flag_d")
-    return nets[flag], places, counts
+            sys.exit("%s: mapped cells with undriven inputs: %s" % (name, pending[:3]))
+    results = []
+    for output in outputs:
+        net = assigns.get(output, output)
+        if net not in nets:
+            sys.exit("%s: output %s is not driven by a mapped cell" % (name, output))
+        results.append(nets[net])
+    return results, counts
+
+
+def product_cone(design, patch, lane, tap_flag, work, liberty, rule):
+    """The lane flag's input: a kept product that saturates, or the tap flop."""
+    ports = lane_ports(design, lane)
+    body = []
+    upper = {}
+    for component in "iq":
+        bits = ["p_%s_%d" % (component, bit) for bit in range(17, 31)]
+        # Bits 30 down to 16 + shift all ones, for shifts 1 to 14; a shift of
+        # 0 has no rounding bit and one of 15 or more no negative clamp, so
+        # those take the neighbouring entries.
+        cases = []
+        for shift in range(16):
+            low = 16 + min(max(shift, 1), 14)
+            cases.append("(%s)" % " & ".join(bits[low - 17:]))
+        upper[component] = cases
+    if rule == "exact":
+        body.append("    wire [3:0] s = {s_3, s_2, s_1, s_0};")
+        for component in "iq":
+            body.append("    reg ho16_%s;" % component)
+            body.append("    always @* case (s)")
+            for shift, term in enumerate(upper[component]):
+                body.append("        4'd%d: ho16_%s = %s;" % (shift, component, term))
+            body.append("    endcase")
+    for component in "iq":
+        if rule == "exact":
+            body.append("    wire sat_%s = (pc_%s & (rnd_%s | big_%s)) | (nc_%s & ~(rnd_%s & low_%s & ~t15_%s & ho16_%s));"
+                        % ((component,) * 9))
+        else:
+            body.append("    wire sat_%s = (pc_%s & (rnd_%s | big_%s)) | nc_%s;" % ((component,) * 5))
+    body.append("    assign flag_d = (e7 & ~start6 & (sat_i | sat_q)) | tapq;")
+    (flag,), counts = map_cone(design, patch, "lane_%d_flag" % lane, ports, "\n".join(body), ["flag_d"],
+                               {"tapq": tap_flag}, work, liberty)
+    return flag, counts
+
+
+def flag_cone(design, patch, lane, tap_flag, work, liberty):
+    """The lane flag's input by hand: tapq | K & (S_i | S_q), where
+    S_c = (pc_c & (rnd_c | big_c)) | nc_c and K = e7 & ~start6.
+
+    The clamp selects arrive late, so each passes three gates: one that
+    forms S_c or its complement, one that takes K, and the OR with the tap
+    flop. Returns the flag's D net and the spare flop chosen for the flag,
+    which lies between the two components' clamp logic."""
+    ports = lane_ports(design, lane)
+    terms = TERMS[lane]
+    body = "    assign enable = e7 & ~start6;\n    assign enable_n = ~(e7 & ~start6);"
+    (enable, enable_n), counts = map_cone(design, patch, "lane_%d_flag_enable" % lane, ports, body,
+                                          ["enable", "enable_n"], {}, work, liberty)
+
+    def literal(name):
+        pin, inverted = terms[name]
+        return ("base", pin), inverted
+
+    def place(net):
+        return place_of(design, patch.places, net)
+
+    def centre(nets, extra=()):
+        where = [place(net) for net in nets] + list(extra)
+        return (sum(x for x, y in where) / len(where), sum(y for x, y in where) / len(where))
+
+    def build(cell, inputs, where):
+        output, spare = patch.gate(cell, inputs, where)
+        patch.places[output[1]] = design.place[spare]
+        patch.late.add(output[1])
+        counts[cell] += 1
+        return output
+
+    def polarity(name, want_complement):
+        """The term, or its complement, as a net; an inverter where needed."""
+        net, inverted = literal(name)
+        if inverted == want_complement:
+            return net
+        return build("inv", [net], place(net))
+
+    results = {}
+    arrival_order = []
+    for component in "iq":
+        pc, pc_inverted = literal("pc_" + component)
+        # P = rnd | big, or its complement, in one gate where the two terms
+        # come in the same polarity
+        rounding, rounding_inverted = literal("rnd_" + component)
+        above, above_inverted = literal("big_" + component)
+        if rounding_inverted == above_inverted:
+            pair = [rounding, above]
+            if not pc_inverted:
+                either = build("nand2" if rounding_inverted else "or2", pair, centre(pair))
+            else:
+                either = build("and2" if rounding_inverted else "nor2", pair, centre(pair))
+        else:
+            pair = [polarity("rnd_" + component, False), polarity("big_" + component, False)]
+            either = build("nor2" if pc_inverted else "or2", pair, centre(pair))
+        if not pc_inverted:
+            # ~S = ~((pc & P) | nc)
+            negative = polarity("nc_" + component, False)
+            inputs = [pc, either, negative]
+            results[component] = (build("aoi21", inputs, centre(inputs)), True)
+        else:
+            # S = ~((~pc | ~P) & ~nc)
+            negative = polarity("nc_" + component, True)
+            inputs = [pc, either, negative]
+            results[component] = (build("oai21", inputs, centre(inputs)), False)
+        arrival_order.append(component)
+
+    # Both components as complements, then K and the tap flop in the nearest
+    # cluster between them that holds an aoi21, an or2 and a flop
+    for component in "iq":
+        net, complement = results[component]
+        if not complement:
+            results[component] = (build("inv", [net], place(net)), True)
+    middle = centre([results["i"][0], results["q"][0]])
+    clusters = collections.defaultdict(dict)
+    for kind in ("aoi21", "or2", "flop"):
+        for name, where in patch.spares[kind]:
+            if name not in patch.used:
+                clusters[name.split("_")[1]].setdefault(kind, (name, where))
+    distance, cluster = min((math.dist(middle, spares["aoi21"][1]), cluster)
+                            for cluster, spares in clusters.items() if len(spares) == 3)
+    chosen = clusters[cluster]
+    for kind in ("aoi21", "or2", "flop"):
+        patch.used.add(chosen[kind][0])
+        patch.kinds[kind] += 1
+        patch.distances.append(distance)
+    inputs = [results["i"][0], results["q"][0], enable_n]
+    kept, spare = patch.gate("aoi21", inputs, None, reserved=(chosen["aoi21"][0], ("A1", "A2", "B1"), "Y"))
+    patch.places[kept[1]] = design.place[spare]
+    tap_net = ("new", tap_flag)
+    flag, spare = patch.gate("or2", [kept, tap_net], None, reserved=(chosen["or2"][0], ("A", "B"), "X"))
+    patch.places[flag[1]] = design.place[spare]
+    counts.update({"aoi21": 1, "or2": 1})
+    patch.late.update(net[1] for net, complement in results.values())
+    patch.late.update([kept[1], flag[1]])
+    return flag, counts, chosen["flop"][0]
+
+
+def tap_cone(design, patch, lane, work, liberty):
+    """A kept tap that saturates: E & (above_i | below_i | overflow_q).
+
+    The three overflow nets are late, so each passes two gates at most. The
+    early enable E = e9 & kept and its complement are mapped apart."""
+    ports = lane_ports(design, lane)
+    terms = TERMS[lane]
+    late = [terms[name] for name in ("tpos_i", "tneg_i", "tov_q")]
+    true_nets = [("base", pin) for pin, inverted in late if not inverted]
+    complement_nets = [("base", pin) for pin, inverted in late if inverted]
+    where = [place_of(design, patch.places, net) for net in true_nets + complement_nets]
+    middle = (sum(x for x, y in where) / len(where), sum(y for x, y in where) / len(where))
+
+    # The late gates take the spares nearest the overflow nets before the
+    # enable's gates take theirs
+    if len(true_nets) == 1 and len(complement_nets) == 2:
+        cells = ("aoi21", "and2", "or2")
+    elif len(true_nets) == 2 and len(complement_nets) == 1:
+        cells = ("oai21", "or2", "nand2")
+    else:
+        sys.exit("lane %d: no two-level tap test for %d true and %d complemented overflow nets"
+                 % (lane, len(true_nets), len(complement_nets)))
+    reserved = [patch.reserve(cell, middle) for cell in cells]
+    kept = "uns" if "uns" in terms else "(upd8 & ~start8)"
+    body = "    assign enable = e9 & %s;\n    assign enable_n = ~(e9 & %s);" % (kept, kept)
+    (enable, enable_n), counts = map_cone(design, patch, "lane_%d_tap_enable" % lane, ports, body,
+                                          ["enable", "enable_n"], {}, work, liberty)
+    for source, pin in true_nets + complement_nets:
+        patch.widen(pin, 1)
+
+    if cells[0] == "aoi21":
+        # E & (t | ~c1 | ~c2) = ~((c1 & c2) | ~E) | (E & t)
+        either, spare = patch.gate("aoi21", complement_nets + [enable_n], None, reserved=reserved[0])
+        patch.places[either[1]] = design.place[spare]
+        single, spare = patch.gate("and2", [enable, true_nets[0]], None, reserved=reserved[1])
+        patch.places[single[1]] = design.place[spare]
+        tap_d, spare = patch.gate("or2", [either, single], None, reserved=reserved[2])
+    else:
+        # E & (t1 | t2 | ~c) = ~(~(E & (t1 | t2)) & (~E | c))
+        either, spare = patch.gate("oai21", true_nets + [enable], None, reserved=reserved[0])
+        patch.places[either[1]] = design.place[spare]
+        single, spare = patch.gate("or2", [enable_n, complement_nets[0]], None, reserved=reserved[1])
+        patch.places[single[1]] = design.place[spare]
+        tap_d, spare = patch.gate("nand2", [either, single], None, reserved=reserved[2])
+    patch.places[tap_d[1]] = design.place[spare]
+    patch.late.update([either[1], single[1], tap_d[1]])
+    counts.update({"tap": 3})
+    return tap_d, counts
 
 
 def leaf_nets(design, registers):
@@ -409,16 +607,66 @@ class Registers:
         net = min(seen, key=seen.get)
         return net, design.drivers[net]
 
-    def build(self, new_name, clock_net, d_net, reset_flops, chain_clock, qnet_name, near):
+    def free_running(self, net):
+        """True when no clock gate lies between the net and its port."""
+        design = self.design
+        while net in design.drivers:
+            driver, pin = design.drivers[net]
+            master, pins = design.instances[driver]
+            if "lgcp" in master:
+                return False
+            if "A" not in pins:
+                return True
+            net = pins["A"]
+        return True
+
+    def trunk_clock(self, gate, net_name, buffered):
+        """A spare clock gate on its trunk slot with its enable tied high, and
+        optionally the cluster's buf_8 after it for hold. Returns the clock net."""
         design = self.design
         patch = self.patch
-        flop = patch.take("flop", near)
+        slot, enable = design.properties[gate]
+        if enable != "clk" or not slot:
+            sys.exit("%s has no slot on the clk trunk" % gate)
+        cluster = gate.rsplit("_", 3)[0]
+        tie = cluster + "_tiehi_0"
+        patch.say()
+        patch.say("# Free-running clock from %s on the trunk" % gate)
+        patch.use(gate, ("CLK", "GATE"))
+        patch.say("eco_connect %s/CLK [eco_net %s/X]" % (gate, slot))
+        patch.say("eco_use %s" % tie)
+        patch.say("eco_tie %s/GATE %s" % (gate, tie))
+        patch.say("eco_drive %s/GCLK %s" % (gate, net_name))
+        patch.used.add(gate)
+        patch.places[net_name] = design.place[gate]
+        patch.late.update([net_name, net_name + "_buffered"])
+        if not buffered:
+            return ("new", net_name)
+        buffer = cluster + "_buffer_0"
+        if buffer in patch.used:
+            sys.exit("%s is taken" % buffer)
+        patch.used.add(buffer)
+        patch.use(buffer, ("A",))
+        patch.say("eco_connect %s/A %s" % (buffer, net_name))
+        patch.say("eco_drive %s/X %s_buffered" % (buffer, net_name))
+        patch.places[net_name + "_buffered"] = design.place[buffer]
+        return ("new", net_name + "_buffered")
+
+    def build(self, new_name, clock_net, d_net, reset_flops, chain_clock, qnet_name, near, free=True, flop=None):
+        design = self.design
+        patch = self.patch
+        flop = flop or patch.take("flop", near)
         where = design.place[flop]
         patch.say()
         patch.say("# %s on %s" % (new_name, flop))
         patch.use(flop, ("D", "CLK", "RESET_B", "SCE", "SCD"))
-        driver = design.drivers[clock_net]
-        patch.connect("%s/CLK" % flop, ("base", "%s/%s" % driver))
+        if isinstance(clock_net, tuple):
+            patch.connect("%s/CLK" % flop, clock_net)
+        else:
+            if free and not self.free_running(clock_net):
+                sys.exit("%s: clock %s is gated" % (new_name, clock_net))
+            driver = design.drivers[clock_net]
+            patch.connect("%s/CLK" % flop, ("base", "%s/%s" % driver))
         patch.connect("%s/D" % flop, d_net, where)
         reset, reset_driver = self.nearest_net(where, "RESET_B", reset_flops)
         patch.connect("%s/RESET_B" % flop, ("base", "%s/%s" % reset_driver))
@@ -427,15 +675,24 @@ class Registers:
 
         # Into the nearest chain of the domain: the next register's scan input
         # moves to the new flop, whose output then feeds it
-        candidates = [(math.dist(where, design.place[name]), name) for name in self.flops
-                      if self.chain_of.get(name) in chain_clock and name not in self.scan_taken]
-        distance, successor = min(candidates)
+        # A register on the flop's own leaf within 100 um comes first, since
+        # its clock arrives with the flop's and the shift path holds
+        leaf = clock_net if isinstance(clock_net, str) else None
+        candidates = []
+        for name in self.flops:
+            if self.chain_of.get(name) not in chain_clock or name in self.scan_taken:
+                continue
+            distance = math.dist(where, design.place[name])
+            other_leaf = design.instances[name][1].get("CLK") != leaf or distance > 100
+            candidates.append((other_leaf, distance, name))
+        other_leaf, distance, successor = min(candidates)
         self.scan_taken.add(successor)
         self.inserted[self.chain_of[successor]] += 1
         patch.say("eco_move %s %s/SCD" % (tcl_name(successor + "/SCD"), flop))
         patch.say("eco_drive %s/Q %s" % (flop, qnet_name))
         patch.say("eco_connect %s %s" % (tcl_name(successor + "/SCD"), qnet_name))
         patch.renames.append((flop, new_name))
+        patch.places[qnet_name] = where
         return ("new", qnet_name), where
 
 
@@ -446,17 +703,21 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains", required=True, help="the chain lengths after the ECO, written here")
-    parser.add_argument("--negative-clamp", action="store_true",
-                        help="count the negative clamp as a saturation, as the specification does not")
+    parser.add_argument("--rule", choices=("specification", "exact"), default="specification",
+                        help="the product rule: the specification's, or the exact rounded one of run 27")
     parser.add_argument("--antennas", action="append", default=[],
                         help="an engine antenna report of an earlier build; each violating pin gets a spare diode")
+    parser.add_argument("--repeat-span", type=float, default=150.0,
+                        help="the longest straight run from a new net's driver or repeater to a load (um)")
+    parser.add_argument("--no-hold-buffer", dest="hold_buffer", action="store_false",
+                        help="leave out the cluster's buf_8 after each spare clock gate that clocks a tap flop")
     args = parser.parse_args()
 
     design = Design(args.netlist, args.netlist + ".places")
     patch = Patch(design)
     patch.renames = []
-    patch.say("# Saturation trial: generated by eco/saturation/generate_patch.py from run 25's filled")
-    patch.say("# database (make eco-trial-patch ECO=saturation).")
+    patch.say("# Saturation flag of release 1.4 on run 25's filled database. Generated by")
+    patch.say("# eco/saturation/generate_patch.py (make eco-patch ECO=saturation); do not edit.")
 
     chains = scan_shift.trace_chains(scan_shift.read_netlist(args.netlist))
     clock_chains = {chain["chain"] for chain in chains if chain["clock"] == "clk"}
@@ -465,17 +726,34 @@ def main():
     core_flops = [name for name in registers.flops if registers.chain_of.get(name) in clock_chains]
     ring_flops = [name for name in registers.flops if name.startswith("u_ring_node.")]
 
-    # Lane flags, on a free-running leaf of the lane with room
+    # Tap flops beside each tap update, then the lane flags on a free-running
+    # leaf of the lane with room
     flags = []
     for lane in (0, 1):
+        prefix = LANES[lane]
+        stem = "eco_%s" % prefix.replace(".", "_")
+        patch.say()
+        patch.say("# Lane %d tap test" % lane)
+        tap_d, counts = tap_cone(design, patch, lane, args.work, args.liberty)
+        kind, name = TAP_CLOCKS[lane]
+        if kind == "leaf":
+            clock = design.instances[design.register(name)][1]["CLK"]
+        else:
+            clock = registers.trunk_clock(name, stem + "tap_clock", args.hold_buffer)
+        tap_q, where = registers.build(prefix + "tap_saturated$_DFF_PN0_", clock, tap_d, core_flops, clock_chains,
+                                       stem + "tap_saturated", patch.places[tap_d[1]])
         patch.say()
         patch.say("# Lane %d flag cone" % lane)
-        flag, places, counts = lane_cone(design, patch, lane, args.work, args.liberty, args.negative_clamp)
+        if args.rule == "exact":
+            flag, flag_counts = product_cone(design, patch, lane, tap_q[1], args.work, args.liberty, args.rule)
+            flop = None
+        else:
+            flag, flag_counts, flop = flag_cone(design, patch, lane, tap_q[1], args.work, args.liberty)
+        counts.update(flag_counts)
         print("lane %d: %s" % (lane, dict(counts)))
-        prefix = LANES[lane]
         leaf = design.instances[design.register(prefix + "write_enable")][1]["CLK"]
         q, where = registers.build(prefix + "saturated$_DFF_PN0_", leaf, flag, core_flops, clock_chains,
-                                   "eco_%ssaturated" % prefix.replace(".", "_"), design.place[design.drivers[leaf][0]])
+                                   stem + "saturated", design.place[design.drivers[leaf][0]], flop=flop)
         flags.append((q, where))
 
     # Sticky flag in control: set by either lane, cleared by start_begun
@@ -502,13 +780,13 @@ def main():
     leaves = leaf_nets(design, hold)
     leaf = min(leaves, key=lambda net: design.loads[net])
     hold_q, where = registers.build("status_hold[9]$_DFF_PN0_", leaf, q, core_flops, clock_chains,
-                                    "eco_status_hold_9", design.place[design.drivers[leaf][0]])
+                                    "eco_status_hold_9", design.place[design.drivers[leaf][0]], free=False)
     copy = [name for name in design.instances if name.startswith("u_ring_node.status_copy[")
             and design.instances[name][0].startswith("sg13g2_sdfrbpq")]
     leaves = leaf_nets(design, copy)
     leaf = min(leaves, key=lambda net: design.loads[net])
     copy_q, where = registers.build("u_ring_node.status_copy[9]$_DFF_PN0_", leaf, hold_q, ring_flops, ring_chains,
-                                    "eco_u_ring_node_status_copy_9", design.place[design.drivers[leaf][0]])
+                                    "eco_u_ring_node_status_copy_9", design.place[design.drivers[leaf][0]], free=False)
 
     # The shift register's bit 9 loads the copy at a frame. Its old gate
     # (frame low and bit 10) gives its pins to a spare mux2 and is tied off.
@@ -555,6 +833,45 @@ def main():
         if design.instances[diode][1].get("A"):
             patch.say("eco_cut %s/A" % diode)
         patch.say("eco_diode %s %s" % (tcl_name(pin), diode))
+
+    # Repeaters on long new nets: a load further than the span from its
+    # driver is reached through spare buffers on the straight line between,
+    # so that no wire run grows long enough to break the antenna ratio at a
+    # spare's small gate
+    drivers = {}
+    for line in patch.lines:
+        match = re.match(r"eco_drive (\S+)/\w+ (\S+)$", line)
+        if match:
+            drivers[match.group(2)] = match.group(1)
+    lines = []
+    repeaters = 0
+    for line in patch.lines:
+        match = re.match(r"eco_connect (\{?(\S+?)\}?/(\w+)) (eco_\S+)$", line)
+        if not match or match.group(4) not in drivers:
+            lines.append(line)
+            continue
+        pin, instance, net = match.group(1), match.group(2).replace("\\", ""), match.group(4)
+        if net in patch.late:
+            lines.append(line)
+            continue
+        source = design.place[drivers[net]]
+        target = design.place[instance]
+        span = math.dist(source, target)
+        segments = math.ceil(span / args.repeat_span)
+        for step in range(1, segments):
+            point = (source[0] + (target[0] - source[0]) * step / segments,
+                     source[1] + (target[1] - source[1]) * step / segments)
+            spare, pins, out_pin = patch.reserve("buf", point)
+            repeated = "%s_r%d" % (net, repeaters)
+            repeaters += 1
+            lines.append("eco_use %s" % spare)
+            lines.append("eco_cut %s/A" % spare)
+            lines.append("eco_connect %s/A %s" % (spare, net))
+            lines.append("eco_drive %s/%s %s" % (spare, out_pin, repeated))
+            net = repeated
+        lines.append("eco_connect %s %s" % (pin, net))
+    patch.lines = lines
+    print("repeaters: %d" % repeaters)
 
     # New registers take the names that synthesis gives them
     patch.say()

@@ -26,26 +26,29 @@ start = "$base/fill.odb"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
-# Sign-off counts cells by name, so each of the five spare flops that takes
-# a new register's name is one cell added and one removed: the lane flags,
-# the sticky flag, status_hold[9] and the ring's status_copy[9]. Gates keep
-# their spare names, and no cell swaps names.
+# Sign-off counts cells by name, so each of the seven spare flops that takes
+# a new register's name is one cell added and one removed: the two tap flops,
+# the lane flags, the sticky flag, status_hold[9] and the ring's
+# status_copy[9]. Gates, repeaters and the spare clock gate keep their spare
+# names, and no cell swaps names.
 [[goal]]
 figure = "cells_added"
-min = 5
-max = 5
+min = 7
+max = 7
 
 [[goal]]
 figure = "cells_removed"
-min = 5
-max = 5
+min = 7
+max = 7
 
 [[goal]]
 figure = "cells_resized"
+min = 0
 max = 0
 
 [[goal]]
 figure = "cells_moved"
+min = 0
 max = 0
 
 [[goal]]
