@@ -199,6 +199,9 @@ ECO_LEAF_REGISTERS = $(wildcard eco/$(ECO)/leaf_registers)
 
 .PHONY: eco-record eco-records
 
+# The engine's timing against sign-off's, group by group at the slow corner.
+# The path delay group is apart: the engine times the flow's bound on
+# scan_en, which sign-off's modes hold by case analysis.
 eco-record: $(ECO_DIR)/final.gds
 	@failed=""; \
 	python3 scripts/scan_shift.py --flow $(ECO_DIR) --out $(ECO_DIR)/gate --chains eco/$(ECO)/chains \
@@ -222,6 +225,10 @@ eco-record: $(ECO_DIR)/final.gds
 	        done; \
 	    done < $(ECO_LEAF_REGISTERS); \
 	fi; \
+	python3 scripts/eco_timing_compare.py --engine $(ECO_DIR)/reports/final.rpt \
+	    --signoff build/signoff/$(DESIGN)-$(ECO)/timing --apart "setup:path delay" \
+	    > $(ECO_DIR)/logs/timing_compare.log 2>&1 || failed="$$failed timing-compare"; \
+	cat $(ECO_DIR)/logs/timing_compare.log; \
 	$(MAKE) --no-print-directory fill-bound FLOW=$(ECO_DIR) > $(ECO_DIR)/logs/fill_bound.log 2>&1 \
 	    || failed="$$failed fill-bound"; \
 	for mode in func shift; do \

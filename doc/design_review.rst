@@ -179,24 +179,68 @@ cones were searched for in the base netlist.
      - The frozen check counts a renamed spare as one cell added and one removed, so goals of 0 fail.
      - high
      - Goals of cells_added and cells_removed equal to the new registers, each with a min and a max, and cells_moved equal to the renames of swaps.
-     - eco/saturation/signoff.toml holds the goals (5 added, 5 removed, none resized or moved); its sign-off record is open (F6)
+     - eco/saturation/signoff.toml holds the goals, 7 added and 7 removed for the seven new registers of 1.4 and none resized or moved; the sign-off of ``hatysa_eq-saturation`` (runs 31 and 32)
    * - F3
      - The ECO's bench is a patched copy that no lock covers, and eco.mk copies neither the model nor the vectors.
      - high
      - eco.mk copies rtl/, tb/, model/ and tests/cases/ and points the copy's bench at its own vectors. The bench patch was written apart from the RTL patch, from the interface specification alone, and committed before it.
-     - ``make eco-bench-base ECO=saturation`` (the new tests fail on the 1.3 RTL in bit 9 alone), ``make eco-bench ECO=saturation`` (11 of 11 runs) and ``make eco-mutants ECO=saturation`` (16 of 16)
+     - ``make eco-bench-base ECO=saturation`` (the reads that expect bit 9 set fail on the 1.3 RTL in bit 9 alone), ``make eco-bench ECO=saturation`` (11 of 11 runs) and ``make eco-mutants ECO=saturation`` (28 of 28 for 1.4)
    * - F4
      - New registers on trunk slots are clocked about 0.3 ns early, in shift as well as in func, and a clear from ``begin_start`` would put the sticky register on a port path.
      - high
      - The flag clears from the registered ``start_begun``. Hold of each trunk-slot register in both modes at the fast corner before it is stitched.
-     - the RTL patch (clear from ``start_begun``); the trial put every new register on a leaf of its own domain with room rather than a trunk slot. The hold and port-skew figures of a signed-off ECO are open (F6).
+     - the RTL patch (clear from ``start_begun``). In 1.4 only lane 1's tap flop takes a trunk slot, behind the cluster's buf_8; hold of every new register in both modes is in the sign-off of runs 31 and 32 (G4).
    * - F5
      - The clamp selects fire on an exact 32767 and on -32768.5, which do not saturate.
      - high
-     - The interface specification defines saturation by the rounded value, and the RTL, the model and the bench follow it.
-     - the boundary cases of the bench patch on the patched RTL, and the mutants that flag an exact 32767 or -32768.5; on an ECO netlist open (F6)
+     - The interface specification defines saturation by the rounded value on the positive side, so an exact 32767 does not saturate. On the negative side 1.4 counts the clamp select, -32768.5 included, after F6.
+     - the boundary cases of the bench patch on the patched RTL and the mutants that flag an exact 32767, 32767.25 or -32768 (G1); equivalence of the ECO netlist in its sign-off (runs 31 and 32)
    * - F6
      - The base netlist has no net that tells -32768.5 from a larger negative value in the product scale. The clamp select, the rounding bit and the low bits of the truncated value are there, but not whether bits 30 to 16 of the truncated value are all ones, which depends on the shift. The patched RTL's cones need 67 gates in lane 0 and 52 in lane 1 beyond what the base computes. Built from spares, the exact flag took 194 gates from 45 clusters and missed setup by 8.05 ns, and its taps took 1.11 ns from the base's own product scale paths.
      - high
-     - None in this release: release 1.4 is not built and 1.3 stays the release. Counting the negative clamp as a saturation needs only terms the base has: built so, the flag took 34 spare gates and came within 0.88 ns, which a flop beside lane 0's tap update would close a cycle later than the specification's edge (run 29). Both change the specification, which is its owner's decision. Otherwise the flag waits for a base with the test in it.
+     - The specification's 1.4 section now counts every value below -32768 before rounding, as the clamp select does, and sets the flag for a tap on edge t + 11 from a flop beside the tap update (runs/30_release_1_4.rst gives the reason). The exact definition stays on record as the one that could not be built.
      - ``make eco-net-match ECO=saturation`` (run 26) and ``make eco-trial ECO=saturation`` (runs 27 and 29), runs/26_saturation_eco.rst
+
+Second functional ECO review
+----------------------------
+
+The plan for release 1.4 with the changed definition was read against the
+requirements and the project before the work began. It was also checked
+that ``(positive_clamp & ~exact_maximum) | negative_clamp`` equals the new
+product rule at every shift from 0 to 31 near all four limits. Five faults
+were found (G1 to G5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A case that expects bit 9 clear passes on the 1.3 RTL, which ties bit 9 to 0 (at shift 2, p = -131072 gives x = -32768 and reads 0 on both), so "every new case fails on 1.3" cannot hold.
+     - medium
+     - Every read that expects bit 9 set fails on the 1.3 RTL. The quiet cases (x = 32767, 32767.25, -32768 and taps at 32767 and -32768) pass there, and each boundary has a mutant that flags it.
+     - ``make eco-bench-base ECO=saturation``; the mutants exact_maximum_flagged, rounded_maximum_flagged, maximum_fraction_flagged, exact_minimum_flagged, tap_maximum_flagged and tap_minimum_flagged, all caught (``make eco-mutants``, 28 of 28)
+   * - G2
+     - Cases only at counting beats let a late setting edge pass. A tap registered twice sets on t + 12 and still passes the beats at s - 9 and s - 1.
+     - high
+     - The first lost beat in each lane, s - 7 for products and s - 10 for taps, with the late-edge mutants.
+     - saturation_product_edges and saturation_tap_edges; the mutants tap_registered_twice, tap_unregistered, product_late_lane_0 and product_late_lane_1, all caught
+   * - G3
+     - A tap flop on its stage's gated clock holds a 1 across an input gap, and the sticky flag sets again on s + 2 after a start block's clear. Equivalence passes if the RTL patch uses the same clock.
+     - high
+     - Tap flops and lane flags on free-running clocks only: lane 0's tap flop on the leaf of tap_valid, lane 1's on a spare clock gate on the trunk with its enable tied high. The generator refuses a gated leaf for them. A case with a saturating tap before a 40-cycle gap and a start block.
+     - saturation_hold; the mutant tap_flop_gated, caught
+   * - G4
+     - A trunk slot is clocked about 0.3 ns early. That costs setup on the late tap overflow and hold from the flop's output into the lane flag and the next chain register.
+     - high
+     - ``make eco-clock-budget`` lists each free-running clock near each lane's overflow nets with its setup budget and hold. Lane 0 takes a leaf with 0.97 ns of budget. Lane 1 has no free-running leaf within 300 um and takes the trunk slot of spare_c48, with 0.52 ns of budget and an estimated hold of -0.05 ns, so the cluster's buf_8 goes after its gate. Chain successors are taken on the new flop's own leaf where one lies within 100 um.
+     - eco/saturation/clock_budget, runs/eco/run30_clock_budget.txt, and the new registers' setup and hold in func and shift at the slow and fast corners in the sign-off of runs 31 and 32
+   * - G5
+     - The engine's own timing report read the SDC before the patch renamed its spares, so an exception that names a register missed the new status_hold[9] (-1.89 ns in run 29). A stop on "matches none after the patch" would never fire for ``status_hold*``, which still matches the old bits.
+     - medium
+     - The engine reads the SDC after the renames and runs every SDC object query again, pattern by pattern, against the results it holds and against the base.
+     - ``make eco-fails`` (sdc_held, sdc_query_empty), reports/sdc_queries.rpt of every ECO build

@@ -205,15 +205,41 @@ Target                       Check
 
 ``make eco-wire-diff ECO=NAME`` compares the wires of the base's and the
 ECO's databases net by net and names every net that differs, with the nets
-of the patch marked.
+of the patch marked. ``make eco-db-diff ECO=NAME`` compares the two
+databases in every part, net by net and by class: nets added, removed or
+renamed, attributes, pins by place and by name, access points, wires,
+special wires, guides and fill.
 
-The saturation flag of release 1.4 in ``eco/saturation`` has its patches,
-its checks and its sign-off configuration but no ``patch.tcl``: the base
-does not compute the test that tells -32768.5 from a larger negative
-product, and the exact flag built from spares by ``make eco-trial``
-(``generate_patch.py``) missed timing by 8 ns (runs 26 and 27). Without a
-``patch.tcl`` it is no ECO, and ``make signoff`` runs only its checks of
-the copy.
+After its sign-off, ``make eco-record ECO=NAME`` checks what sign-off does
+not: scan shift through every chain at the lengths of ``eco/NAME/chains``,
+the floorplan, the power ratios, the fill bound in both modes, the density
+windows of the refilled GDS, the IR drop at the chip's feeds, and the masks
+that changed, from a layer-by-layer XOR of the base's and the ECO's GDS, of
+which only Metal1 to Metal5 and their vias may differ.
+``make eco-views ECO=NAME`` writes the hand-off views of the ECO's database
+and stops unless its LEF and pin order equal the base's.
+
+Release 1.4: the saturation flag
+--------------------------------
+
+``eco/saturation`` adds the sticky saturation flag of status bit 9. Its
+``patch.tcl`` is written by ``generate_patch.py`` from run 25's netlist and
+placement (``make eco-patch ECO=saturation``) and committed with the chain
+lengths it gives. The product tests and the tap tests are built by hand on
+the clamp selects and tap overflows that the base computes, with the fewest
+gates after the late nets. Each tap test is registered in a flop beside its
+tap update on a free-running clock, chosen from
+``make eco-clock-budget ECO=saturation`` (``eco/saturation/clock_budget``
+names the late nets). Lane 1 has no free-running leaf near its tap update,
+so its flop takes a spare clock gate on the trunk with its enable tied high,
+followed by the cluster's buf_8 for hold. New nets longer than 150 um go
+through spare buffers on the straight line between driver and load, which
+keeps every run under the antenna ratio, and a new register joins the scan
+chain of a register on its own leaf where one lies within 100 um.
+
+``make eco-trial ECO=saturation`` builds the exact flag of runs 26 and 27
+into a folder of its own (``--rule exact``). It is a study, stopped by the
+engine's antenna check, and no ECO.
 
 Failing cases
 -------------

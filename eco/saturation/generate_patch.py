@@ -426,9 +426,9 @@ def flag_cone(design, patch, lane, tap_flag, work, liberty):
     which lies between the two components' clamp logic."""
     ports = lane_ports(design, lane)
     terms = TERMS[lane]
-    body = "    assign enable = e7 & ~start6;\n    assign enable_n = ~(e7 & ~start6);"
-    (enable, enable_n), counts = map_cone(design, patch, "lane_%d_flag_enable" % lane, ports, body,
-                                          ["enable", "enable_n"], {}, work, liberty)
+    body = "    assign enable_n = ~(e7 & ~start6);"
+    (enable_n,), counts = map_cone(design, patch, "lane_%d_flag_enable" % lane, ports, body,
+                                   ["enable_n"], {}, work, liberty)
 
     def literal(name):
         pin, inverted = terms[name]
@@ -707,6 +707,8 @@ def main():
                         help="the product rule: the specification's, or the exact rounded one of run 27")
     parser.add_argument("--antennas", action="append", default=[],
                         help="an engine antenna report of an earlier build; each violating pin gets a spare diode")
+    parser.add_argument("--base-tap-span", type=float, default=60.0,
+                        help="the longest new branch of a base net to an early spare before a repeater (um)")
     parser.add_argument("--repeat-span", type=float, default=150.0,
                         help="the longest straight run from a new net's driver or repeater to a load (um)")
     parser.add_argument("--no-hold-buffer", dest="hold_buffer", action="store_false",
@@ -843,26 +845,45 @@ def main():
         match = re.match(r"eco_drive (\S+)/\w+ (\S+)$", line)
         if match:
             drivers[match.group(2)] = match.group(1)
+    # A tap of a base net to a far spare is repeated the same way, unless the
+    # spare is a gate of a late test
+    late_gates = set(drivers[net] for net in patch.late if net in drivers)
     lines = []
     repeaters = 0
     for line in patch.lines:
-        match = re.match(r"eco_connect (\{?(\S+?)\}?/(\w+)) (eco_\S+)$", line)
-        if not match or match.group(4) not in drivers:
+        match = re.match(r"eco_connect (\{?(\S+?)\}?/(\w+)) (eco_\S+|\[eco_net (\{?\S+?\}?)/\w+\])$", line)
+        if not match or (match.group(5) is None and match.group(4) not in drivers):
             lines.append(line)
             continue
         pin, instance, net = match.group(1), match.group(2).replace("\\", ""), match.group(4)
-        if net in patch.late:
+        if net in patch.late or instance in late_gates or match.group(3) in ("CLK", "RESET_B", "SCE"):
             lines.append(line)
             continue
-        source = design.place[drivers[net]]
         target = design.place[instance]
-        span = math.dist(source, target)
-        segments = math.ceil(span / args.repeat_span)
-        for step in range(1, segments):
-            point = (source[0] + (target[0] - source[0]) * step / segments,
-                     source[1] + (target[1] - source[1]) * step / segments)
+        points = []
+        if match.group(5) is not None:
+            # A base net takes its first repeater next to its driver, so that
+            # its own loads see little new wire
+            source = design.place[match.group(5).strip("{}").replace("\\", "")]
+            if math.dist(source, target) > args.base_tap_span:
+                points.append(source)
+        else:
+            source = design.place[drivers[net]]
+        start = source
+        segments = math.ceil(math.dist(start, target) / args.repeat_span)
+        points += [(start[0] + (target[0] - start[0]) * step / segments,
+                    start[1] + (target[1] - start[1]) * step / segments) for step in range(1, segments)]
+        for point in points:
             spare, pins, out_pin = patch.reserve("buf", point)
-            repeated = "%s_r%d" % (net, repeaters)
+            if math.dist(point, design.place[spare]) > 200:
+                # No spare buffer near the point: the run stays as it is, and
+                # the engine's antenna check judges it
+                print("no repeater within 200 um of (%.0f, %.0f) on %s" % (point[0], point[1], net))
+                patch.used.discard(spare)
+                patch.kinds[spare.split("_")[2]] -= 1
+                patch.distances.pop()
+                continue
+            repeated = "%s_r%d" % (net if net.startswith("eco_") else "eco_tap", repeaters)
             repeaters += 1
             lines.append("eco_use %s" % spare)
             lines.append("eco_cut %s/A" % spare)
@@ -878,6 +899,14 @@ def main():
     patch.say("# Names")
     for flop, name in patch.renames:
         patch.say("eco_rename %s %s" % (flop, tcl_name(name)))
+
+    # Every new net must reach a load
+    driven = [line.split()[-1] for line in patch.lines if line.startswith("eco_drive ")]
+    loaded = set(line.split()[-1] for line in patch.lines
+                 if line.startswith("eco_connect ") and not line.endswith("]"))
+    dangling = [net for net in driven if net not in loaded]
+    if dangling:
+        sys.exit("new nets without a load: %s" % " ".join(dangling))
 
     print("spares by kind: %s" % dict(patch.kinds))
     distances = sorted(patch.distances)
