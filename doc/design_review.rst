@@ -189,7 +189,7 @@ cones were searched for in the base netlist.
      - New registers on trunk slots are clocked about 0.3 ns early, in shift as well as in func, and a clear from ``begin_start`` would put the sticky register on a port path.
      - high
      - The flag clears from the registered ``start_begun``. Hold of each trunk-slot register in both modes at the fast corner before it is stitched.
-     - the RTL patch (clear from ``start_begun``). In 1.4 only lane 1's tap flop takes a trunk slot, behind the cluster's buf_8; hold of every new register in both modes is in the sign-off of runs 31 and 32 (G4).
+     - the RTL patch (clear from ``start_begun``). No new register of 1.4 takes a trunk slot (G4); hold of every new register in both modes is in the sign-off of runs 31 and 32.
    * - F5
      - The clamp selects fire on an exact 32767 and on -32768.5, which do not saturate.
      - high
@@ -232,12 +232,12 @@ were found (G1 to G5).
    * - G3
      - A tap flop on its stage's gated clock holds a 1 across an input gap, and the sticky flag sets again on s + 2 after a start block's clear. Equivalence passes if the RTL patch uses the same clock.
      - high
-     - Tap flops and lane flags on free-running clocks only: lane 0's tap flop on the leaf of tap_valid, lane 1's on a spare clock gate on the trunk with its enable tied high. The generator refuses a gated leaf for them. A case with a saturating tap before a 40-cycle gap and a start block.
+     - Tap flops and lane flags on free-running clocks only: lane 0's tap flop on the leaf of tap_valid, lane 1's on that of write_enable. The generator refuses a gated leaf for them. A case with a saturating tap before a 40-cycle gap and a start block.
      - saturation_hold; the mutant tap_flop_gated, caught
    * - G4
      - A trunk slot is clocked about 0.3 ns early. That costs setup on the late tap overflow and hold from the flop's output into the lane flag and the next chain register.
      - high
-     - ``make eco-clock-budget`` lists each free-running clock near each lane's overflow nets with its setup budget and hold. Lane 0 takes a leaf with 0.97 ns of budget. Lane 1 has no free-running leaf within 300 um and takes the trunk slot of spare_c48, with 0.52 ns of budget and an estimated hold of -0.05 ns, so the cluster's buf_8 goes after its gate. Chain successors are taken on the new flop's own leaf where one lies within 100 um.
+     - ``make eco-clock-budget`` lists each free-running clock near each lane's overflow nets with its setup budget and hold. Lane 0's tap flop takes the leaf of tap_valid, 74 um away, with 0.97 ns of budget. Lane 1 has no free-running leaf within 300 um. Its trunk slot (spare_c48, 0.52 ns and an estimated hold of -0.05 ns) was built behind the cluster's buf_8 and met timing, but sign-off counts that clock gate as a cell added to the clock tree. Lane 1's flop therefore takes the leaf of write_enable, 314 um away (0.96 ns, hold +0.13 ns), whose wire its clock pin extends. Chain successors are taken on the new flop's own leaf where one lies within 100 um.
      - eco/saturation/clock_budget, runs/eco/run30_clock_budget.txt, and the new registers' setup and hold in func and shift at the slow and fast corners in the sign-off of runs 31 and 32
    * - G5
      - The engine's own timing report read the SDC before the patch renamed its spares, so an exception that names a register missed the new status_hold[9] (-1.89 ns in run 29). A stop on "matches none after the patch" would never fire for ``status_hold*``, which still matches the old bits.

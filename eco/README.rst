@@ -231,8 +231,9 @@ gates after the late nets. Each tap test is registered in a flop beside its
 tap update on a free-running clock, chosen from
 ``make eco-clock-budget ECO=saturation`` (``eco/saturation/clock_budget``
 names the late nets). Lane 1 has no free-running leaf near its tap update,
-so its flop takes a spare clock gate on the trunk with its enable tied high,
-followed by the cluster's buf_8 for hold. New nets longer than 150 um go
+so its flop extends the leaf of write_enable, 314 um away. A spare clock
+gate on the trunk (``--tap-trunk``) also met timing, but sign-off counts it
+as a cell added to the clock tree. New nets longer than 150 um go
 through spare buffers on the straight line between driver and load, which
 keeps every run under the antenna ratio, and a new register joins the scan
 chain of a register on its own leaf where one lies within 100 um.

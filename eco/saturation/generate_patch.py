@@ -68,11 +68,13 @@ MAPPED = {"sg13g2_nand2_1": "nand2", "sg13g2_nor2_1": "nor2", "sg13g2_and2_1": "
 ALLOWED = ["sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_and2_1", "sg13g2_or2_1", "sg13g2_inv_1", "sg13g2_buf_1"]
 
 
-# Clocks of the tap flops, from make eco-clock-budget on run 25 (run 30).
-# Lane 0 has a free-running leaf with room 74 um from its overflow nets,
-# that of tap_valid. Lane 1 has none within 300 um, so its flop takes a spare
-# clock gate on the trunk with its enable tied high.
-TAP_CLOCKS = {0: ("leaf", "u_lane_0.tap_valid"), 1: ("trunk", "spare_c48_clock_gate_0")}
+# Clocks of the tap flops, from make eco-clock-budget on run 25 (run 30):
+# each lane's flop takes the leaf of a free-running register, tap_valid's in
+# lane 0, 74 um from the overflow nets, and write_enable's in lane 1, 314 um
+# away, whose wire the flop's clock pin then extends. A spare clock gate on
+# the trunk served lane 1 as well, but sign-off counts it as a cell added to
+# the clock tree (run 30).
+TAP_CLOCKS = {0: ("leaf", "u_lane_0.tap_valid"), 1: ("leaf", "gen_lane_1.u_lane_1.write_enable")}
 
 
 def tcl_name(name):
@@ -713,7 +715,17 @@ def main():
                         help="the longest straight run from a new net's driver or repeater to a load (um)")
     parser.add_argument("--no-hold-buffer", dest="hold_buffer", action="store_false",
                         help="leave out the cluster's buf_8 after each spare clock gate that clocks a tap flop")
+    parser.add_argument("--tap-leaf", action="append", default=[], metavar="LANE=REGISTER",
+                        help="clock a lane's tap flop from the leaf of this register instead")
+    parser.add_argument("--tap-trunk", action="append", default=[], metavar="LANE=GATE",
+                        help="clock a lane's tap flop from this spare clock gate on the trunk instead")
     args = parser.parse_args()
+    for entry in args.tap_leaf:
+        lane, register = entry.split("=", 1)
+        TAP_CLOCKS[int(lane)] = ("leaf", register)
+    for entry in args.tap_trunk:
+        lane, gate = entry.split("=", 1)
+        TAP_CLOCKS[int(lane)] = ("trunk", gate)
 
     design = Design(args.netlist, args.netlist + ".places")
     patch = Patch(design)
