@@ -223,7 +223,7 @@ eco-record: $(ECO_DIR)/final.gds
 	                $(OPENROAD) scripts/leaf_report.tcl > $(ECO_DIR)/logs/leaf_$$side.log 2>&1 || failed="$$failed leaf-$$side"; \
 	            echo "$$side:"; sed -n '/^register /,$$p' $(ECO_DIR)/logs/leaf_$$side.log; \
 	        done; \
-	    done < $(ECO_LEAF_REGISTERS); \
+	    done < $(or $(ECO_LEAF_REGISTERS),/dev/null); \
 	fi; \
 	python3 scripts/eco_timing_compare.py --engine $(ECO_DIR)/reports/final.rpt \
 	    --signoff build/signoff/$(DESIGN)-$(ECO)/timing --apart "setup:path delay" \

@@ -92,3 +92,10 @@ eco-clock-budget: $(BASE)/fill.odb $(BASE)/final.spef | sram-libs
 	python3 scripts/eco_clock_budget.py $$(grep -v '^#' eco/$(ECO)/clock_budget | \
 	    awk '{printf " --lane %s:$(ECO_BUDGET_DIR)/lane%s.slow.txt:$(ECO_BUDGET_DIR)/lane%s.fast.txt", $$1, $$1, $$1}') \
 	    | tee $(ECO_BUDGET_DIR)/budget.txt
+
+# Picture of the committed patch's spares and their input wires
+.PHONY: eco-patch-picture
+eco-patch-picture: $(ECO_DIR)/base.v
+	python3 scripts/eco_trial_picture.py --places $(ECO_DIR)/base.v.places --patch eco/$(ECO)/patch.tcl \
+	    --out $(ECO_DIR)/patch.png \
+	    --title "Release 1.4 patch (run 30): spares taken (red) and their input wires over the cells of run 25"
