@@ -356,7 +356,9 @@ def classify_register(name, leaf, gates):
         stage = re.search(r"_(\d)$", group)
         if stage and domain and domain.split()[1] != stage.group(1):
             raise AccountError(f"lane register {name}, taken as {group}, is clocked by {gate}")
-        if stage is None and group not in ("valid_pipe", "write_address_9"):
+        # The saturation flags of release 1.4 take the free clock beside
+        # stages 7 and 9 and carry no stage in their names
+        if stage is None and group not in ("valid_pipe", "write_address_9", "saturated", "tap_saturated"):
             raise AccountError(f"lane register {name} has no stage in its name ({group})")
     elif unit != own and own is not None:
         group = f"{group} ({own})"
@@ -566,8 +568,15 @@ def classify(ports, instances, library, loads):
             if gates[name] is None:
                 raise AccountError(f"clock gate {name} belongs to no unit")
 
-    # Spare cells have tied inputs and open outputs, and only leak
-    keys = {name: ("logic", SPARES, "spare cells", "") for name in instances if name.startswith("spare_")}
+    # Spare cells have tied inputs and open outputs, and only leak. Those that
+    # an ECO took drive nets and join the logic, and a cell that an ECO retired
+    # onto the spares' ties only leaks as they do.
+    def unused_spare(name):
+        nets = [net for nets in instances[name][1].values() for net in nets if net]
+        tied = all(re.fullmatch(r"spare_c\d+_tie(lo|hi)_\d+_net", net) for net in nets)
+        return tied and (name.startswith("spare_") or bool(nets))
+
+    keys = {name: ("logic", SPARES, "spare cells", "") for name in instances if unused_spare(name)}
     instances = {name: entry for name, entry in instances.items() if name not in keys}
     for name, cell in clock.items():
         owner = gates[cell["gate"]] if cell["gate"] else "trunk"
