@@ -239,12 +239,15 @@ views-fails: $(VIEW_FILES)
 	@echo "every view check refused its damaged copy"
 
 # Views of an ECO's database from its sign-off's timing. A metal-only change
-# keeps the block's abstract and pin order, so both must equal the base's.
+# keeps the block's abstract and pin order, so both must equal the base's
+# (the pin order without its header, which names the database it was read from).
 .PHONY: eco-views
 eco-views:
 	$(MAKE) --no-print-directory views views-fails FLOW=$(ECO_DIR) VIEWS_OUT=$(ECO_DIR)/views \
 	    VIEWS_TIMING=build/signoff/$(DESIGN)-$(ECO)/timing
 	$(MAKE) --no-print-directory build/views/$(DESIGN).lef build/views/$(DESIGN).pin_order.cfg
 	cmp $(ECO_DIR)/views/$(DESIGN).lef build/views/$(DESIGN).lef
-	cmp $(ECO_DIR)/views/$(DESIGN).pin_order.cfg build/views/$(DESIGN).pin_order.cfg
+	grep -v '^#' $(ECO_DIR)/views/$(DESIGN).pin_order.cfg > $(ECO_DIR)/views/work/pin_order.eco
+	grep -v '^#' build/views/$(DESIGN).pin_order.cfg > $(ECO_DIR)/views/work/pin_order.base
+	cmp $(ECO_DIR)/views/work/pin_order.eco $(ECO_DIR)/views/work/pin_order.base
 	@echo "views of $(ECO): LEF and pin order equal to the base's"

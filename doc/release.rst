@@ -1,30 +1,160 @@
 Hatysa-EQ releases
 ==================
 
-Release 1.4, not built
-----------------------
+Release 1.4
+-----------
 
-Release 1.4 was to be the 1.3 base with a sticky saturation flag in status
-bit 9, added as a metal-only ECO (interface specification, section
-"Release 1.4 and later: saturation status"). It is not built, and no mask
-changes. The RTL patch and the bench patch are in eco/saturation and pass
-together: 11 of 11 bench runs on the patched RTL, the new cases failing in
-bit 9 alone on the 1.3 RTL, 16 of 16 hand mutants caught, and sign-off's
-design, bench, coverage and mutants checks on the patched copy. The base
-netlist holds the clamp selects, the rounding bits and the tap overflows,
-but not the test that tells -32768.5 from a larger negative product, which
-the specification's definition needs. Built from spares, the exact flag took
-194 gates from 45 of the 51 clusters and missed setup by 8.05 ns (runs 26
-and 27, design review F6). The specification's owner decides between a
-definition that counts the negative clamp as a saturation, which 34 spare
-gates gave within 0.88 ns of timing (run 29), and a new base.
+Release 1.4 is release 1.3's layout with a sticky saturation flag in
+status bit 9, added by a change in metal alone (interface specification,
+section "Release 1.4 and later: saturation status"). Every cell keeps its
+master, place and orientation, and only Metal1 to Metal5 and their vias
+differ from 1.3. The ECO is ``eco/saturation``: an RTL patch, a bench
+patch, and ``patch.tcl``, which takes 75 spare cells and reroutes 197 nets
+on run 25's filled database. ``make signoff`` built it with the base and
+the drill from a fresh clone (run 33 in the runs table, commit ac9682e), and
+sign-off ended in SIGNOFF PASS at ``hatysa_eq``, ``hatysa_eq-drill`` and
+``hatysa_eq-saturation``. The release run passed all 31 of sign-off's
+checks on the same ECO database with nothing open
+(runs/signoff_release_1_4.txt). The ports, pins, LEF and pin order are
+release 1.3's.
 
-What did change on the way, in the ECO tools and the flow's scripts,
-leaves the base's databases as they were: ``eco_connect`` and ``eco_drive``
-in the engine with a failing case for every command and stop,
-``make eco-wire-diff``, scan lengths for ECOs, the checks of a patched
-copy, and ``make signoff`` in parallel chains. The base and the drill were
-built and signed off again with them (run 28).
+The flag's definition changed before it was built. A product counts as
+saturated when x = p / 2^shift is at least 32767.5 or below -32768, which
+the scaling stage's clamp selects already compute, and a tap saturation
+sets the flag on edge t + 11 from a flop beside each lane's tap update.
+The first definition, by the rounded value on both sides, needed 194 spare
+gates and missed setup by 8 ns (runs/26_saturation_eco.rst), and
+runs/30_release_1_4.rst gives the reason for the change.
+
+What changed
+~~~~~~~~~~~~
+
+- The interface specification's 1.4 section, with the product rule, a table
+  of boundary values, the tap edge t + 11 and the clear window at the new
+  edges.
+- eco/saturation: the RTL patch (seven new registers), the bench patch with
+  boundary cases in quarters, the first lost beat of each clear window and
+  a saturating tap before an input gap, 28 hand mutants, the generated
+  ``patch.tcl`` with its generator, and the chain lengths.
+- The ECO engine reads the SDC after the patch and runs every SDC object
+  query again, stopping on a held result that lacks a renamed or new
+  object or on a pattern of the base that matches nothing; eco-fails has
+  18 cases.
+- ``make eco-record`` adds the fill bound, the density windows, the IR drop
+  at the feeds, the mask XOR and the engine's timing against sign-off's;
+  ``make eco-db-diff``, ``eco-clock-budget``, ``eco-patch`` and
+  ``eco-views`` are new. The power account takes spares that an ECO uses.
+
+Figures
+~~~~~~~
+
+All figures are run 33's, on the ECO's database, from sign-off unless the
+table names a project target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.3
+     - 1.4 target
+     - 1.4
+   * - cells_added, removed, resized, moved
+     - drill 0, 0, 0, 4
+     - 7, 7, 0, 0
+     - 7, 7, 0, 0
+   * - Frozen base layers, pins, pin order, outline, TopMetal1 and TopMetal2
+     - PASS
+     - PASS
+     - PASS
+   * - Equivalence with the patched netlist and RTL
+     - PASS
+     - PASS
+     - PASS
+   * - Setup, func / shift, slow
+     - +0.512 ns
+     - 0
+     - +0.370 / +1.709 ns
+   * - Hold, fast
+     - +0.030 ns
+     - 0
+     - +0.031 ns
+   * - Setup with the fill as ground
+     - +0.418 ns
+     - 0
+     - +0.326 ns
+   * - Port-register skew, clk / ring_clk
+     - 0.29, 0.10 ns
+     - 0.5 ns
+     - 0.29, 0.09 ns
+   * - Standard cells, full load, typical
+     - 45.0 mW
+     - 52 mW
+     - 45.1 mW
+   * - Clock group, workload, typical
+     - 9.8 mW
+     - 15 mW
+     - 9.9 mW
+   * - Idle / full load, typical and slow
+     - 6.6, 6.5%
+     - 12%
+     - 6.8, 6.7%
+   * - Eight masked / full load, typical and slow
+     - 59.5, 59.7%
+     - 60%
+     - 59.7, 59.8%
+   * - IR at the chip's feeds, VDD / VSS
+     - 0.15, 0.14%
+     - 1.5%
+     - 0.15, 0.14%
+   * - Density windows, thinnest margin
+     - 1.0 point
+     - pass
+     - 0.94 point
+   * - Changed masks
+     - none
+     - Metal1 to Metal5 and their vias
+     - Metal1 to Metal5, Via1 to Via4
+   * - Scan shift, every chain
+     - 9 chains
+     - pass
+     - pass (658 to 661, 101)
+   * - Clock transition, typical
+     - 142 ps
+     - 150 ps
+     - 142 ps
+
+Sign-off counts 214 rerouted nets. The worst setup path is the base's own
+lane 0 tap update into bank_write_data[41], 0.14 ns slower than in 1.3
+because its overflow net now also drives the tap test. The new registers'
+own paths keep at least +0.65 ns of setup and +0.14 ns of hold in an
+OpenSTA session per corner on the same extraction (run 30).
+The two release 1.2 clock rows in signoff/pending read 1.597 ns and
+0.520 ns on the ECO database.
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record THREADS=4`` ran in a fresh clone of
+ac9682e (run 33): the flow, sign-off of the base, the drill and the
+saturation ECO, every project check and the ECOs' records. Run 32, the
+same command on 3b48d18, built byte-identical databases and passed every
+part but the saturation ECO's record, whose recipe broke on an ECO without
+leaf registers; ac9682e mends that. ``signoff run
+eco/saturation/signoff.toml --release`` judged run 32's ECO database,
+which has the digest of run 33's, and ``make eco-views ECO=saturation``
+wrote and read back the views of the ECO's database and compared its LEF
+and pin order with the base's. ``make power-account`` ran on the ECO with
+the script of commit 09e4684, which takes spares that an ECO uses.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- Floating fill was not extracted; the grounded bound stands for it.
+- Current density at the chip's feeds was not checked.
+- No timing model of the shift mode was written.
+- At-speed capture in the scan mode is not constrained, and no ATPG or
+  BIST was run.
 
 Release 1.3
 -----------
@@ -80,7 +210,7 @@ Recovery of the resets, slow (sign-off)   +1.322 ns               +1.510 ns
 Standard cells, full load, typical        44.8 mW     52 mW       45.0 mW
 Clock group, workload, typical            9.7 mW      15 mW       9.8 mW
 Idle / full load, typical and slow        6.7, 6.6%   12%         6.6, 6.5%
-Eight masked / full load, typ. and slow   59.6, 59.7% 60%         59.5, 59.7%
+Eight masked / full load, typ. and slow   59.6, 59.7  60%         59.5, 59.7%
 Mean clk arrival, slow                    1.56 ns     1.5 ns      1.60 ns
 Skew between clk register leaves, slow    0.46 ns     0.30 ns     0.52 ns
 Clock transition, typical                 142 ps      150 ps      142 ps

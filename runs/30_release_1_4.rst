@@ -76,8 +76,9 @@ tap_flop_gated                  saturation_hold (saturating tap, 40-cycle
 maximum_rounded                 saturation_product_bounds (32767.5)
 minimum_unrounded               saturation_product_band, _bounds
 flag_unregistered               saturation_product_edges, _tap_edges
-lane_one_lost, quadrature_      saturation and saturation_edges runs
-ignored, products_only,
+lane_one_lost,                  saturation and saturation_edges runs
+quadrature_ignored,
+products_only,
 taps_only, never_cleared,
 not_sticky, set_over_clear,
 every_block_taps_counted,
@@ -147,14 +148,14 @@ leaf with room and each spare clock gate's trunk slot within 400 um of a
 lane's overflow nets, with the setup it leaves the tap test and an
 estimate of hold into the lane flag (runs/eco/run30_clock_budget.txt):
 
-============================ ======== ========= =========== ==========
+============================ ======== ========= ============ ==========
 Clock                        Distance Latency   Setup budget Hold est.
-============================ ======== ========= =========== ==========
-lane 0, tap_valid's leaf     74 um    1.382 ns  0.969 ns    +0.256 ns
-lane 0, spare_c19 trunk slot 77 um    1.060 ns  0.660 ns    +0.032 ns
-lane 1, write_enable's leaf  314 um   1.518 ns  0.962 ns    +0.134 ns
-lane 1, spare_c48 trunk slot 63 um    1.096 ns  0.521 ns    -0.051 ns
-============================ ======== ========= =========== ==========
+============================ ======== ========= ============ ==========
+lane 0, tap_valid's leaf     74 um    1.382 ns  0.969 ns     +0.256 ns
+lane 0, spare_c19 trunk slot 77 um    1.060 ns  0.660 ns     +0.032 ns
+lane 1, write_enable's leaf  314 um   1.518 ns  0.962 ns     +0.134 ns
+lane 1, spare_c48 trunk slot 63 um    1.096 ns  0.521 ns     -0.051 ns
+============================ ======== ========= ============ ==========
 
 Lane 0 took tap_valid's leaf. Lane 1 has no free-running leaf within
 300 um. Builds 1 to 8 put its flop on the trunk slot of spare_c48 with its
@@ -195,7 +196,71 @@ candidate is the refilled metal counted as a single item, which would add
 one on both ECOs; that rests on the two counts and on sign-off's help
 text, not on anything shown. The fifteenth stays unidentified.
 
-Run 32: the clean make signoff
-------------------------------
+Runs 32 and 33: clean make signoff
+-----------------------------------
 
-To be written when the run has ended.
+Run 32 was ``make signoff SIGNOFF_ARGS=--record THREADS=4`` in a fresh
+clone of 3b48d18, with the locked files beside it and an empty HOME. It
+rebuilt run 25's base with the same digests, the drill byte for byte and
+the saturation ECO with the digest of build "leaf" above. Sign-off passed
+at all three levels, and every part passed except the saturation ECO's
+record, which stopped at once in the shell::
+
+   /bin/sh: 21: Syntax error: ";" unexpected
+
+The recipe's leaf-register loop redirects from ``eco/NAME/leaf_registers``,
+which the saturation ECO did not have, and an empty redirect is a syntax
+error even in a branch that is not taken. Commit ac9682e reads
+``/dev/null`` in that case and gives the saturation ECO the two leaves its
+tap flops join. The record then passed on run 32's databases.
+
+Run 33 is the same command on a fresh clone of ac9682e, and is the release.
+Every part passed ("make signoff: every part passed",
+runs/signoff_run33_parts.txt) in 79.0 minutes: 27.5 for the flow, then
+51.4 for the longest chain, the project's own checks with the saturation
+ECO's function checks (its 28 mutants took 14.3). The ECO lanes took 45.5
+(drill) and 46.7 minutes (saturation), each at three threads. The
+databases have the digests of run 32's: base ``fill.odb`` 916b83a7, the
+drill's fad1e88e and the saturation ECO's 8fd7aca1.
+
+================================ ================= =================
+Figure (sign-off, slow unless    1.3 (run 25)      1.4 (run 33)
+named)
+================================ ================= =================
+Verdict                          SIGNOFF PASS      SIGNOFF PASS, 30
+                                                   checks
+cells added, removed, resized,   drill 0, 0, 0, 4  7, 7, 0, 0
+moved
+Nets rerouted                    drill 15          214
+Setup, func / shift              +0.512 / +1.720   +0.370 / +1.709 ns
+Hold, fast                       +0.030 ns         +0.031 ns
+Port skew, clk / ring_clk        0.288 / 0.095 ns  0.289 / 0.094 ns
+Clock transition, typical        142.4 ps          142.4 ps
+Mean clk arrival, skew           1.595, 0.517 ns   1.597, 0.520 ns
+Power, workload, typical         62.26 mW          62.35 mW
+IR drop (sign-off)               0.093%            0.093%
+================================ ================= =================
+
+The ECO's record (runs/eco/run33_record.txt) passed scan shift at the new
+chain lengths, the floorplan check, the power ratios (6.8% and 59.7%), the
+fill bound (func +0.326 ns, shift +1.606 ns, hold +0.045 ns), the density
+windows (thinnest margin 0.94 point), the IR drop at the feeds (0.149% and
+0.138%), the mask XOR (Metal1 to Metal5 and Via1 to Via4, drawn and fill,
+13 of 39 layers; a changed Activ refused) and the engine's timing against
+sign-off's (``clk`` 0.370 against 0.370 ns). The worst setup path is the
+base's own lane 0 tap update into bank_write_data[41]: the tap overflow
+net ``_27435_`` now drives the new tap test as well, and its nor2b_2
+carries 43 fF instead of about 30.
+
+The release run, ``signoff run eco/saturation/signoff.toml --release`` on
+run 32's ECO database, passed all 31 checks with the record
+(runs/signoff_release_1_4.txt). ``make eco-views ECO=saturation`` wrote
+and read back every view there (runs/views/run33_saturation_views.rst):
+the LEF is the base's byte for byte, and the pin order differs only in
+the header line that names its database, which the comparison now leaves
+out. ``make power-account`` gives 45.06 mW of standard cells at full load
+and a clock group of 9.87 mW at the typical corner, after its script was
+taught that spares an ECO takes are logic (commit 09e4684).
+
+Not run: extraction of the floating fill (the grounded bound stands),
+current density at the feeds, ATPG and the shift mode's timing model.

@@ -41,6 +41,10 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 27  :doc:`26_saturation_eco`         ECO trial    -8.048     -32.84     +0.031     \-         0       703,403       \-
 28  :doc:`28_parallel_signoff`       sign-off     +0.512     0          +0.030     0          0       703,403       +0.512 / +0.030
 29  :doc:`26_saturation_eco`         ECO trial    -1.887     -5.60      +0.029     \-         0       703,403       \-
+30  :doc:`30_release_1_4`            ECO builds   -0.319     -2.87      +0.031     \-         0       703,403       \-
+31  :doc:`30_release_1_4`            ECO sign-off -0.267     -2.74      +0.030     \-         0       703,403       +0.323 / +0.030
+32  :doc:`30_release_1_4`            sign-off     -0.319     -2.87      +0.031     0          0       703,403       +0.370 / +0.031
+33  :doc:`30_release_1_4`            release      -0.319     -2.87      +0.031     0          0       703,403       +0.370 / +0.031
 === ================================ ============ ========== ========== ========== ========== ======= ============= ==================
 
 The floorplan and grid decisions that runs 2 to 4 share are in
@@ -90,4 +94,13 @@ Run 29 built the saturation flag with the negative clamp counted as a
 saturation, which the specification does not do, to size that option; its
 worst setup is a path whose SDC exception the engine's report misses, and
 the real miss is 0.88 ns on lane 0's flag.
+
+Runs 30 to 33 are release 1.4. Run 30 is the series of ECO builds that
+led to the release patch, with the engine's own report on the last one;
+its WNS and TNS are the flow's bound on ``scan_en``, which sign-off holds
+by case analysis. Run 31 is the sign-off of a build with a trunk-slot
+clock, which failed its goal of added cells. Runs 32 and 33 are clean
+``make signoff`` runs that rebuilt run 25's base, the drill and the
+saturation ECO byte for byte; their timing columns are the ECO's, and
+run 33 is the release.
 

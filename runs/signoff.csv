@@ -43,3 +43,25 @@ hatysa_eq-drill,setup_slack_ns,0.512403
 hatysa_eq-drill,synth_cells,27019
 hatysa_eq-drill,timed_endpoints,26812
 hatysa_eq-drill,wire_length_um,2.12117e+06
+hatysa_eq-saturation,bench_block_cycles,512
+hatysa_eq-saturation,bench_idle_end_ns,34903.3
+hatysa_eq-saturation,bench_idle_start_ns,5823.3
+hatysa_eq-saturation,bench_masked8_end_ns,65357.3
+hatysa_eq-saturation,bench_masked8_start_ns,5714.2
+hatysa_eq-saturation,bench_tap_latency,10
+hatysa_eq-saturation,bench_workload_end_ns,65357.3
+hatysa_eq-saturation,bench_workload_start_ns,5714.2
+hatysa_eq-saturation,cell_area_um2,703403
+hatysa_eq-saturation,core_area_um2,1.81435e+06
+hatysa_eq-saturation,core_aspect_ratio,1.59676
+hatysa_eq-saturation,die_area_um2,1.8749e+06
+hatysa_eq-saturation,excepted_endpoints,4558
+hatysa_eq-saturation,exceptions,16
+hatysa_eq-saturation,hold_slack_ns,0.030588
+hatysa_eq-saturation,max_delays_ns,7.27
+hatysa_eq-saturation,period_ns,7.27
+hatysa_eq-saturation,power_mw,62.3536
+hatysa_eq-saturation,setup_slack_ns,0.370456
+hatysa_eq-saturation,synth_cells,27232
+hatysa_eq-saturation,timed_endpoints,26854
+hatysa_eq-saturation,wire_length_um,2.13594e+06
