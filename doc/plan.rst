@@ -383,6 +383,13 @@ with room among its neighbours'. A test that the base does not compute is out of
 reach of a metal change of this block, and the spare mix has no answer to
 it.
 
+Release 1.4 was then built with the rule the base computes (the negative
+clamp counts) and a tap flop in each lane, from 75 spares in all: 7 flops,
+37 gates, the ring node's mux2 and 30 repeaters that keep long new nets
+under the antenna ratio (runs 30 to 33). The repeaters were not in the
+table; a change that carries a flag across the block needs about one
+buffer for each 150 um of new wire.
+
 Budgets
 -------
 

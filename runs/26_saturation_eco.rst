@@ -8,8 +8,10 @@ Release 1.4 was to add the sticky saturation flag of status bit 9 to the
 RTL patch and the bench patch are done and agree. The netlist patch is not:
 the base computes neither the test that tells -32768.5 from a larger
 negative product nor anything close to it, and a trial that built the exact
-test from spares missed timing by 8 ns. Release 1.4 is therefore not built,
-and 1.3 stays the signed-off release.
+test from spares missed timing by 8 ns. Release 1.4 was therefore not built
+then, and 1.3 stayed the signed-off release. The definition changed in
+the specification later, and release 1.4 was built and signed off with it
+(runs/30_release_1_4.rst).
 
 Patches and the patched copy
 ----------------------------
