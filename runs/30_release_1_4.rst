@@ -137,6 +137,26 @@ tests, 3 for the sticky flag, the ring node's mux2 and 30 repeaters
 (xor2 with one input low, or buf_8). Of the 197 touched nets, the router
 left no violation and no antenna over its ratio.
 
+The new registers, their spare flops, clock leaves and the register whose
+scan input each now drives:
+
+========================================= ================ ===================== ===================================
+Register                                  Spare            Clock (driver)        Next in its chain
+========================================= ================ ===================== ===================================
+``u_lane_0.tap_saturated``                spare_c19_flop_1 clk_ungated_0_l1_1    u_lane_0.tap_i_7[13]
+``u_lane_0.saturated``                    spare_c08_flop_0 clk_ungated_0_l1_1    u_beam_power.average[608]
+``gen_lane_1.u_lane_1.tap_saturated``     spare_c48_flop_0 clk_ungated_1_l1_4    bank_write_data[115]
+``gen_lane_1.u_lane_1.saturated``         spare_c37_flop_0 clk_ungated_1_l1_4    gen_lane_1.u_lane_1.write_enable
+``u_control.saturated``                   spare_c21_flop_0 clk_ungated_0_l1_7    image_copied
+``status_hold[9]``                        spare_c27_flop_0 branch_g96_l1_1       status_hold[24]
+``u_ring_node.status_copy[9]``            spare_c27_flop_2 branch_g124_l1_1      u_ring_node.status_copy[21]
+========================================= ================ ===================== ===================================
+
+The first five are on free-running ``clk`` leaves. The two status bits
+take the leaves of their own holding registers, whose gates load the
+whole status word together, and the ring copy is on ``ring_clk``. Each
+takes a reset net with room next to it.
+
 .. image:: eco/run30_patch.png
    :alt: The release patch's spares and the wires to their inputs over run 25's cells
 

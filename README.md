@@ -294,7 +294,7 @@ Verilog, KLayout, ImageMagick and Python 3, with the IHP SG13G2 kit under
 `.ci/run` installs what it needs and runs the test command, `make ci`, one
 prerequisite at a time, so that it can count the steps that passed. A
 fresh clone with an empty HOME passed 9 of 9 steps at commit `bff092f`
-in about 11 minutes, the saturation ECO's model and bench included.
+in about 6 minutes, the saturation ECO's model and bench included.
 `make signoff` from a fresh clone of `ac9682e` took 79.0 minutes on the
 15-core machine (run 33): 27.5 for the flow, then 51.4 for its longest
 chain, the project's own checks with the saturation ECO's function checks,
