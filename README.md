@@ -20,8 +20,8 @@ digests), at the ECO drill `hatysa_eq-drill` and at the saturation ECO
 `hatysa_eq-saturation`, and every one of the project's own checks passed
 on the same databases. The release run,
 `signoff run eco/saturation/signoff.toml --release`, passed all 31 of its
-checks on the same ECO database, with nothing open
-(runs/signoff_release_1_4.txt). The ECO takes 75 spare cells, changes
+checks on run 32's ECO database, which has the digest of run 33's, with
+nothing open (runs/signoff_release_1_4.txt). The ECO takes 75 spare cells, changes
 only Metal1 to Metal5 and their vias, and keeps 1.3's LEF and pin order.
 Before it was built, the specification's 1.4 section changed: a product
 counts as saturated when x = p / 2^shift is at least 32767.5 or below
