@@ -424,3 +424,11 @@ eco-ci:
 	        $(MAKE) --no-print-directory $$goal ECO=$$name || exit 1; \
 	    done; \
 	done
+
+# Picture of an ECO's routed database (Metal2 to Metal4 over the cells)
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)/reports $(ECO_DIR)/logs
+	OUT=$(ECO_DIR) STAGE=final PICTURE=$(ECO_DIR)/reports/final.png openroad -no_init -gui $(FLOW_LIB)/picture.tcl \
+	    > $(ECO_DIR)/logs/final_picture.log 2>&1
+	convert $(ECO_DIR)/reports/final.png +dither -colors 64 -define png:exclude-chunks=date,time PNG8:$(ECO_DIR)/reports/final_small.png

@@ -272,6 +272,13 @@ base's own lane 0 tap update into bank_write_data[41]: the tap overflow
 net ``_27435_`` now drives the new tap test as well, and its nor2b_2
 carries 43 fF instead of about 30.
 
+.. image:: eco/run33_layout.png
+   :alt: The routed and filled saturation ECO, Metal2 to Metal4 over the cells and banks
+
+The picture is run 33's ECO database (``make eco-picture ECO=saturation``,
+reduced to 64 colours), made from build "leaf" of run 30, whose
+``final.odb`` has the same digest (aa9b9e4b).
+
 The release run, ``signoff run eco/saturation/signoff.toml --release`` on
 run 32's ECO database, passed all 31 checks with the record
 (runs/signoff_release_1_4.txt). ``make eco-views ECO=saturation`` wrote
