@@ -16,6 +16,9 @@ SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_INCLUDES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["inc"] or []))')
 
+# Core clock period for every bench run, as sign-off passes it
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
 export THREADS OUT VIEW_DIR BLOCK_DIR FLOW_LIB
 export SDC := constraints/$(DESIGN).flow.sdc
 export QT_QPA_PLATFORM := offscreen

@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.27,
-      "target_ns": 7.27
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "ring_clk",
@@ -72,7 +72,9 @@
       "+test=resets +seed=6",
       "+test=handshake +seed=7",
       "+test=ring_chain +seed=8",
-      "+test=cases +seed=9"
+      "+test=cases +seed=9",
+      "+test=saturation +seed=10",
+      "+test=saturation_edges +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

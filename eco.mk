@@ -308,7 +308,7 @@ define eco_bench_runs
 	@mkdir -p $(2)
 	@for run in $$($(ECO_RUNS)); do \
 	    log=$(2)/$$run.log; \
-	    $(1) +$$(echo $$run | sed 's/,/ /g') +period_ns=7.27 $(3) > $$log 2>&1; \
+	    $(1) +$$(echo $$run | sed 's/,/ /g') +period_ns=$(PERIOD_NS) $(3) > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
 	        echo "$$run: BENCH PASS"; \
@@ -348,7 +348,7 @@ eco-bench-base: $(ECO_BENCH_BASE_DIR)/sim/Vhatysa_eq_tb
 	done; \
 	for name in $(ECO_BASE_CASES_$(ECO)) $(ECO_BASE_QUIET_$(ECO)); do \
 	    log=$(ECO_BENCH_BASE_DIR)/logs/case_$$name.log; \
-	    $< +test=cases +cases=$$name +seed=1 +period_ns=7.27 +errors=100000 > $$log 2>&1; \
+	    $< +test=cases +cases=$$name +seed=1 +period_ns=$(PERIOD_NS) +errors=100000 > $$log 2>&1; \
 	    sets=$$($(ECO_CASE_SETS) $(ECO_SOURCE)/tests/cases/$$name.hex); \
 	    misses=$$(grep -c "/$$name.hex: status [0-9]* read back as" $$log); \
 	    if grep -q '^BENCH PASS' $$log; then verdict=PASS; else verdict=FAIL; fi; \

@@ -24,7 +24,7 @@ bench: build/bench/sim/Vhatysa_eq_tb
 	failed=0; \
 	for run in $(BENCH_RUNS); do \
 	    log=$(BENCH_LOG_DIR)/$$run.log; \
-	    build/bench/sim/Vhatysa_eq_tb +$$(echo $$run | sed 's/,/ /g') +period_ns=7.27 > $$log 2>&1; \
+	    build/bench/sim/Vhatysa_eq_tb +$$(echo $$run | sed 's/,/ /g') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
 	        echo "$$run: BENCH PASS"; \
@@ -124,7 +124,7 @@ bench-random: $(BENCH_RANDOM_DIR)/sim/Vhatysa_eq_tb
 	    for test in review resets; do \
 	        log=$(BENCH_RANDOM_DIR)/$$test.seed$$seed.log; \
 	        $(BENCH_RANDOM_DIR)/sim/Vhatysa_eq_tb +test=$$test +seed=$$seed +verilator+seed+$$seed \
-	            +verilator+rand+reset+2 +period_ns=7.27 > $$log 2>&1; \
+	            +verilator+rand+reset+2 +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	        if tail -n 5 $$log | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
 	            echo "test=$$test seed=$$seed: BENCH PASS"; \
 	        else \
@@ -151,6 +151,6 @@ bench-random-fails:
 	    > $(BENCH_BROKEN_DIR)/bench_random.log 2>&1; then \
 	    echo "bench-random passed the RTL with the pending image's reset removed"; exit 1; fi
 	grep '^test=review seed=[0-9]*: BENCH FAIL' $(BENCH_BROKEN_DIR)/bench_random.log
-	$(BENCH_BROKEN_DIR)/sim/Vhatysa_eq_tb +test=review +seed=1 +period_ns=7.27 > $(BENCH_BROKEN_DIR)/zero_start.log 2>&1
+	$(BENCH_BROKEN_DIR)/sim/Vhatysa_eq_tb +test=review +seed=1 +period_ns=$(PERIOD_NS) > $(BENCH_BROKEN_DIR)/zero_start.log 2>&1
 	tail -n 5 $(BENCH_BROKEN_DIR)/zero_start.log | grep -q '^BENCH PASS'
 	@echo "bench-random refused the RTL with the pending image's reset removed"

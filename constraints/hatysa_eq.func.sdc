@@ -1,7 +1,7 @@
 # Hatysa-EQ, functional mode
 
 # Core clock and register ring clock
-create_clock -name clk -period 7.27 [get_ports clk]
+create_clock -name clk -period 6.25 [get_ports clk]
 create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -16,7 +16,8 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Test inputs
-# Scan shift and the reset bypass are off in this mode.
+# Scan shift and the reset bypass are off for the whole of this mode, so both
+# inputs are held by case analysis. The shift mode times scan_en.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -58,7 +59,7 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[8]}]
 # Both resets are asserted asynchronously and released through two-flop
 # synchronizers, so no clock times them. We bound them by one core period
 # and leave out the hold check.
-set_max_delay 7.27 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Configuration and status crossings
@@ -68,10 +69,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # together, and leave out the hold check. The registers carry the names of
 # the top-level nets that they drive.
 set ring_to_core [get_cells {config_image* image_toggle* status_ack*}]
-set_max_delay 7.27 -ignore_clock_latency -from $ring_to_core -to [get_clocks clk]
+set_max_delay 6.25 -ignore_clock_latency -from $ring_to_core -to [get_clocks clk]
 set_false_path -hold -from $ring_to_core -to [get_clocks clk]
 
 # The same bound for the status word, its toggle and the core's request
 set core_to_ring [get_cells {request* status_hold* status_toggle*}]
-set_max_delay 7.27 -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
+set_max_delay 6.25 -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
 set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]

@@ -16,10 +16,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Test inputs
-# test_mode bypasses both reset synchronizers and scan_en selects the chains
-# and opens every clock gate.
+# test_mode bypasses both reset synchronizers and stays set for the whole
+# test. scan_en toggles between shift and capture cycles, so it is timed as a
+# tester input below and not held by case analysis.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -39,6 +39,13 @@ set_input_delay {*}$ring_edge -max 20.0 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_edge -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_edge -max 20.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[8]}]
+
+# Scan enable, half the shift period outside
+# It reaches the scan muxes and the clock gates' test enables in both clock
+# domains. A delay against clk alone times the ring clock's loads too, since
+# both clocks have the same period in this mode.
+set_input_delay {*}$core_edge -max 20.0 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
 
 # Channelizer snapshot input and tap output
 set snap_inputs [get_ports {snap_valid snap_first snap_elem* snap_sum*}]
@@ -61,7 +68,7 @@ set_output_delay {*}$ring_edge -min 0.0 [get_ports {ring_out_data ring_out_frame
 # core period without a hold check in place of the timing between clocks.
 set_input_delay 0.0 -clock clk [get_ports rst_n]
 set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
-set_max_delay 7.27 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 6.25 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Configuration and status crossings
@@ -69,10 +76,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # of each crossing are bounded by one core period and not checked for hold.
 # The registers carry the names of the top-level nets that they drive.
 set ring_to_core [get_cells {config_image* image_toggle* status_ack*}]
-set_max_delay 7.27 -ignore_clock_latency -from $ring_to_core -to [get_clocks clk]
+set_max_delay 6.25 -ignore_clock_latency -from $ring_to_core -to [get_clocks clk]
 set_false_path -hold -from $ring_to_core -to [get_clocks clk]
 
 # The same bound for the status word, its toggle and the core's request
 set core_to_ring [get_cells {request* status_hold* status_toggle*}]
-set_max_delay 7.27 -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
+set_max_delay 6.25 -ignore_clock_latency -from $core_to_ring -to [get_clocks ring_clk]
 set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]

@@ -8,6 +8,9 @@ BINS = 64
 PAIRS = 8
 BLOCK_BEATS = BINS * PAIRS
 TAP_LATENCY = 10
+PRODUCT_FLAG_EDGE = 8
+TAP_FLAG_EDGE = 11
+SATURATED = 1 << 9
 FRAMING_HOLDOFF = 16
 POWER_REFERENCE = 11
 UNITY = 0x4000
@@ -26,6 +29,10 @@ INTEGRATION_BLOCK = "integration"
 
 def sat16(value):
     return max(-32768, min(32767, value))
+
+
+def saturates(value):
+    return value != sat16(value)
 
 
 def round_shift(value, shift):
@@ -60,6 +67,20 @@ def scaled_product(x, s, w, shift):
     return tuple(sat16(round_shift(value, shift)) for value in p)
 
 
+def scale_saturates(value, shift):
+    """x = value / 2^shift saturates when x >= 32767.5 or x < -32768.
+
+    The negative limit is tested before rounding, so x in [-32768.5, -32768)
+    counts although it rounds to -32768.
+    """
+    return round_shift(value, shift) > 32767 or value >> shift < -32768
+
+
+def product_saturates(x, s, w, shift):
+    p = product(x, residual(s, w, x))
+    return any(scale_saturates(value, shift) for value in p)
+
+
 def accumulate(x, s, w, c, shift):
     p_scaled = scaled_product(x, s, w, shift)
     return tuple(sat16(c[k] + p_scaled[k]) for k in range(2))
@@ -67,6 +88,11 @@ def accumulate(x, s, w, c, shift):
 
 def tap_update(w, c, total_shift):
     return tuple(sat16(w[k] + round_shift(c[k], total_shift)) for k in range(2))
+
+
+def tap_saturates(w, c, total_shift):
+    """w + inc lies outside 16 bits in I or Q."""
+    return any(saturates(w[k] + round_shift(c[k], total_shift)) for k in range(2))
 
 
 def beam_power(s):
@@ -178,6 +204,8 @@ class HatysaModel:
         self.taps = []
         self.cycle = None
         self.last_beat_cycle = None
+        self.product_saturations = 0
+        self.tap_saturations = 0
         self._clear_core()
 
     def _unknown_word(self):
@@ -200,6 +228,8 @@ class HatysaModel:
         self.sum = ZERO
         self.power = [0] * BINS
         self.exponent = [0] * BINS
+        self.saturation_sets = []
+        self.saturation_clears = []
 
     def _advance(self, cycle):
         assert self.cycle is None or cycle >= self.cycle, "events out of order"
@@ -247,7 +277,7 @@ class HatysaModel:
         position = self.position
         self.position = (position + 1) % BLOCK_BEATS
         if position == 0:
-            self._begin_block()
+            self._begin_block(cycle)
         tap = self._process(cycle, position, x0, x1, s)
         if position == BLOCK_BEATS - 1:
             self._end_block()
@@ -265,7 +295,7 @@ class HatysaModel:
 
     # Blocks
 
-    def _begin_block(self):
+    def _begin_block(self, cycle):
         pending = self.pending
         if not pending.start:
             self.state = STOPPED
@@ -280,6 +310,7 @@ class HatysaModel:
             self.fresh = pending.mask
             self.framing_error = False
             self.updates = 0
+            self.saturation_clears.append(cycle + 1)
             self.block_index = 0
             self.seed = True
             self.block = Block(START_BLOCK, self.active)
@@ -359,9 +390,15 @@ class HatysaModel:
                 c = ZERO
                 if (self.fresh >> element) & 1:
                     w = ZERO
+            if product_saturates(tuple(x), self.sum, w, config.shift):
+                self.product_saturations += 1
+                self._saturation(cycle + PRODUCT_FLAG_EDGE)
             c = accumulate(tuple(x), self.sum, w, c, config.shift)
             if block.update:
                 n = total_shift(config.step, self.exponent[bin_index])
+                if tap_saturates(w, c, n):
+                    self.tap_saturations += 1
+                    self._saturation(cycle + TAP_FLAG_EDGE)
                 w = tap_update(w, c, n)
                 c = ZERO
             self._write(cycle, element, bin_index, w, c)
@@ -382,13 +419,44 @@ class HatysaModel:
         self.taps.append(tap)
         return tap
 
+    # Saturation flag
+
+    def _saturation(self, edge):
+        """A kept product or tap saturated, setting the flag at rising edge `edge`."""
+        self.saturation_sets.append(edge)
+
+        # Only the latest set and clear up to the current edge matter from now on
+        past_clears = [clear for clear in self.saturation_clears if clear <= self.cycle]
+        if past_clears:
+            latest = max(past_clears)
+            self.saturation_clears = [clear for clear in self.saturation_clears if clear >= latest]
+            self.saturation_sets = [entry for entry in self.saturation_sets if entry > latest]
+        past_sets = [entry for entry in self.saturation_sets if entry <= self.cycle]
+        if len(past_sets) > 1:
+            self.saturation_sets = [max(past_sets)] + [entry for entry in self.saturation_sets
+                                                         if entry > self.cycle]
+
+    def saturated(self, cycle=None):
+        """Bit 9 after rising edge `cycle`, or once every beat has left the pipeline.
+
+        A set on the edge of a clear is lost, so the flag reads 1 only when its
+        latest set comes after its latest clear.
+        """
+        def latest(edges):
+            return max((edge for edge in edges if cycle is None or edge <= cycle), default=None)
+
+        last_set = latest(self.saturation_sets)
+        last_clear = latest(self.saturation_clears)
+        return last_set is not None and (last_clear is None or last_set > last_clear)
+
     # Status
 
-    def status(self):
+    def status(self, cycle=None):
         start_due = self.pending.start and (self.state == STOPPED or self.restart)
         starting = self.state == STARTING or start_due
         return ((self.state == RUNNING)
                 | int(bool(starting)) << 1
                 | int(self.framing_error) << 2
                 | (self.block_index & 0x3F) << 3
+                | int(self.saturated(cycle)) << 9
                 | (self.updates & 0xFFFF) << 16)

@@ -610,13 +610,16 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(bench.model.status(), 0x2)
         bench.block(data, begin=5)
         self.assertEqual(bench.model.status(), 0x1)
+        # One product of block 4 saturates
         for block in range(1, 7):
             bench.block(random_block(rng, 4096))
-            self.assertEqual(bench.model.status(), 0x1 | (block % 3) << 3 | (block // 3) << 16)
+            saturated = hm.SATURATED if block >= 4 else 0
+            self.assertEqual(bench.model.status(), 0x1 | (block % 3) << 3 | saturated | (block // 3) << 16)
+        self.assertEqual(bench.model.product_saturations, 1)
 
         bench.image(start=0, shift=9, integration=2)
         bench.image(start=1, shift=9, integration=2)
-        self.assertEqual(bench.model.status(), 0x3 | 2 << 16)
+        self.assertEqual(bench.model.status(), 0x3 | hm.SATURATED | 2 << 16)
         bench.block(random_block(rng, 4096), count=1)
         self.assertEqual(bench.model.status(), 0x2)
 
@@ -660,6 +663,185 @@ class EngineTest(unittest.TestCase):
             self.assertEqual(taps[15, bin_index], hm.tap_update(UNITY_TAP, c, n))
 
 
+# Saturation flag
+
+def steady_block(x, s):
+    return uniform_block(x, x, s)
+
+
+QUIET = steady_block((3, -2), (20, 10))
+
+
+class SaturationTest(unittest.TestCase):
+
+    def setUp(self):
+        self.bench = Bench()
+
+    def flag(self, cycle=None):
+        return self.bench.model.saturated(cycle)
+
+    def start(self, **fields):
+        self.bench.image(start=1, **fields)
+        self.bench.block(QUIET)
+
+    def test_product_rule_at_shift_2(self):
+        # x in quarters of an LSB: 32767.5 and up, and anything below -32768
+        cases = {4 * 32767: False, 4 * 32767 + 1: False, 4 * 32767 + 2: True, 4 * 32767 + 3: True,
+                 -4 * 32768: False, -4 * 32768 - 1: True, -4 * 32768 - 2: True,
+                 -4 * 32768 - 3: True, -4 * 32768 - 4: True}
+        for target, saturates in cases.items():
+            for component in range(2):
+                x, s = gen_cases.solve(UNITY_TAP, component, target, 2)
+                self.assertEqual(hm.product(x, hm.residual(s, UNITY_TAP, x))[component], target)
+                self.assertEqual(hm.product_saturates(x, s, UNITY_TAP, 2), saturates, (target, component))
+
+    def test_negative_band_rounds_to_the_limit(self):
+        for value in (-4 * 32768 - 1, -4 * 32768 - 2):
+            self.assertEqual(hm.round_shift(value, 2), -32768)
+            self.assertTrue(hm.scale_saturates(value, 2))
+        self.assertEqual(hm.round_shift(-4 * 32768 - 3, 2), -32769)
+
+    def test_product_rule_at_other_shifts(self):
+        for shift in (0, 1, 7, 14):
+            unit = 1 << shift
+            high = 32768 * unit - unit // 2
+            self.assertFalse(hm.scale_saturates(high - 1, shift), shift)
+            self.assertTrue(hm.scale_saturates(high, shift), shift)
+            self.assertFalse(hm.scale_saturates(-32768 * unit, shift), shift)
+            self.assertTrue(hm.scale_saturates(-32768 * unit - 1, shift), shift)
+        self.assertFalse(hm.saturates(32767))
+        self.assertFalse(hm.saturates(-32768))
+        self.assertTrue(hm.saturates(32768))
+        self.assertTrue(hm.saturates(-32769))
+
+    def test_tap_before_clamp_decides(self):
+        self.assertFalse(hm.tap_saturates(UNITY_TAP, (32766, 0), 1))
+        self.assertTrue(hm.tap_saturates(UNITY_TAP, (32767, 0), 1))
+        self.assertFalse(hm.tap_saturates((0, -20000), (0, -25537), 1))
+        self.assertTrue(hm.tap_saturates((0, -20000), (0, -25538), 1))
+        self.assertFalse(hm.tap_saturates((32767, -32768), (1, -2), 2))
+        self.assertTrue(hm.tap_saturates((32767, 0), (2, 0), 2))
+
+    def test_product_sets_on_edge_8_and_sticks(self):
+        self.start(shift=2, step=15, integration=1)
+        self.assertFalse(self.flag())
+        loud = steady_block((100, 0), (1500, 0))
+        self.bench.beat(loud, 0)
+        accept = self.bench.cycle
+        self.assertFalse(self.flag(accept + 7))
+        self.assertTrue(self.flag(accept + 8))
+        self.assertEqual(self.bench.model.product_saturations, 2)
+        self.bench.block(QUIET, begin=1)
+        self.bench.block(QUIET)
+        self.bench.block(QUIET)
+        self.assertTrue(self.bench.model.status() & hm.SATURATED)
+        self.assertEqual(self.bench.model.tap_saturations, 0)
+
+    def test_tap_sets_on_edge_11(self):
+        self.start(shift=0, step=0, integration=0)
+        loud = steady_block((100, 0), (300, 0))
+        self.bench.beat(loud, 0)
+        accept = self.bench.cycle
+        self.assertEqual(self.bench.model.product_saturations, 0)
+        self.assertEqual(self.bench.model.tap_saturations, 2)
+        self.assertFalse(self.flag(accept + 10))
+        self.assertTrue(self.flag(accept + 11))
+
+    def test_start_block_clears_from_s_plus_1(self):
+        def run(loud, distance, **settings):
+            bench = Bench()
+            bench.image(start=1, integration=0, **settings)
+            bench.block(QUIET)
+            bench.block(loud, count=hm.BLOCK_BEATS - 1)
+            bench.image(start=0, integration=0, **settings)
+            bench.image(start=1, integration=0, **settings)
+            bench.beat(loud, hm.BLOCK_BEATS - 1)
+            bench.block(QUIET, gap=lambda position: distance - 1 if position == 0 else 0)
+            return bench.model.saturated()
+
+        # Only the last bin saturates, the last beat's setting edge coming latest
+        def last_bin_loud(x, s):
+            data = steady_block((3, -2), (20, 10))
+            data.s[hm.BINS - 1] = s
+            for row in data.x:
+                row[hm.BINS - 1] = x
+            return data
+
+        product = last_bin_loud((100, 0), (1500, 0))
+        tap = last_bin_loud((100, 0), (300, 0))
+        for distance in (1, 6):
+            self.assertTrue(run(product, distance, shift=2, step=15), distance)
+        self.assertFalse(run(product, 7, shift=2, step=15))
+        for distance in (1, 8, 9):
+            self.assertTrue(run(tap, distance, shift=0, step=0), distance)
+        for distance in (10, 40):
+            self.assertFalse(run(tap, distance, shift=0, step=0), distance)
+
+    def test_cleared_flag_reads_0_from_s_plus_1(self):
+        self.start(shift=2, step=15, integration=0)
+        self.bench.block(steady_block((100, 0), (1500, 0)))
+        self.assertTrue(self.flag())
+        self.bench.image(start=0, shift=2, step=15)
+        self.bench.image(start=1, shift=2, step=15)
+        self.bench.beat(QUIET, 0)
+        start = self.bench.cycle
+        self.assertTrue(self.flag(start))
+        self.assertFalse(self.flag(start + 1))
+
+    def test_start_block_products_do_not_count(self):
+        self.bench.image(start=1, shift=2, step=0, integration=0)
+        self.bench.block(steady_block((100, 0), (1500, 0)))
+        self.assertEqual(self.bench.model.status(), 0x1)
+        self.assertEqual(self.bench.model.product_saturations, 0)
+
+    def test_masked_elements_and_dropped_beats_do_not_count(self):
+        loud = steady_block((2047, -2048), (32767, -32768))
+        self.start(shift=0, step=0, integration=0, mask=0xFFFF)
+        self.bench.block(loud)
+        self.bench.block(loud, count=10)
+        self.bench.beat(loud, 10, first=True)
+        for position in range(11, 20):
+            self.bench.beat(loud, position, first=position == 12)
+        self.bench.image(start=0, shift=0, step=0, integration=0, mask=0)
+        self.bench.block(loud, gap=lambda position: 20 if position == 0 else 0)
+        self.assertEqual(self.bench.model.status() & hm.SATURATED, 0)
+        self.assertEqual(self.bench.model.product_saturations, 0)
+
+    def test_fresh_element_counts(self):
+        self.start(shift=2, step=15, integration=0, mask=0x0001)
+        self.bench.image(start=1, shift=2, step=15, integration=0, mask=0)
+        data = uniform_block((0, 0), (0, 0), (1500, 0))
+        for bin_index in range(hm.BINS):
+            data.x[0][bin_index] = (100, 0)
+        self.bench.block(data)
+        self.assertEqual(self.bench.model.product_saturations, hm.BINS)
+        self.assertTrue(self.flag())
+
+    def test_accumulator_saturation_does_not_set(self):
+        self.start(shift=2, step=15, integration=3)
+        data = steady_block((100, 0), (1410, 0))
+        for _ in range(3):
+            self.bench.block(data)
+        self.assertEqual(self.bench.model.memory[0][0][2], 32767)
+        self.bench.block(data)
+        self.assertEqual(self.bench.model.status() & hm.SATURATED, 0)
+
+    def test_core_reset_clears_and_drops_flags_due(self):
+        self.start(shift=2, step=15, integration=0)
+        self.bench.beat(steady_block((100, 0), (1500, 0)), 0)
+        self.bench.cycle += 3
+        self.bench.model.reset(self.bench.cycle)
+        self.assertFalse(self.flag())
+        self.assertEqual(self.bench.model.status(), 0)
+
+    def test_reserved_status_bits_read_0(self):
+        self.start(shift=0, step=0, integration=0)
+        self.bench.block(steady_block((2047, -2048), (32767, -32768)))
+        status = self.bench.model.status()
+        self.assertTrue(status & hm.SATURATED)
+        self.assertEqual(status & 0xFC00, 0)
+
+
 # Testbench vectors
 
 class CaseFileTest(unittest.TestCase):
@@ -681,12 +863,19 @@ class CaseFileTest(unittest.TestCase):
             self.assertEqual(records[-1]["kind"], gen_cases.END)
             model = hm.HatysaModel()
             cycle = 0
+            image = 0
             accepted = []
             expected = []
             for record in records:
                 if record["kind"] == gen_cases.IMAGE:
                     cycle += 1
-                    model.copy_image(cycle, record["value"])
+                    image = record["value"]
+                    model.copy_image(cycle, image)
+                elif record["kind"] == gen_cases.RESET:
+                    cycle += 30
+                    model.reset(cycle)
+                    cycle += 1
+                    model.copy_image(cycle, image)
                 elif record["kind"] == gen_cases.BEAT:
                     cycle += 1 + record["gap"]
                     accepted.append(cycle)
@@ -695,7 +884,8 @@ class CaseFileTest(unittest.TestCase):
                     expected.append(hm.TapBeat(accepted[record["beat"]] + hm.TAP_LATENCY,
                                                record["first"], record["tap0"], record["tap1"]))
                 elif record["kind"] == gen_cases.STATUS:
-                    self.assertEqual(model.status(), record["value"], name)
+                    cycle += 100
+                    self.assertEqual(model.status(cycle), record["value"], name)
             self.assertGreater(len(expected), hm.BLOCK_BEATS)
             self.assertTrue(model.taps == expected, f"{name}.hex taps differ from the model")
 

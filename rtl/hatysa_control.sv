@@ -15,6 +15,7 @@ module hatysa_control (
     input  logic        snap_first,
     input  logic [31:0] pending_image,
     input  logic        image_copied,
+    input  logic        lane_saturated,
     output logic        take,
     output logic [1:0]  load_element,
     output logic        load_sum,
@@ -65,6 +66,7 @@ module hatysa_control (
     logic [15:0]   updates;
     logic          update_done;
     logic          start_begun;
+    logic          saturated;
 
     logic          first_position;
     logic          last_position;
@@ -294,6 +296,17 @@ module hatysa_control (
         end
     end
 
+    // Saturation, sticky until a start block begins
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            saturated <= 1'b0;
+        end else if (start_begun) begin
+            saturated <= 1'b0;
+        end else if (lane_saturated) begin
+            saturated <= 1'b1;
+        end
+    end
+
     // An image with start 0 forces the next start to be a start block, even
     // when no block arrives between the stop and the start.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -311,7 +324,8 @@ module hatysa_control (
 
     assign status = {
         updates,
-        7'd0,
+        6'd0,
+        saturated,
         block_index,
         framing_error,
         (state == STARTING) | start_due,

@@ -103,6 +103,7 @@ module hatysa_eq #(
     logic [LANES-1:0][5:0]  lane_tap_bin;
     logic [LANES-1:0][15:0] lane_tap_i;
     logic [LANES-1:0][15:0] lane_tap_q;
+    logic [LANES-1:0]       lane_saturated;
 
     // Bank requests
     logic [3:0]             bank_read_enable;
@@ -170,6 +171,7 @@ module hatysa_eq #(
         .snap_first   (snap_first),
         .pending_image(pending_image),
         .image_copied (image_copied),
+        .lane_saturated(|lane_saturated),
         .take         (take),
         .load_element (load_element),
         .load_sum     (load_sum),
@@ -281,7 +283,8 @@ module hatysa_eq #(
         .tap_element  (lane_tap_element[0]),
         .tap_bin      (lane_tap_bin[0]),
         .tap_i        (lane_tap_i[0]),
-        .tap_q        (lane_tap_q[0])
+        .tap_q        (lane_tap_q[0]),
+        .saturated    (lane_saturated[0])
     );
 
     if (LANES == 2) begin : gen_lane_1
@@ -325,7 +328,8 @@ module hatysa_eq #(
             .tap_element  (lane_tap_element[1]),
             .tap_bin      (lane_tap_bin[1]),
             .tap_i        (lane_tap_i[1]),
-            .tap_q        (lane_tap_q[1])
+            .tap_q        (lane_tap_q[1]),
+            .saturated    (lane_saturated[1])
         );
 
         // Lane l owns banks l and l + 2, so bit 0 of its bank numbers is

@@ -51,7 +51,9 @@ module hatysa_lane #(
     output logic [3:0]         tap_element,
     output logic [5:0]         tap_bin,
     output logic signed [15:0] tap_i,
-    output logic signed [15:0] tap_q
+    output logic signed [15:0] tap_q,
+
+    output logic               saturated
 );
 
     localparam logic [15:0] UNITY = 16'h4000;
@@ -515,18 +517,23 @@ module hatysa_lane #(
     logic               round_i;
     logic               round_q;
 
+    logic               product_saturated_i;
+    logic               product_saturated_q;
+
     hatysa_product_scale u_scale_i (
         .product    (product_i_6),
         .shift      (shift_6),
         .scaled     (scaled_i),
-        .round_carry(round_i)
+        .round_carry(round_i),
+        .saturated  (product_saturated_i)
     );
 
     hatysa_product_scale u_scale_q (
         .product    (product_q_6),
         .shift      (shift_6),
         .scaled     (scaled_q),
-        .round_carry(round_q)
+        .round_carry(round_q),
+        .saturated  (product_saturated_q)
     );
 
     logic [3:0]         element_7;
@@ -626,18 +633,23 @@ module hatysa_lane #(
     logic signed [15:0] updated_i;
     logic signed [15:0] updated_q;
 
+    logic               tap_saturated_i;
+    logic               tap_saturated_q;
+
     hatysa_tap_update u_update_i (
         .tap        (tap_i_8),
         .accumulated(accumulated_i_8),
         .shift      (step_shift_8),
-        .updated    (updated_i)
+        .updated    (updated_i),
+        .saturated  (tap_saturated_i)
     );
 
     hatysa_tap_update u_update_q (
         .tap        (tap_q_8),
         .accumulated(accumulated_q_8),
         .shift      (step_shift_8),
-        .updated    (updated_q)
+        .updated    (updated_q),
+        .saturated  (tap_saturated_q)
     );
 
     logic        write_enable_9;
@@ -675,6 +687,33 @@ module hatysa_lane #(
     assign write_bank = element_9[1:0];
     assign write_address = {element_9[3:2], bin_9};
     assign write_data = write_data_9;
+
+    // Saturation flag
+    // The data stages hold their operands between beats, so each stage's
+    // test counts only on the edge that takes a kept beat from it. Products
+    // of a start block and taps of any block but an update are not kept.
+    // The tap test is registered on its own edge and reaches the flag one
+    // edge later. Both registers run on the free clock, because one on a
+    // gated clock would hold a 1 across an input gap.
+    logic product_kept;
+    logic tap_kept;
+    logic tap_saturated;
+    logic saturated_flag;
+
+    assign product_kept = valid[6] & ~masked[6] & ~start_6;
+    assign tap_kept = valid[8] & ~masked[8] & update_8 & ~start_8;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tap_saturated <= 1'b0;
+            saturated_flag <= 1'b0;
+        end else begin
+            tap_saturated <= tap_kept & (tap_saturated_i | tap_saturated_q);
+            saturated_flag <= (product_kept & (product_saturated_i | product_saturated_q)) | tap_saturated;
+        end
+    end
+
+    assign saturated = saturated_flag;
 
     // A masked element's data stages hold, so its tap is zeroed here
     assign tap_valid = tap_valid_9;

@@ -8,7 +8,8 @@ module hatysa_product_scale (
     input  logic signed [30:0] product,
     input  logic [4:0]         shift,
     output logic signed [15:0] scaled,
-    output logic               round_carry
+    output logic               round_carry,
+    output logic               saturated
 );
 
     logic signed [31:0] doubled;
@@ -19,6 +20,7 @@ module hatysa_product_scale (
     logic               at_maximum;
     logic               positive_clamp;
     logic               negative_clamp;
+    logic               exact_maximum;
 
     // One extra fraction bit is shifted along as the rounding bit
     assign doubled = {product, 1'b0};
@@ -34,5 +36,11 @@ module hatysa_product_scale (
 
     assign scaled = positive_clamp ? 16'sh7fff : (negative_clamp ? 16'sh8000 : truncated[15:0]);
     assign round_carry = shifted[0] & ~positive_clamp & ~negative_clamp;
+
+    // An exact 32767 is clamped to itself and does not saturate. The
+    // negative side counts every clamp, -32768.5 included, which the
+    // specification accepts to keep the test to the clamp select.
+    assign exact_maximum = at_maximum & ~shifted[0];
+    assign saturated = (positive_clamp & ~exact_maximum) | negative_clamp;
 
 endmodule

@@ -5,7 +5,8 @@ module hatysa_tap_update (
     input  logic signed [15:0] tap,
     input  logic signed [15:0] accumulated,
     input  logic [4:0]         shift,
-    output logic signed [15:0] updated
+    output logic signed [15:0] updated,
+    output logic               saturated
 );
 
     logic signed [16:0] doubled;
@@ -21,6 +22,7 @@ module hatysa_tap_update (
     assign wide = tap + truncated + round_up;
 
     // Saturate
-    assign updated = (wide[16] != wide[15]) ? {wide[16], {15{~wide[16]}}} : wide[15:0];
+    assign saturated = wide[16] != wide[15];
+    assign updated = saturated ? {wide[16], {15{~wide[16]}}} : wide[15:0];
 
 endmodule

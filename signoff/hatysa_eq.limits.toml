@@ -13,13 +13,13 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 [timing]
-max_delay_ns = 7.27
+max_delay_ns = 6.25
 
-# core clock, functional mode
+# core clock, functional mode: 160 MHz
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 7.27
+period_ns = 6.25
 uncertainty_ns = [0.05, 0.22]
 
 # register ring clock, asynchronous to the core

@@ -11,7 +11,8 @@ package hatysa_eq_ref_pkg;
 
   typedef struct packed {
     logic [15:0] updates;
-    logic [6:0]  unused;
+    logic [5:0]  unused;
+    logic        saturated;
     logic [5:0]  block;
     logic        framing_error;
     logic        starting;
@@ -56,6 +57,8 @@ package hatysa_eq_ref_pkg;
   localparam int ELEMENTS = 16;
   localparam int EXPONENT_REFERENCE = 11;
   localparam int UNITY = 16384;
+  localparam int PRODUCT_FLAG_EDGE = 8;
+  localparam int TAP_FLAG_EDGE = 11;
 
   function automatic image_t make_image(bit start, int shift, int step, int length, int mask);
     image_t image;
@@ -82,6 +85,12 @@ package hatysa_eq_ref_pkg;
     longint half;
     half = (amount > 0) ? (longint'(1) <<< (amount - 1)) : longint'(0);
     return (value + half) >>> amount;
+  endfunction
+
+  // x = value / 2^amount saturates at 32767.5 and up, and anywhere below -32768. The negative side is
+  // tested before rounding, so x in [-32768.5, -32768) counts although it rounds to -32768.
+  function automatic bit scale_saturates(longint value, int amount);
+    return round_shift(value, amount) > 32767 || (value >>> amount) < -32768;
   endfunction
 
   function automatic int leading_one(longint value);
@@ -133,6 +142,14 @@ package hatysa_eq_ref_pkg;
     // status
     bit framing_error;
     int updates;
+
+    // Saturation flag as setting and clearing edges. A beat sets or clears it
+    // some edges after its accept edge, so the flag is worked out for a given edge.
+    longint beat_edge;
+    longint flag_set;
+    longint flag_clear;
+    longint sets_ahead[$];
+    longint clears_ahead[$];
 
     // counts for the testbench's own coverage
     int start_blocks;
@@ -192,6 +209,10 @@ package hatysa_eq_ref_pkg;
       seed_pending = 0;
       framing_error = 0;
       updates = 0;
+      flag_set = -1;
+      flag_clear = -1;
+      sets_ahead.delete();
+      clears_ahead.delete();
       for (int bin = 0; bin < BINS; bin++) begin
         power[bin] = 0;
         exponent[bin] = 0;
@@ -226,6 +247,7 @@ package hatysa_eq_ref_pkg;
         framing_error = 0;
         seed_pending = 1;
         updates = 0;
+        clears_ahead.push_back(beat_edge + 1);
         integration_open = 0;
         block_count = 0;
         start_blocks++;
@@ -348,8 +370,9 @@ package hatysa_eq_ref_pkg;
       product_q = x_q * residual_i - x_i * residual_q;
       scaled_i = round_shift(product_i, active.shift);
       scaled_q = round_shift(product_q, active.shift);
-      if (scaled_i != saturate16(scaled_i) || scaled_q != saturate16(scaled_q)) begin
+      if (scale_saturates(product_i, active.shift) || scale_saturates(product_q, active.shift)) begin
         product_saturations++;
+        sets_ahead.push_back(beat_edge + PRODUCT_FLAG_EDGE);
       end
       scaled_i = saturate16(scaled_i);
       scaled_q = saturate16(scaled_q);
@@ -379,6 +402,7 @@ package hatysa_eq_ref_pkg;
         new_q = w_q + increment_q;
         if (new_i != saturate16(new_i) || new_q != saturate16(new_q)) begin
           tap_saturations++;
+          sets_ahead.push_back(beat_edge + TAP_FLAG_EDGE);
         end
         if (new_i < -32768) begin
           low_tap_saturations[2 * (element % 2)]++;
@@ -409,6 +433,7 @@ package hatysa_eq_ref_pkg;
       int pair;
       bit sends;
 
+      beat_edge = accept_edge;
       taps.accept_edge = accept_edge;
       taps.bin = 0;
       taps.pair = 0;
@@ -479,8 +504,29 @@ package hatysa_eq_ref_pkg;
       return sends;
     endfunction
 
-    // Status as loaded into the ring, with a mask of the bits that are defined at this point
-    function void status(output status_t value, output status_t known);
+    // A set on the edge of a clear is lost, so the flag is 1 when its latest set comes after its latest clear.
+    function bit saturated_at(longint clock_edge);
+      for (int index = sets_ahead.size() - 1; index >= 0; index--) begin
+        if (sets_ahead[index] <= clock_edge) begin
+          if (sets_ahead[index] > flag_set) begin
+            flag_set = sets_ahead[index];
+          end
+          sets_ahead.delete(index);
+        end
+      end
+      for (int index = clears_ahead.size() - 1; index >= 0; index--) begin
+        if (clears_ahead[index] <= clock_edge) begin
+          if (clears_ahead[index] > flag_clear) begin
+            flag_clear = clears_ahead[index];
+          end
+          clears_ahead.delete(index);
+        end
+      end
+      return flag_set > flag_clear;
+    endfunction
+
+    // Status as loaded into the ring after rising edge `clock_edge`, with a mask of the bits that are defined at this point
+    function void status(longint clock_edge, output status_t value, output status_t known);
       value = '0;
       known = '1;
       value.running = (engine == RUNNING);
@@ -497,6 +543,7 @@ package hatysa_eq_ref_pkg;
         known.block = 0;
       end
       value.updates = 16'(updates);
+      value.saturated = saturated_at(clock_edge);
     endfunction
 
     function bit mid_block();

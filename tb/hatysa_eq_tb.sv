@@ -366,42 +366,64 @@ module hatysa_eq_tb;
     status_t last_status_value = '0;
     status_t last_status_known = '0;
     realtime status_change_time = 0.0;
+    bit      last_saturated = 0;
+    realtime saturated_change_time = 0.0;
 
     function automatic realtime status_margin();
         return 8.0 * ring_period_ns + 20.0 * period_ns;
     endfunction
 
+    // The saturation flag settles on its own, so that its changes and those of the other fields do not hide each other.
     function automatic void update_expected_status();
         status_t value;
         status_t known;
+        status_t rest;
         bit      ambiguous;
         bit      settled;
+        bit      flag_settled;
+        bit      resets_settled;
         if (deferred) begin
             ambiguous = 1;
         end else begin
             apply_copies($realtime, ambiguous);
         end
-        model.status(value, known);
+        model.status(clk_edge, value, known);
         if (ambiguous) begin
             known.starting = 1'b0;
         end
-        if (value != last_status_value || known != last_status_known) begin
+        rest = value;
+        rest.saturated = 1'b0;
+        if (rest != last_status_value || known != last_status_known) begin
             status_change_time = $realtime;
-            last_status_value = value;
+            last_status_value = rest;
             last_status_known = known;
         end
-        settled = (rst_n === 1'b1) && (ring_rst_n === 1'b1)
-                  && ($realtime - status_change_time >= status_margin())
-                  && ($realtime - core_release_time >= status_margin())
-                  && ($realtime - ring_release_time >= status_margin());
+        if (value.saturated != last_saturated) begin
+            saturated_change_time = $realtime;
+            last_saturated = value.saturated;
+        end
+        resets_settled = (rst_n === 1'b1) && (ring_rst_n === 1'b1)
+                         && ($realtime - core_release_time >= status_margin())
+                         && ($realtime - ring_release_time >= status_margin());
+        settled = resets_settled && ($realtime - status_change_time >= status_margin());
+
+        // A held first beat may be a start block, which clears the flag.
+        flag_settled = resets_settled && !deferred && ($realtime - saturated_change_time >= status_margin());
         expected_status = value;
         expected_known = settled ? known : '0;
+        expected_known[9] = flag_settled;
     endfunction
+
+    // frames whose bit 9 was checked, by its value
+    int flag_reads[2] = '{0, 0};
 
     // taken at the load itself, since a ring reset right after it clears the pulse
     always @(posedge shadow_load_pulse) begin
         ring_edges_since_load = 0;
         frame_loaded(last_ring_edge_time, shadow_image);
+        if (shadow_load_known[9] === 1'b1) begin
+            flag_reads[shadow_load_status[9]]++;
+        end
     end
 
     always @(negedge ring_clk) begin
@@ -836,11 +858,13 @@ module hatysa_eq_tb;
             dut_known = shadow_load_known;
             dut_returned = (chain_mode == 1) ? returned[63:32] : returned[31:0];
             status_read = dut_returned;
+            status_read_expected = dut_status;
+            status_read_known = dut_known;
             other_returned = (chain_mode == 1) ? returned[31:0] : returned[63:32];
             if (((dut_returned ^ dut_status) & dut_known) != 0) begin
                 fail($sformatf("status read back as %h, want %h in the bits %h", dut_returned, dut_status, dut_known));
             end
-            if (dut_known[0] && dut_known[2] && dut_known[31:16] == 16'hffff) begin
+            if (dut_known[0] && dut_known[2] && dut_known[9] && dut_known[31:16] == 16'hffff) begin
                 status_checks++;
             end
             if (chain_mode != 0) begin
@@ -920,11 +944,11 @@ module hatysa_eq_tb;
     task automatic status_check();
         int guard;
         guard = 0;
-        while (expected_known[0] !== 1'b1 && guard < 20000) begin
+        while ((expected_known[0] !== 1'b1 || expected_known[9] !== 1'b1) && guard < 20000) begin
             idle(1);
             guard++;
         end
-        if (expected_known[0] !== 1'b1) begin
+        if (expected_known[0] !== 1'b1 || expected_known[9] !== 1'b1) begin
             fail("testbench: the status never settled for a readback");
         end
         begin
@@ -1051,6 +1075,7 @@ module hatysa_eq_tb;
         $display("saturations: products %0d, accumulators %0d, taps %0d; increments up %0d, down %0d",
                  model.product_saturations, model.cross_saturations, model.tap_saturations,
                  model.increments_positive, model.increments_negative);
+        $display("status bit 9 checked at %0d frames, %0d of them set", flag_reads[0] + flag_reads[1], flag_reads[1]);
         if (error_count == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -1657,6 +1682,8 @@ module hatysa_eq_tb;
     taps_t        model_taps[$];
     longint       case_accept_edges[$];
     logic [31:0]  status_read = '0;
+    logic [31:0]  status_read_expected = '0;
+    logic [31:0]  status_read_known = '0;
 
     function automatic int field_of(logic [127:0] record, int low, int bits);
         logic [31:0] raw;
@@ -1687,6 +1714,7 @@ module hatysa_eq_tb;
         logic [127:0] record;
         int           beat_number;
         int           checked_taps;
+        int           status_number;
         bit           ended;
         path = {"tests/cases/", name, ".hex"};
         for (int index = 0; index < 16384; index++) begin
@@ -1708,6 +1736,7 @@ module hatysa_eq_tb;
 
         beat_number = 0;
         checked_taps = 0;
+        status_number = 0;
         ended = 0;
         case_accept_edges.delete();
         model_taps.delete();
@@ -1756,11 +1785,22 @@ module hatysa_eq_tb;
                     end
                 end
                 4'd4: begin
+                    status_number++;
                     idle(20);
                     status_check();
                     if (status_read != record[31:0]) begin
-                        fail($sformatf("%s: status read back as %h, the case gives %h", path, status_read, record[31:0]));
+                        fail($sformatf("%s: status %0d read back as %h, the case gives %h", path, status_number,
+                                       status_read, record[31:0]));
                     end
+                    if (((status_read_expected ^ record[31:0]) & status_read_known) != 0) begin
+                        fail($sformatf("%s: status %0d: the case gives %h, the testbench reference %h in the bits %h",
+                                       path, status_number, record[31:0], status_read_expected, status_read_known));
+                    end
+                end
+                4'd5: begin
+                    core_reset_pulse();
+                    align_clk();
+                    wait_copies();
                 end
                 4'd0: begin
                     ended = 1;
@@ -1776,10 +1816,8 @@ module hatysa_eq_tb;
         void'(coverage_needs(beat_number > 0 && checked_taps > 0, {"the beats and taps of case ", name}));
     endtask
 
-    task automatic test_cases();
-        string names;
+    task automatic test_cases(string names);
         string name;
-        names = "sustained,masked,gaps_framing";
         void'($value$plusargs("cases=%s", names));
         case_mode = 1;
         name = "";
@@ -1833,7 +1871,12 @@ module hatysa_eq_tb;
             "resets": test_resets();
             "handshake": test_handshake();
             "ring_chain": test_ring_chain();
-            "cases": test_cases();
+            "cases": test_cases("sustained,masked,gaps_framing");
+            "saturation": test_cases({"saturation_product_max,saturation_product_round,saturation_product_min,",
+                                      "saturation_tap_max,saturation_tap_min,saturation_lanes,saturation_taps,",
+                                      "saturation_masked,saturation_hold"});
+            "saturation_edges": test_cases({"saturation_product_bounds,saturation_product_band,saturation_tap_bounds,",
+                                            "saturation_product_edges,saturation_tap_edges"});
             default: fail($sformatf("unknown test %s", test));
         endcase
         finish_run();

@@ -16,7 +16,7 @@ set corner_libs [dict create \
     fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $view_dir/${sram_master}_fast_1p32V_m55C.lib]]
 
 # Synthesis
-set clock_period_ps 7270
+set clock_period_ps 6250
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
