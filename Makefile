@@ -282,7 +282,7 @@ include account.mk
 include spares.mk
 include density.mk
 include eco.mk
-include eco_match.mk
+include mutants.mk
 include wires.mk
 include signoff.mk
 

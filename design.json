@@ -2,10 +2,12 @@
   "top": "hatysa_eq",
   "files": [
     "rtl/hatysa_accumulate.sv",
+    "rtl/hatysa_average_update.sv",
     "rtl/hatysa_bank_port.sv",
     "rtl/hatysa_beam_power.sv",
     "rtl/hatysa_booth_encoder.sv",
     "rtl/hatysa_booth_row.sv",
+    "rtl/hatysa_carry_add.sv",
     "rtl/hatysa_clock_gate.sv",
     "rtl/hatysa_complex_multiplier.sv",
     "rtl/hatysa_compressor_tree.sv",
@@ -14,6 +16,7 @@
     "rtl/hatysa_csa.sv",
     "rtl/hatysa_eq.sv",
     "rtl/hatysa_lane.sv",
+    "rtl/hatysa_multiply.sv",
     "rtl/hatysa_product_pair.sv",
     "rtl/hatysa_product_scale.sv",
     "rtl/hatysa_reset_sync.sv",

@@ -265,50 +265,21 @@ eco-records:
 
 # The ECO's own testbench, built from the copy. eco-bench runs every run of
 # the copy's design file on the copy's RTL, as make bench runs them.
-# eco-bench-base runs them on the unpatched RTL, where the runs listed below
-# must fail with differences in status bit 9 alone and every other run must
-# pass. There each new case also runs alone, and must fail at exactly those
-# reads whose bit 9 the case gives as 1. A quiet case, whose reads are all 0,
-# must pass.
 ECO_BENCH_DIR = $(ECO_DIR)/bench
-ECO_BENCH_BASE_DIR = $(ECO_DIR)/bench-base
 ECO_RUNS = python3 -c 'import json; print(" ".join(p[1:].replace(" ", ",") for p in json.load(open("$(ECO_DIR)/design.json"))["bench"]["plusargs"]))'
 ECO_RTL_AND_BENCH = python3 -c 'import json; design = json.load(open("$(ECO_DIR)/design.json")); print(" ".join(design["files"] + design["bench"]["files"]))'
 ECO_BENCH_ONLY = python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["bench"]["files"]))'
 
-# Release 1.4's saturation flag. Besides the two new runs, review, config and
-# cases saturate products or taps before a status read, so bit 9 reads 1 there.
-# The quiet cases hold products at x = 32767, 32767.25 and -32768 and taps at
-# w + inc = 32767 and -32768, which must not set the flag.
-ECO_BASE_FAILS_saturation = review config cases saturation saturation_edges
-ECO_BASE_CASES_saturation = saturation_lanes saturation_taps saturation_masked saturation_hold \
-    saturation_product_bounds saturation_product_band saturation_tap_bounds \
-    saturation_product_edges saturation_tap_edges
-ECO_BASE_QUIET_saturation = saturation_product_max saturation_product_round saturation_product_min \
-    saturation_tap_max saturation_tap_min
+.PHONY: eco-bench eco-model-test
 
-# Each error line of a log must be a difference in bit 9 alone.
-ECO_BIT9_ONLY = gawk '/^error at / { line = $$0; sub(/^error at [0-9.]+ ns: /, "", line); \
-    if (line ~ /^ring_out_data is 0, want 1 \(status bit 9 /) next; \
-    if (match(line, /status read back as ([0-9a-f]+), want ([0-9a-f]+) in the bits ([0-9a-f]+)$$/, field) \
-        && and(xor(strtonum("0x" field[1]), strtonum("0x" field[2])), strtonum("0x" field[3])) == 512) next; \
-    if (match(line, /: status [0-9]+ read back as ([0-9a-f]+), the case gives ([0-9a-f]+)$$/, field) \
-        && xor(strtonum("0x" field[1]), strtonum("0x" field[2])) == 512) next; \
-    print FILENAME ": not a difference in bit 9 alone: " line; wrong = 1 } END { exit wrong }'
-
-# Status reads of a case whose bit 9 is 1
-ECO_CASE_SETS = gawk '/^4/ && and(strtonum("0x" substr($$0, 25, 8)), 512) { count++ } END { print count + 0 }'
-
-.PHONY: eco-bench eco-bench-base eco-model-test
-
-# Runs the copy's runs with binary $(1) into folder $(2), with plusargs $(3),
-# and writes one verdict line per run to $(2)/summary.
+# Runs the copy's runs with binary $(1) into folder $(2), and writes one
+# verdict line per run to $(2)/summary.
 define eco_bench_runs
 	@rm -rf $(2)
 	@mkdir -p $(2)
 	@for run in $$($(ECO_RUNS)); do \
 	    log=$(2)/$$run.log; \
-	    $(1) +$$(echo $$run | sed 's/,/ /g') +period_ns=$(PERIOD_NS) $(3) > $$log 2>&1; \
+	    $(1) +$$(echo $$run | sed 's/,/ /g') +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
 	        echo "$$run: BENCH PASS"; \
@@ -322,7 +293,7 @@ eco-model-test: $(ECO_DIR)/design.json
 	cd $(ECO_SOURCE)/model && python3 -B -m unittest test_hatysa_model
 
 eco-bench: $(ECO_BENCH_DIR)/sim/Vhatysa_eq_tb
-	$(call eco_bench_runs,$<,$(ECO_BENCH_DIR)/logs,)
+	$(call eco_bench_runs,$<,$(ECO_BENCH_DIR)/logs)
 	@runs=$$($(ECO_RUNS) | wc -w); passed=$$(grep -c ': BENCH PASS$$' $(ECO_BENCH_DIR)/logs/summary); \
 	if [ $$passed -ne $$runs ]; then echo "make eco-bench $(ECO): $$passed of $$runs runs passed"; exit 1; fi; \
 	echo "make eco-bench $(ECO): every run passed"
@@ -332,42 +303,6 @@ $(ECO_BENCH_DIR)/sim/Vhatysa_eq_tb: $(ECO_DIR)/design.json
 	$(VERILATOR_SIM) --top-module hatysa_eq_tb -Mdir $(@D) -I$(ECO_SOURCE)/tb -I$(ECO_SOURCE)/rtl \
 	    $(shell $(ECO_RTL_AND_BENCH)) $(ECO_SOURCE)/tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) \
 	    > $(ECO_BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(ECO_BENCH_DIR)/build.log; exit 1; }
-
-eco-bench-base: $(ECO_BENCH_BASE_DIR)/sim/Vhatysa_eq_tb
-	@test -n "$(ECO_BENCH_PATCH)" || { echo "make eco-bench-base $(ECO): eco/$(ECO)/bench.patch is missing"; exit 1; }
-	$(call eco_bench_runs,$<,$(ECO_BENCH_BASE_DIR)/logs,+errors=100000)
-	@failed=""; \
-	for run in $$($(ECO_RUNS)); do \
-	    test=$${run%%,*}; want=PASS; \
-	    for name in $(ECO_BASE_FAILS_$(ECO)); do if [ "$$test" = "test=$$name" ]; then want=FAIL; fi; done; \
-	    if ! grep -q "^$$run: BENCH $$want" $(ECO_BENCH_BASE_DIR)/logs/summary; then \
-	        echo "$$run: BENCH $$want wanted on the unpatched RTL"; failed="$$failed $$run"; \
-	    elif [ $$want = FAIL ] && ! $(ECO_BIT9_ONLY) $(ECO_BENCH_BASE_DIR)/logs/$$run.log; then \
-	        failed="$$failed $$run"; \
-	    fi; \
-	done; \
-	for name in $(ECO_BASE_CASES_$(ECO)) $(ECO_BASE_QUIET_$(ECO)); do \
-	    log=$(ECO_BENCH_BASE_DIR)/logs/case_$$name.log; \
-	    $< +test=cases +cases=$$name +seed=1 +period_ns=$(PERIOD_NS) +errors=100000 > $$log 2>&1; \
-	    sets=$$($(ECO_CASE_SETS) $(ECO_SOURCE)/tests/cases/$$name.hex); \
-	    misses=$$(grep -c "/$$name.hex: status [0-9]* read back as" $$log); \
-	    if grep -q '^BENCH PASS' $$log; then verdict=PASS; else verdict=FAIL; fi; \
-	    echo "case $$name: BENCH $$verdict, $$misses of $$sets reads with bit 9 set read 0" \
-	        | tee -a $(ECO_BENCH_BASE_DIR)/logs/summary; \
-	    case " $(ECO_BASE_QUIET_$(ECO)) " in \
-	        *" $$name "*) [ $$verdict = PASS ] && [ $$sets -eq 0 ] || failed="$$failed $$name";; \
-	        *) [ $$verdict = FAIL ] && [ $$sets -gt 0 ] && [ $$misses -eq $$sets ] \
-	            && grep -q "case $$name: [0-9]* beats" $$log && $(ECO_BIT9_ONLY) $$log || failed="$$failed $$name";; \
-	    esac; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make eco-bench-base $(ECO): FAIL in$$failed"; exit 1; fi; \
-	echo "make eco-bench-base $(ECO): the listed runs and every new case fail in bit 9 alone, the rest pass"
-
-$(ECO_BENCH_BASE_DIR)/sim/Vhatysa_eq_tb: $(ECO_DIR)/design.json $(DESIGN_JSON) $(RTL_FILES)
-	@mkdir -p $(ECO_BENCH_BASE_DIR)
-	$(VERILATOR_SIM) --top-module hatysa_eq_tb -Mdir $(@D) -I$(ECO_SOURCE)/tb -Irtl \
-	    $(RTL_FILES) $(shell $(ECO_BENCH_ONLY)) $(ECO_SOURCE)/tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) \
-	    > $(ECO_BENCH_BASE_DIR)/build.log 2>&1 || { tail -n 20 $(ECO_BENCH_BASE_DIR)/build.log; exit 1; }
 
 # Hand mutants of an ECO's RTL patch. Each patch in eco/NAME/mutants/ goes on
 # a copy of the patched copy's rtl/, is built with the patched bench and runs
@@ -403,7 +338,7 @@ $(ECO_MUTANT_DIR)/%/sim/Vhatysa_eq_tb: eco/$(ECO)/mutants/%.patch $(ECO_DIR)/des
 
 # The runs are repeated on every call, so that a summary is never stale.
 $(ECO_MUTANT_DIR)/%/logs/summary: $(ECO_MUTANT_DIR)/%/sim/Vhatysa_eq_tb FORCE
-	$(call eco_bench_runs,$<,$(@D),)
+	$(call eco_bench_runs,$<,$(@D))
 
 # Sign-off's function group (design, bench, coverage and mutants) on an ECO's
 # patched copy, which its own sign-off run repeats on the routed ECO
@@ -413,17 +348,20 @@ eco-function: $(ECO_DIR)/design.json $(ECO_DIR)/synth.v
 	signoff run eco/$(ECO)/signoff.toml --only design,bench,coverage,mutants -j $(or $(SIGNOFF_CORES),4) \
 	    --out build/signoff/$(DESIGN)-$(ECO)-function
 
-# For CI: the model tests and the patched bench, on the patched and the base
-# RTL, of every ECO that changes the function
+# For CI: the model tests and the patched bench of every ECO that changes the function
 ECO_FUNCTION_NAMES = $(patsubst eco/%/rtl.patch,%,$(wildcard eco/*/rtl.patch))
 
 .PHONY: eco-ci
 eco-ci:
+ifeq ($(ECO_FUNCTION_NAMES),)
+	@echo "make eco-ci: no ECO has an rtl.patch, so there is nothing to run"
+else
 	for name in $(ECO_FUNCTION_NAMES); do \
-	    for goal in eco-model-test eco-bench eco-bench-base; do \
+	    for goal in eco-model-test eco-bench; do \
 	        $(MAKE) --no-print-directory $$goal ECO=$$name || exit 1; \
 	    done; \
 	done
+endif
 
 # Picture of an ECO's routed database (Metal2 to Metal4 over the cells)
 .PHONY: eco-picture

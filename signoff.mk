@@ -14,16 +14,15 @@ SIGNOFF_BASE_CHAIN := signoff-full check-floorplan-final fill-fails fill-bound i
 # density-windows share their folders with their failing cases.
 SIGNOFF_CHECK_THREADS ?= 2
 SIGNOFF_CHECK_CHAIN := scan-shift power-ratio four-state bench-random fill-bound-fails density-windows \
-    density-windows-fails spare-report spare-report-fails
+    density-windows-fails spare-report spare-report-fails saturation-mutants
 
-# The patched copies of ECOs that change the function: their bench against
-# the patched and the base RTL, their hand mutants, sign-off's function group
-# and the search for their cones in the base netlist. All write the ECO's
-# own folder, so they run in one chain.
+# The patched copies of ECOs that change the function: their model tests,
+# their bench, their hand mutants and sign-off's function group. All write
+# the ECO's own folder, so they run in one chain.
 SIGNOFF_FUNCTION_ECOS := $(patsubst eco/%/rtl.patch,%,$(wildcard eco/*/rtl.patch))
 SIGNOFF_FUNCTION_CHAIN := $(foreach name,$(SIGNOFF_FUNCTION_ECOS),eco-model-test-$(name) eco-bench-$(name) \
-    eco-bench-base-$(name) eco-mutants-$(name) eco-function-$(name) eco-net-match-$(name) eco-net-match-fails-$(name))
-$(foreach name,$(SIGNOFF_FUNCTION_ECOS),$(foreach step,model-test bench bench-base mutants function net-match net-match-fails,\
+    eco-mutants-$(name) eco-function-$(name))
+$(foreach name,$(SIGNOFF_FUNCTION_ECOS),$(foreach step,model-test bench mutants function,\
     $(eval SIGNOFF_GOAL_eco-$(step)-$(name) := eco-$(step) ECO=$(name))))
 SIGNOFF_CHECK_CHAIN += $(SIGNOFF_FUNCTION_CHAIN)
 

@@ -81,12 +81,42 @@ module hatysa_beam_power #(
     assign high_q = sum_q_1[15:8];
     assign low_i = {1'b0, sum_i_1[7:0]};
     assign low_q = {1'b0, sum_q_1[7:0]};
-    assign high_square_i_full = high_i * high_i;
-    assign high_square_q_full = high_q * high_q;
-    assign cross_i_full = 17'(high_i) * 17'(low_i);
-    assign cross_q_full = 17'(high_q) * 17'(low_q);
-    assign low_square_i_full = 18'(low_i) * 18'(low_i);
-    assign low_square_q_full = 18'(low_q) * 18'(low_q);
+
+    hatysa_multiply #(.A_WIDTH(8), .B_WIDTH(8)) u_high_square_i (
+        .a      (high_i),
+        .b      (high_i),
+        .product(high_square_i_full)
+    );
+
+    hatysa_multiply #(.A_WIDTH(8), .B_WIDTH(8)) u_high_square_q (
+        .a      (high_q),
+        .b      (high_q),
+        .product(high_square_q_full)
+    );
+
+    hatysa_multiply #(.A_WIDTH(8), .B_WIDTH(9)) u_cross_i (
+        .a      (high_i),
+        .b      (low_i),
+        .product(cross_i_full)
+    );
+
+    hatysa_multiply #(.A_WIDTH(8), .B_WIDTH(9)) u_cross_q (
+        .a      (high_q),
+        .b      (low_q),
+        .product(cross_q_full)
+    );
+
+    hatysa_multiply #(.A_WIDTH(9), .B_WIDTH(9)) u_low_square_i (
+        .a      (low_i),
+        .b      (low_i),
+        .product(low_square_i_full)
+    );
+
+    hatysa_multiply #(.A_WIDTH(9), .B_WIDTH(9)) u_low_square_q (
+        .a      (low_q),
+        .b      (low_q),
+        .product(low_square_q_full)
+    );
 
     // The dropped top bits are copies of the sign or zero for these ranges
     assign unused_product_bits = {high_square_i_full[15], high_square_q_full[15],
@@ -144,19 +174,17 @@ module hatysa_beam_power #(
     end
 
     // Stage 4: seed or average
-    logic signed [24:0] power_wide;
-    logic signed [24:0] average_wide;
-    logic signed [24:0] difference;
     logic [23:0]        averaged;
     logic               stage_4_clk;
     logic [5:0]         bin_4;
     logic [23:0]        average_4;
     logic [4:0]         exponent_4;
 
-    assign power_wide = {2'b00, power_3};
-    assign average_wide = {1'b0, average_3};
-    assign difference = power_wide - average_wide;
-    assign averaged = average_3 + 24'(difference >>> 3);
+    hatysa_average_update u_average_update (
+        .power   (power_3),
+        .average (average_3),
+        .averaged(averaged)
+    );
 
     hatysa_clock_gate u_stage_4_gate (
         .clk        (clk),

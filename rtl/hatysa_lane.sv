@@ -353,8 +353,17 @@ module hatysa_lane #(
     logic [30:0] residual_total_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign residual_total_i = residual_sum_i_3 + residual_carry_i_3;
-    assign residual_total_q = residual_sum_q_3 + residual_carry_q_3;
+    hatysa_carry_add #(.WIDTH(31)) u_residual_add_i (
+        .sum  (residual_sum_i_3),
+        .carry(residual_carry_i_3),
+        .total(residual_total_i)
+    );
+
+    hatysa_carry_add #(.WIDTH(31)) u_residual_add_q (
+        .sum  (residual_sum_q_3),
+        .carry(residual_carry_q_3),
+        .total(residual_total_q)
+    );
 
     logic [3:0]         element_4;
     logic [5:0]         bin_4;
@@ -475,6 +484,21 @@ module hatysa_lane #(
     end
 
     // Edge 6: product p
+    logic [30:0] product_total_i;
+    logic [30:0] product_total_q;
+
+    hatysa_carry_add #(.WIDTH(31)) u_product_add_i (
+        .sum  (product_sum_i_5),
+        .carry(product_carry_i_5),
+        .total(product_total_i)
+    );
+
+    hatysa_carry_add #(.WIDTH(31)) u_product_add_q (
+        .sum  (product_sum_q_5),
+        .carry(product_carry_q_5),
+        .total(product_total_q)
+    );
+
     logic [3:0]         element_6;
     logic [5:0]         bin_6;
     logic [4:0]         shift_6;
@@ -501,8 +525,8 @@ module hatysa_lane #(
     end
 
     always_ff @(posedge data_clk[6]) begin
-        product_i_6 <= product_sum_i_5 + product_carry_i_5;
-        product_q_6 <= product_sum_q_5 + product_carry_q_5;
+        product_i_6 <= product_total_i;
+        product_q_6 <= product_total_q;
         tap_i_6 <= tap_i_5;
         tap_q_6 <= tap_q_5;
         cross_i_6 <= cross_i_5;
@@ -630,8 +654,8 @@ module hatysa_lane #(
     end
 
     // Edge 9: tap update and write request
-    logic signed [15:0] updated_i;
-    logic signed [15:0] updated_q;
+    logic signed [16:0] updated_i;
+    logic signed [16:0] updated_q;
 
     logic               tap_saturated_i;
     logic               tap_saturated_q;
@@ -640,7 +664,7 @@ module hatysa_lane #(
         .tap        (tap_i_8),
         .accumulated(accumulated_i_8),
         .shift      (step_shift_8),
-        .updated    (updated_i),
+        .sum        (updated_i),
         .saturated  (tap_saturated_i)
     );
 
@@ -648,15 +672,30 @@ module hatysa_lane #(
         .tap        (tap_q_8),
         .accumulated(accumulated_q_8),
         .shift      (step_shift_8),
-        .updated    (updated_q),
+        .sum        (updated_q),
         .saturated  (tap_saturated_q)
     );
 
-    logic        write_enable_9;
-    logic        tap_valid_9;
-    logic [3:0]  element_9;
-    logic [5:0]  bin_9;
-    logic [63:0] write_data_9;
+    // The tap half of the write word is registered as two 17-bit values and
+    // clamped to 16 bits after the register, which keeps the clamp out of the
+    // tap add's stage. A start or a kept word is sign-extended and never
+    // clamps. Only the tap sum comes late, so it meets the other choices in
+    // the last select.
+    logic signed [16:0] kept_tap_i;
+    logic signed [16:0] kept_tap_q;
+    logic               take_sum;
+
+    assign kept_tap_i = start_8 ? 17'(signed'(UNITY)) : 17'(tap_i_8);
+    assign kept_tap_q = start_8 ? 17'sd0 : 17'(tap_q_8);
+    assign take_sum = update_8 & ~start_8;
+
+    logic               write_enable_9;
+    logic               tap_valid_9;
+    logic [3:0]         element_9;
+    logic [5:0]         bin_9;
+    logic signed [16:0] write_tap_i_9;
+    logic signed [16:0] write_tap_q_9;
+    logic [31:0]        write_cross_9;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -674,19 +713,22 @@ module hatysa_lane #(
     end
 
     always_ff @(posedge data_clk[9]) begin
-        if (start_8) begin
-            write_data_9 <= {UNITY, 16'h0000, 32'h0000_0000};
-        end else if (update_8) begin
-            write_data_9 <= {updated_i, updated_q, 32'h0000_0000};
-        end else begin
-            write_data_9 <= {tap_i_8, tap_q_8, accumulated_i_8, accumulated_q_8};
-        end
+        write_tap_i_9 <= take_sum ? updated_i : kept_tap_i;
+        write_tap_q_9 <= take_sum ? updated_q : kept_tap_q;
+        write_cross_9 <= (start_8 | update_8) ? 32'h0000_0000 : {accumulated_i_8, accumulated_q_8};
     end
+
+    // Clamp to 16 bits
+    logic signed [15:0] write_tap_i;
+    logic signed [15:0] write_tap_q;
+
+    assign write_tap_i = (write_tap_i_9[16] != write_tap_i_9[15]) ? {write_tap_i_9[16], {15{~write_tap_i_9[16]}}} : write_tap_i_9[15:0];
+    assign write_tap_q = (write_tap_q_9[16] != write_tap_q_9[15]) ? {write_tap_q_9[16], {15{~write_tap_q_9[16]}}} : write_tap_q_9[15:0];
 
     assign write_enable = write_enable_9;
     assign write_bank = element_9[1:0];
     assign write_address = {element_9[3:2], bin_9};
-    assign write_data = write_data_9;
+    assign write_data = {write_tap_i, write_tap_q, write_cross_9};
 
     // Saturation flag
     // The data stages hold their operands between beats, so each stage's
@@ -719,7 +761,7 @@ module hatysa_lane #(
     assign tap_valid = tap_valid_9;
     assign tap_element = element_9;
     assign tap_bin = bin_9;
-    assign tap_i = write_enable_9 ? write_data_9[63:48] : 16'sd0;
-    assign tap_q = write_enable_9 ? write_data_9[47:32] : 16'sd0;
+    assign tap_i = write_enable_9 ? write_tap_i : 16'sd0;
+    assign tap_q = write_enable_9 ? write_tap_q : 16'sd0;
 
 endmodule

@@ -26,7 +26,7 @@ set classes [list \
     "lane stages" [list -from $lane_cells -to $lane_cells] \
     "SRAM read" [list -from $banks] \
     "SRAM address, data, enable" [list -to $bank_inputs] \
-    "write word (bank_write_data)" [list -to [get_cells bank_write_data*]] \
+    "write word (bank_write_data, write_tap)" [list -to [get_cells -quiet {bank_write_data* *write_tap_*_9*}]] \
     "snapshot port into clock-gate enables" [list -from $snap_ports -to $gate_enables] \
     "snapshot port into registers" [list -from $snap_ports] \
     "tap port and snap_ready" [list -to $core_outputs] \

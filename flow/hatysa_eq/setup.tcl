@@ -17,6 +17,7 @@ set corner_libs [dict create \
 
 # Synthesis
 set clock_period_ps 6250
+set arithmetic_modules {hatysa_carry_add hatysa_accumulate hatysa_product_scale hatysa_tap_update hatysa_complex_multiplier hatysa_multiply hatysa_average_update}
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}

@@ -137,3 +137,42 @@ proc cell_area {} {
     }
     return $area
 }
+
+# Setup repair
+# The resizer's rebuffering strings dozens of single-load buffers (rebuffer*)
+# on one net and leaves the path slower than it found it (39 of them, 4.2 ns,
+# on a tap update path in run 34). We repair, take out every buffer of such a
+# chain, and repair again by sizing, pin swaps and cloning alone.
+proc remove_rebuffer_chains {} {
+    set chained {}
+    foreach inst [get_cells -quiet rebuffer*] {
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        set input [get_pins -of_objects $inst -filter "direction == input"]
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+        set next [expr {[llength $loads] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $loads]]]}]
+        set previous [expr {[llength $drivers] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $drivers]]]}]
+        if {$next || $previous} {
+            lappend chained [get_full_name $inst]
+        }
+    }
+    puts "rebuffer chains: [llength $chained] buffers removed"
+    if {[llength $chained] > 0} {
+        remove_buffers {*}$chained
+    }
+    return [llength $chained]
+}
+
+# On global-route parasitics the second repair crashed on the nets that the
+# removal left without routes (run 35), so that stage routes them again first.
+proc repair_setup {margin utilization {reroute 0}} {
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization $utilization
+    remove_rebuffer_chains
+    if {$reroute} {
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization $utilization -skip_buffering
+}

@@ -21,7 +21,7 @@ estimate_parasitics -placement
 report_stage cts_tree
 
 # Setup, then hold with a margin, at the slow and fast corners
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
+repair_setup $setup_margin 85
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 detailed_placement
 optimize_mirroring

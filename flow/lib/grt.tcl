@@ -69,7 +69,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
+repair_setup $setup_margin 85 1
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 global_route -start_incremental
 detailed_placement

@@ -35,7 +35,7 @@ check_placement -verbose
 
 # Setup repair on the legal placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
+repair_setup $setup_margin 85
 detailed_placement
 check_placement -verbose
 

@@ -11,12 +11,21 @@ foreach lib $slow_libs {
 }
 
 # Sources
-set slang_args [list --top $design --ignore-assertions]
+set slang_args [list --top $design --ignore-assertions --keep-hierarchy]
 foreach dir $::env(RTL_INCLUDES) {
     lappend slang_args -I$dir
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
+
+# Arithmetic units are mapped one at a time
+# ABC maps each module for its own critical path and recovers area on every
+# shorter one. Flat, it took the carry chains of the adders as slack against
+# the deepest path of the block and mapped them as ripple chains. Kept as
+# modules until after mapping, they get the fastest structure it finds.
+foreach module $arithmetic_modules {
+    setattr -mod -set keep_hierarchy 1 $module$*
+}
 
 # Generic synthesis
 set adder_map $::env(FLOW_LIB)/adder_map.v
@@ -42,6 +51,10 @@ puts $constraints "set_load $abc_load_ff"
 close $constraints
 abc -script $::env(FLOW_LIB)/abc.script -liberty $cell_lib {*}$dont_use \
     -constr $out/abc.constr -D $clock_period_ps
+
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
 
 # Clean-up and ties
 setundef -zero
