@@ -244,3 +244,35 @@ were found (G1 to G5).
      - medium
      - The engine reads the SDC after the renames and runs every SDC object query again, pattern by pattern, against the results it holds and against the base.
      - ``make eco-fails`` (sdc_held, sdc_query_empty), reports/sdc_queries.rpt of every ECO build
+
+Release 2.0 review
+------------------
+
+The plan for release 2.0, the 160 MHz grade that replaces release 1.4 at
+the chip without change, was read against the requirements and the project
+before its first landing. Three faults were found (H1 to H3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The plan's worst path was release 1.3's (+0.512 ns). Release 1.4's worst is lane 0's tap update into bank_write_data, edge 8 to 9, at +0.370 ns. It used 6.90 ns and is 0.65 ns short at 6.25 ns, and the folded tap test of the saturation flag adds to its cone. RTL moves limited to edges 3 to 8 cannot reach it.
+     - high
+     - The baseline is taken from a trial at 6.25 ns, and logic may move across every internal edge from 1 to 9. The clamp to 16 bits moved after the write-word register of edge 9.
+     - runs/34_trial_2_0.rst and runs/35_timing_2_0.rst (the path before and after)
+   * - H2
+     - The first landing as listed fails CI. Six ``set_max_delay 7.27`` bounds in the two modes' SDCs and the flow SDC's bound on the test inputs fail sign-off's sdc check against the locked ``max_delay_ns`` of 6.25. The synthesis period and five bench invocations at 7.27 ns would keep the random-start reset runs at release 1.4's clock.
+     - high
+     - Every one-period bound, the synthesis period and the benches' period are 6.25 ns from the first landing, and the benches read the period from design.json.
+     - CI's early check, and the bench logs, which show ``+period_ns=6.25``
+   * - H3
+     - Inside the channelizer ports, 3.13 ns is too kind for snap_valid and snap_first into the clock-gate enables of the edge-0 capture and of control. Those gates are clocked about 0.54 ns ahead of their registers, which leaves about 2.5 ns. Registering the inputs would move the decision one edge late, and the testbench checks the ports cycle for cycle as in release 1.4.
+     - medium
+     - That class is budgeted at 2.5 ns, and the remedy is chosen from the trial's paths. The trial met it with +0.155 ns at global route, so the 1.x gates stay.
+     - the trial's port-class paths, sign-off's port paths and the eight-masked power ratio on the final database

@@ -142,16 +142,17 @@ North      ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,
 
 The port budget at the snapshot and tap pins is 2.9 ns outside the block
 for inputs and outputs, counted from the mean clock arrival at the block's
-registers. The channelizer's matching budget holds only if its own port
-registers are balanced to the same arrival. Ring inputs and outputs have
-half the ring period outside the block. The tap port has no ready. The
-filter bank must load every tap beat in its 12-cycle window, and the
-block's latency is 10 cycles from the accept edge.
+registers. At 160 MHz that leaves 3.13 ns inside the block after the
+0.22 ns setup uncertainty. The channelizer's matching budget holds only if
+its own port registers are balanced to the same arrival. Ring inputs and
+outputs have half the ring period outside the block. The tap port has no
+ready. The filter bank must load every tap beat in its 12-cycle window,
+and the block's latency is 10 cycles from the accept edge.
 
 Clocks and resets
 -----------------
 
-``clk`` (137.5 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each
+``clk`` (160 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each
 other, and the block needs no phase relation between them. Both enter on
 the north edge and each has its own tree inside the block. The chip's
 tree should be balanced to these mean arrivals at the block's registers,
@@ -297,8 +298,10 @@ A metal-only change to the block is made by the block's own ECO flow on
 its routed database and comes back as a new GDS, LEF, netlists and timing
 views. The LEF's pins, the outline and TopMetal1 and TopMetal2 stay as
 they are, so the chip's floorplan, grid and routing over the block are not
-affected. The block's plan describes the clusters and the clock slots kept
-for them, and the ECO folder's README the procedure.
+affected. Release 1.4's saturation flag was made this way on release 1.3's
+layout. From release 2.0 the flag is part of the RTL, and the clusters stay
+free for later changes. The block's plan describes the clusters and the
+clock slots kept for them, and the ECO folder's README the procedure.
 
 Routing over the block
 ----------------------
@@ -331,7 +334,10 @@ Chain    Input           Output           Registers
 8        ``scan_in[8]``  ``scan_out[8]``  100, on ``ring_clk``
 ======== =============== ================ ========================
 
-Shift runs at 25 MHz on both clocks, with ``test_mode`` and ``scan_en``
-held at 1. ``test_mode`` also bypasses both reset synchronizers, so that the
-tester controls the resets directly. Capture at speed is not constrained
-in this release.
+Shift runs at 25 MHz on both clocks, with ``test_mode`` held at 1.
+``test_mode`` also bypasses both reset synchronizers, so that the tester
+controls the resets directly. ``scan_en`` is 1 in shift cycles and 0 in
+capture cycles. It is timed in the shift mode like the scan ports, with
+half the shift period (20 ns) outside the block, counted from the mean
+``clk`` arrival, and that budget covers its loads on both clocks. Capture
+at speed is not constrained in this release.

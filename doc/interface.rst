@@ -19,7 +19,7 @@ rising edge of the port's clock.
 =================== ===== ======== ========= ==============================
 Port                Dir   Width    Clock     Function
 =================== ===== ======== ========= ==============================
-``clk``             in    1        \-        core clock, 137.5 MHz
+``clk``             in    1        \-        core clock, 160 MHz
 ``rst_n``           in    1        async     core reset, active low
 ``ring_clk``        in    1        \-        ring clock, 20 MHz
 ``ring_rst_n``      in    1        async     ring reset, active low
@@ -300,14 +300,13 @@ Bits    Field              Meaning
 8:3     ``block``          index in the integration of the block in
                            progress; advances when a block's last beat
                            is accepted
-15:9    \-                 0
+9       ``saturated``      sticky: a product or a tap that the engine
+                           keeps has saturated since the last start block
+                           or core reset (see Saturation status)
+15:10   \-                 0
 31:16   ``updates``        update blocks completed since the last start
                            block, modulo 2^16
 ======= ================== ===============================================
-
-This is the status word of release 1.3, which reads 0 in bits 15:9.
-Release 1.4 adds a sticky saturation flag in bit 9; see "Release 1.4 and
-later: saturation status" at the end of this document.
 
 The status is refreshed continuously over the handshake below, and the
 copy loaded at a frame is at most about 4 ring cycles old.
@@ -404,21 +403,12 @@ The seed of the beam-power averages, like the fresh flags, is only
 complete when the seed block has been accepted in full. If it is cut
 short, the next block in frame seeds again.
 
-Release 1.4 and later: saturation status
-----------------------------------------
+Saturation status
+-----------------
 
-Release 1.4 is release 1.3's layout with a change in metal alone. It adds
-one field to the status image. Everything else in this document holds for
-both releases.
-
-======= ================== ===============================================
-Bits    Field              Meaning
-======= ================== ===============================================
-9       ``saturated``      sticky: a product or a tap that the engine
-                           keeps has saturated since the last start block
-                           or core reset
-15:10   \-                 0
-======= ================== ===============================================
+This section defines when status bit 9 (``saturated``) is set and when it
+is cleared. The flag was added in release 1.4, and earlier releases read 0
+in this bit.
 
 What saturates
 ~~~~~~~~~~~~~~
@@ -501,7 +491,7 @@ tap update   t + 11                   s - 9 to s - 1           s - 10
 
 * A core reset clears the flag, and no beat accepted before the reset sets
   it afterwards, since the reset empties the pipeline. A ring reset clears
-  the ring's copy of the status as before.
+  the ring's copy of the status, bit 9 included.
 * Bit 9 crosses to the ring with the rest of the status word, over the same
   handshake, so the copy loaded at a frame is as old as the other fields.
 

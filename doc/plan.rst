@@ -4,12 +4,19 @@ Hatysa-EQ implementation plan
 Hatysa-EQ is the blind element equalizer of a 16-element Ku-band receive
 array. For every element and frequency bin it keeps one complex tap, and it
 adapts the taps from the snapshots that the channelizer streams to it. We
-harden it flat as one level, ``hatysa_eq``, on IHP SG13G2 at 137.5 MHz
-(7.27 ns), with four single-port 256 x 64 SRAMs
+harden it flat as one level, ``hatysa_eq``, on IHP SG13G2 at 160 MHz
+(6.25 ns), with four single-port 256 x 64 SRAMs
 (RM_IHPSG13_1P_256x64_c2_bm_bist). This document is the specification of
 the structure, the clocks and the floorplan. What is seen at the ports and
 registers is specified in the interface specification, and the review
 findings that shaped both are in the design review table.
+
+Release 2.0 is the 160 MHz grade of release 1.4 (137.5 MHz, 7.27 ns) and
+replaces it at the chip without change. It keeps 1.4's outline, pins and
+pin order, routing layers and TopMetal1 grid, and every port behaves as in
+1.4, cycle for cycle, including the tap latency of 10 cycles and the
+saturation flag of status bit 9. The targets other than the clock are
+1.4's.
 
 Data flow
 ---------
@@ -40,8 +47,9 @@ Edge  Step                                                  Placed at
 7     shift, round half up, saturate to 16 bits             lane
 8     c' = sat(c + p); e_b of the beat's bin is captured    lane
 9     tap update on an update block; write word and tap     lane, bank
-      registered
-10    memory write; tap port registers                      bank, port strip
+      registered, the tap half as two 17-bit values
+10    tap half clamped to 16 bits after the write-word      bank, port strip
+      register; memory write; tap port registers
 ===== ===================================================== ===============
 
 A beat's taps are on the tap port after edge 10, two cycles inside the
@@ -92,8 +100,47 @@ the partial-product rows. The two real products of each output component
 and, for the first multiply, the sum shifted by 14 places are reduced
 together by a tree of 3:2 compressors (sections 1.7 and 3.2.4 of the same
 document) to one carry-save pair. The carry-propagate add is the next
-stage. Keeping the add out of the compression stage leaves each multiply
-stage at about 3 ns at the slow corner, against about 5.5 ns available.
+stage, a ``hatysa_carry_add`` of 31 bits for each component. Keeping the
+add out of the compression stage leaves each multiply stage at about 3 ns
+at the slow corner, against about 4.5 ns available at 6.25 ns.
+
+The beam-power unit squares the sum in parts. Each component is split into
+a signed high byte and an unsigned low byte, and the partial squares are
+``hatysa_multiply`` instances at their true widths (8 x 8, 8 x 9 and
+9 x 9). Written as plain products, casts had widened them to 17 x 17 and
+18 x 18. The average update P + (q - P) / 8 is written as one three-input
+sum, (q + 8P - P) / 8, in ``hatysa_average_update``. The numerator is
+never negative, so the shift rounds down as the interface specification
+asks, and the subtract, shift and add no longer run in series.
+
+Synthesis maps the arithmetic modules one at a time. The flow reads the RTL
+with its hierarchy kept, marks the modules listed as ``arithmetic_modules``
+in the block's setup (the carry-propagate add, the accumulator, the product
+scale, the tap update, the complex multiplier, the multiply and the average
+update) to be kept through ABC, and flattens the block after mapping. ABC
+maps a netlist for the delay of its deepest path and then recovers area on
+every shorter one. Mapped flat, the adders fell short of the block's
+deepest path, and ABC left them as ripple chains. In the trial at 6.25 ns
+(run 34) the product add of edge 6 took 22 AOI and OAI levels for 31 bits.
+In a module of its own each adder is the deepest path and gets the fastest
+structure that ABC finds. With this section's changes and the next, the
+synthesized netlist takes 538,019 um2 of cells against the trial's
+510,863 um2.
+
+Tap update and clamp
+~~~~~~~~~~~~~~~~~~~~
+
+The tap update of edge 9 was release 1.4's worst path, lane 0's tap update
+into ``bank_write_data`` (+0.370 ns at 7.27 ns), and the saturation flag's
+tap test reads the same sum. In 2.0 the tap update leaves its 17-bit sum
+unclamped. The write-word register holds the tap half as two
+17-bit values (``write_tap_i_9`` and ``write_tap_q_9``), and the clamp to
+16 bits sits between that register and both the bank's write data and the
+tap port, where the bank's data input had about 2 ns of slack. A start
+block's unity tap and a kept tap are sign-extended into the register and
+never clamp. Only the sum comes late, so it meets the other choices in the
+last level of the write select (``take_sum``). The tap test still reads the
+unclamped sum before edge 9, so the flag's edges are those of 1.4.
 
 Configuration and control
 -------------------------
@@ -119,7 +166,7 @@ Clocks
 ========== ========= ================= =====================================
 Clock      Period    Mode              Source
 ========== ========= ================= =====================================
-clk        7.27 ns   func              port ``clk``, north edge of the spine
+clk        6.25 ns   func              port ``clk``, north edge of the spine
 ring_clk   50 ns     func              port ``ring_clk``, north edge
 clk        40 ns     shift             port ``clk``
 ring_clk   40 ns     shift             port ``ring_clk``
@@ -127,8 +174,9 @@ ring_clk   40 ns     shift             port ``ring_clk``
 
 The two clocks are asynchronous. Every path between them goes through a
 two-flop synchronizer or a register that a synchronized flag qualifies,
-and is bounded by a maximum delay of one core period so that the image and
-status words settle well before they are sampled.
+and is bounded by a maximum delay of one core period (6.25 ns) so that the
+image and status words settle well before they are sampled. The resets
+have the same bound.
 
 ``clk`` enters at the north end of the spine. There is one clock gate per
 lane stage group, bank port, port register group and beam-power entry, so
@@ -175,14 +223,66 @@ and it covers most of the SRAM's input hold requirement without delay
 chains. ``ring_clk`` has a small tree of its own at the north end of the
 spine.
 
+Skew
+~~~~
+
+The tree of 1.x had 0.52 ns of skew between its ``clk`` register leaves at
+the slow corner, which is 8% of the period at 6.25 ns. Most of it lies
+between the branches spread over a lane and the small ones near the trunk.
+A path inside a lane sees only the difference between its own two leaves,
+but a path between a lane and the central column or the port strip can see
+most of the 0.52 ns, and with about 4.5 ns of lane logic there is no room
+for more. We keep the tree's structure (two buffer levels under every gate) and
+hold the skew between register leaves to the 1.x figure.
+
+The SRAM clock lead is chosen from both sides. Whatever the lead gives the
+read path, the bank's address, data and enable inputs lose from their
+setup, and they gain it on their hold. At 6.25 ns the read path has the
+smaller setup margin of the two (+0.654 ns against +1.403 ns in the trial),
+but the binding side is the inputs' hold at the fast corner, which read
++0.04 ns in run 6. The lead must therefore not shrink. It stays at about
+0.4 to 0.55 ns ahead of the registers in the 2.0 runs, close to 1.x's 0.44
+to 0.60 ns.
+
 Scan
 ~~~~
 
 Every register is on a scan chain. The core has eight chains on ``clk``
-and the ring one on ``ring_clk``, stitched in placement order. In the
-``shift`` mode ``test_mode`` and ``scan_en`` are 1, ``test_mode`` bypasses
-both reset synchronizers, and ``scan_en`` opens every clock gate through
-its test enable.
+and the ring one on ``ring_clk``, stitched in placement order. In scan
+test ``test_mode`` is 1 and bypasses both reset synchronizers. ``scan_en``
+is 1 in shift cycles, where it selects the chains and opens every clock
+gate through its test enable, and 0 in capture cycles.
+
+Each SDC constrains the two test inputs in its own way:
+
+=========== ==================================== ============================
+SDC         ``scan_en``                          ``test_mode``
+=========== ==================================== ============================
+func        0 by case analysis                   0 by case analysis
+shift       20 ns outside, against the mean      1 by case analysis
+            ``clk`` arrival
+flow        input delay of 6.25 - 20.0 ns on     bound of one period
+            ``clk``                              (6.25 ns)
+=========== ==================================== ============================
+
+In the functional mode scan is off for the whole mode, so both inputs are
+constants. In shift ``scan_en`` toggles between shift and capture cycles
+and is timed as a tester input, with half the shift period outside like the
+scan ports. That one delay against ``clk`` also times its loads on
+``ring_clk``, since both clocks are 40 ns in shift. ``test_mode`` stays set
+for the whole test and keeps its case analysis there as well.
+
+The flow times one mode on the functional clock and releases both case
+analyses, so that repair sees the scan paths. An input delay of
+6.25 - 20.0 ns on ``clk`` leaves ``scan_en`` the same 20 ns inside as in
+shift, and repair sizes its fanout for that budget. The nearest ``clk``
+edge before a ``ring_clk`` edge is also 6.25 ns away, so the ring's loads
+get the same budget. ``test_mode`` gets a zero input delay on both clocks,
+which makes its endpoints constrained, and a bound of one core period in
+place of the checks between the clocks. In 1.x the flow bounded
+``scan_en`` by one core period as well. Sign-off held it by case analysis
+in both modes and never checked that path, which is the flow's WNS of
+-0.319 ns for release 1.4 in the runs table.
 
 Floorplan
 ---------
@@ -387,8 +487,9 @@ Release 1.4 was then built with the rule the base computes (the negative
 clamp counts) and a tap flop in each lane, from 75 spares in all: 7 flops,
 37 gates, the ring node's mux2 and 30 repeaters that keep long new nets
 under the antenna ratio (runs 30 to 33). The repeaters were not in the
-table; a change that carries a flag across the block needs about one
-buffer for each 150 um of new wire.
+table, and a change that carries a flag across the block needs about one
+buffer for each 150 um of new wire. Release 2.0 has the flag in its RTL,
+and its spare clusters are kept for later changes.
 
 Budgets
 -------
@@ -396,15 +497,29 @@ Budgets
 ================================ =========================================
 Budget                           Derivation
 ================================ =========================================
-SRAM read path                   7.27 - 0.22 - 5.5 x 1.05 - 0.35 (wire and
+SRAM read path                   6.25 - 0.22 - 5.5 x 1.05 - 0.35 (wire and
                                  setup) + 0.5 (early SRAM clock) = about
-                                 1.4 ns of slack at the slow corner
-Snapshot and tap ports           2.9 ns outside, so 4.15 ns inside after
-                                 the 0.22 ns uncertainty; port registers
-                                 within about 100 um of their pins
-Lane stages                      about 5.5 ns of logic after clock to
+                                 +0.4 ns of slack at the slow corner
+                                 (about +1.4 ns at 7.27 ns)
+Snapshot and tap ports           6.25 - 2.9 - 0.22 = 3.13 ns inside
+                                 (4.15 ns in 1.x); port registers within
+                                 about 100 um of their pins
+Snapshot port into a clock-gate  about 2.5 ns inside, since the gates of
+enable                           the edge-0 capture and of control are
+                                 clocked about 0.54 ns ahead of their
+                                 registers
+Lane stages                      about 4.5 ns of logic after clock to
                                  output, setup, uncertainty and 5% derate
+                                 (about 5.5 ns in 1.x)
+Skew between ``clk`` register    at most 1.x's 0.52 ns, 8% of the period
+leaves
+SRAM clock lead                  about 0.4 to 0.55 ns ahead of the
+                                 registers, kept from shrinking by the
+                                 banks' input hold at the fast corner
+Resets and crossings             one core period, 6.25 ns
 Ring ports                       25 ns outside of the 50 ns ring period
+Scan ports and ``scan_en``,      20 ns outside of the 40 ns shift period
+shift
 Latency                          10 cycles planned, 12 allowed
 Throughput                       one block every 512 cycles
 Idle power                       at most 15% of full load: only the trunk,
@@ -416,6 +531,13 @@ Eight elements masked            at most 65% of full load: the per-element
                                  (release 1.2 aims at 60%, so the common
                                  part must stay under 20%)
 ================================ =========================================
+
+The read path's row takes the slowest access time, 5.5 ns, with the late
+derate. From run 6's measured read (1.69 ns of slack at 7.27 ns after the
+clock tree) the same path comes out near +0.6 ns at 6.25 ns, and the trial
+measured +0.654 ns at global route (run 34). The clock-gate enables met
+their 2.5 ns in the trial with +0.155 ns, so the 1.x gates in front of the
+edge-0 capture and of control stay.
 
 The sizing parameter is ``LANES``, 2 or 1, with 2 planned. One lane takes
 each beat in two cycles at half the block rate and is the fallback only if
@@ -435,12 +557,20 @@ and the floorplan check holds the placed and the final database to them.
 From then on an RTL change needs a reason from a report, a review or a
 failing test.
 
+Release 2.0 keeps this outline. Its RTL changes for timing (the
+carry-propagate adds of edges 4 and 6, the beam power's partial squares and
+average update, and the tap clamp after edge 9) follow from the trial's
+paths at 6.25 ns (run 34) and design review finding H1. The saturation flag
+that release 1.4 added in metal is part of the RTL from 2.0 on.
+
 ECO path
 --------
 
 Once the base masks are made, a change is made as a metal-only ECO on the
 base's routed and filled database, and the RTL and scripts of the base stay
-as they are, so that make rebuilds that database exactly. Each ECO lives in
+as they are, so that make rebuilds that database exactly. Release 1.4's
+saturation flag was made this way on release 1.3's base, and release 1.4
+stays buildable from its commit ac9682e. Each ECO lives in
 a folder under eco/ with its netlist patch, its own sign-off configuration
 and, for a functional change, an RTL patch that make applies to a copy of
 the sources. The folder's README describes the patch commands.
@@ -470,14 +600,17 @@ A change of function joins spare inputs to existing nets with
 ``eco_connect`` and starts new nets at spare outputs with ``eco_drive``.
 Its RTL patch and bench patch go on a copy of the sources under
 build/eco/NAME, whose bench reads the copy's vectors, and the copy is
-checked by its bench on the patched and on the base RTL, by hand mutants
-and by sign-off's function group, before any layout. ``make
-eco-net-match`` then shows which terms of the new cones the base already
-computes and how many gates the rest would take.
+checked by its bench, by hand mutants and by sign-off's function group,
+before any layout. The first thing to find out is which terms of the new
+cones the base already computes, since a test that the base does not
+compute may be out of reach of the spares, as the exact flag of 1.4 was.
 
 The drill in eco/drill keeps the function and moves a lane 0 register and
-a beam-power gate onto spares 61 um away (runs 23 and 25). It showed three
-things that a real change must plan for. A register's own leaf is usually
+a beam-power gate onto spares. It names cells of the base netlist, so it
+is written for each new base, and the present drill is written for the 2.0
+netlist. On release 1.3 it moved them 61 um (runs 23 and 25) and showed
+three things that a real change must plan for. A register's own leaf is
+usually
 full, so a register that moves takes its old clock pin with it, and the
 leaf's buffer then drives the wire to the spare (84 to 91 ps at the slow
 corner here); a register on a leaf sized without that reach should take its
@@ -490,10 +623,11 @@ hold at most seven inputs and an old flop needs five.
 As built
 --------
 
-The final layout (run 25 in the runs table, built from a clean checkout
-of release 1.3 by ``make signoff``, with metal fill after the final
-database) keeps the floorplan above. Its figures, from its sign-off run
-and the project's own checks:
+The final layout of release 1.3 (run 25 in the runs table, built from a
+clean checkout by ``make signoff``, with metal fill after the final
+database) keeps the floorplan above, and release 1.4 is that layout with
+its metal change. Its figures, from its sign-off run and the project's own
+checks, are at 7.27 ns:
 
 ==================================== ======================================
 Item                                 Final layout
@@ -528,7 +662,11 @@ Setup and hold slack                 +0.512 ns and +0.030 ns
 ==================================== ======================================
 
 The worst setup path of run 25 runs from lane 1's fresh flag at edge 2
-to its residual sum at edge 3 (+0.512 ns). Each bank's clock buffer is tapped
-from the ungated clk net whose arrival comes closest to 0.5 ns before the
-registers' mean arrival, so the four banks differ by the step between
-taps.
+to its residual sum at edge 3 (+0.512 ns). Release 1.4's worst (run 33)
+is lane 0's tap update into ``bank_write_data``, edge 8 to 9, at
++0.370 ns. Each bank's clock buffer is tapped from the ungated clk net
+whose arrival comes closest to 0.5 ns before the registers' mean arrival,
+so the four banks differ by the step between taps.
+
+Release 2.0's as-built figures at 6.25 ns are in the release notes
+(Hatysa-EQ releases, section Release 2.0).

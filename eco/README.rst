@@ -123,9 +123,9 @@ take it as one (``scan_shift.py --flow build/eco/drill``, and
 
 The detailed router takes ``route_threads`` from the block's setup (8). The
 environment variable ``ECO_THREADS`` overrides it, so that two runs can
-share the machine (``make eco-build ECO_THREADS=4``). The drill gives the
-same ``final.odb`` and ``fill.odb``, byte for byte, with 4 and with 8
-threads, so the setting is not part of the ECO's digest.
+share the machine (``make eco-build ECO_THREADS=4``). On release 1.3's
+base the drill gave the same ``final.odb`` and ``fill.odb``, byte for byte,
+with 4 and with 8 threads, so the setting is not part of the ECO's digest.
 
 What stops an ECO
 -----------------
@@ -145,8 +145,9 @@ the base filled gets no fill.
 The engine reads the SDC only after the patch and the first comparison,
 because a constraint holds the objects that its queries found at the read.
 Read before the patch, the crossing bound on ``status_hold*`` would leave
-out a spare renamed to ``status_hold[9]``, and the engine's own timing
-would report that crossing without its bound. From the start of the patch
+out a spare renamed to a new status bit, as release 1.4's
+``status_hold[9]`` was, and the engine's own timing would report that
+crossing without its bound. From the start of the patch
 to the end of that read, every object query (``get_cells``, ``get_ports``,
 ``all_inputs`` and the others, with the clock arrival queries of the
 sign-off SDC library) is recorded with the objects that it returned and
@@ -160,9 +161,7 @@ constraint command does nothing. A pattern that matched on the base and
 matches nothing after the patch stops the run as well. No clock exists in
 that interpreter, so the clock queries are left out of this comparison and
 the log gives their number. ``reports/sdc_queries.rpt`` lists each query
-with its counts as held from the read, as run again and on the base. The
-drill records 33 queries, 23 of them distinct, with 49 patterns. Of these,
-18 are compared with the base and 5 clock queries are not.
+with its counts as held from the read, as run again and on the base.
 
 In ``signoff.toml``, ``keep`` holds ``base_layers`` (the same cells in the
 same places), the pins and the outline. The ``layers`` list names the layers
@@ -192,15 +191,10 @@ Target                       Check
 ============================ ==================================================
 ``eco-model-test``           the patched model's own tests
 ``eco-bench``                every run of the patched bench on the patched RTL
-``eco-bench-base``           the patched bench on the base RTL, where the runs
-                             it lists must fail in the changed bits alone
 ``eco-mutants``              each patch in ``mutants/`` on the patched RTL
                              must fail at least one run
 ``eco-function``             sign-off's design, bench, coverage and mutants
                              checks on the copy
-``eco-net-match``            which terms of the new cones the base's netlist
-                             has (``match_*.py``), and the gates each new
-                             register of ``registers`` needs beyond it
 ============================ ==================================================
 
 ``make eco-wire-diff ECO=NAME`` compares the wires of the base's and the
@@ -219,28 +213,21 @@ which only Metal1 to Metal5 and their vias may differ.
 ``make eco-views ECO=NAME`` writes the hand-off views of the ECO's database
 and stops unless its LEF and pin order equal the base's.
 
-Release 1.4: the saturation flag
---------------------------------
+The drill and release 1.4
+-------------------------
 
-``eco/saturation`` adds the sticky saturation flag of status bit 9. Its
-``patch.tcl`` is written by ``generate_patch.py`` from run 25's netlist and
-placement (``make eco-patch ECO=saturation``) and committed with the chain
-lengths it gives. The product tests and the tap tests are built by hand on
-the clamp selects and tap overflows that the base computes, with the fewest
-gates after the late nets. Each tap test is registered in a flop beside its
-tap update on a free-running clock, chosen from
-``make eco-clock-budget ECO=saturation`` (``eco/saturation/clock_budget``
-names the late nets). Lane 1 has no free-running leaf near its tap update,
-so its flop extends the leaf of write_enable, 314 um away. A spare clock
-gate on the trunk (``--tap-trunk``) also met timing, but sign-off counts it
-as a cell added to the clock tree. New nets longer than 150 um go
-through spare buffers on the straight line between driver and load, which
-keeps every run under the antenna ratio, and a new register joins the scan
-chain of a register on its own leaf where one lies within 100 um.
+``eco/drill`` keeps the function and rebuilds one lane 0 register and one
+beam-power gate from spares at a typical distance rather than the nearest,
+so that it sees the longer data, scan and clock wires of a real change.
+``make signoff`` signs it off as ``hatysa_eq-drill`` beside the base. The
+patch names cells of the base netlist, so it is written again for each new
+base, and the present one is written for the 2.0 netlist.
 
-``make eco-trial ECO=saturation`` builds the exact flag of runs 26 and 27
-into a folder of its own (``--rule exact``). It is a study, stopped by the
-engine's antenna check, and no ECO.
+Release 1.4's saturation flag was a change of function made this way on
+release 1.3's base, in ``eco/saturation``. Release 2.0 has the flag in its
+RTL, so that folder is no longer kept. Release 1.4 stays buildable from
+its commit ac9682e, and the flag's 28 hand mutants now run on the RTL with
+``make saturation-mutants``.
 
 Failing cases
 -------------
@@ -290,12 +277,13 @@ drill's database. The comparison after routing has no case of its own,
 because it is the same procedure as after the patch and nothing in the
 engine moves a cell during routing.
 
-At four threads a case that stops in the patch takes about 5 seconds.
-``sdc_held`` and ``sdc_query_empty`` take 21 and 14 seconds, because they
-read the SDC and time the clock arrivals for it. ``route_one_pass``,
-``long_net`` and ``fill_no_metal5`` take about 4 to 5 minutes each. The drill's first pass leaves 6 violations when the router
-stops after it. A second case of the router stop, ``make eco-fail-blocks_pin``,
-puts a Metal2 blockage over a connected pin, which leaves 5 shorts that the
-router can't clear at all. It is not part of ``eco-fails``, because the
-router works through all its iterations, up to the 60th, for about 43
-minutes.
+On release 1.3's base, at four threads, a case that stops in the patch
+took about 5 seconds. ``sdc_held`` and ``sdc_query_empty`` took 21 and 14
+seconds, because they read the SDC and time the clock arrivals for it.
+``route_one_pass``, ``long_net`` and ``fill_no_metal5`` took about 4 to 5
+minutes each. The drill's first pass left 6 violations when the router
+stopped after it. A second case of the router stop,
+``make eco-fail-blocks_pin``, puts a Metal2 blockage over a connected pin,
+which leaves 5 shorts that the router can't clear at all. It is not part
+of ``eco-fails``, because the router works through all its iterations, up
+to the 60th, for about 43 minutes.
