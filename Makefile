@@ -81,7 +81,8 @@ place: $(OUT)/place.odb
 
 $(OUT)/place.digest: $(OUT)/floorplan.odb FORCE
 	$(call digest,$< $(VIEW_DIR)/*.lib $(FLOW_LIB)/common.tcl $(FLOW_LIB)/place.tcl $(BLOCK_DIR)/setup.tcl \
-	    $(wildcard $(BLOCK_DIR)/scan.tcl) $(wildcard $(BLOCK_DIR)/spares.tcl) $(SDC) $(FUNC_SDC))
+	    $(wildcard $(BLOCK_DIR)/scan.tcl) $(wildcard $(BLOCK_DIR)/spares.tcl) $(wildcard $(BLOCK_DIR)/port_enables.tcl) \
+	    $(SDC) $(FUNC_SDC))
 
 $(OUT)/place.odb: $(OUT)/place.digest
 	$(OPENROAD) -log $(OUT)/logs/place.log $(FLOW_LIB)/place.tcl

@@ -51,11 +51,20 @@ build/bench/sim/Vhatysa_eq_tb: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES)
 	    $(RTL_FILES) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) > build/bench/build.log 2>&1
 
 # The lane's own bench against an integer reference of the arithmetic
+# The bench connects the lane by port name and predates its saturation flag,
+# so it runs on a copy of the lane under another name behind a wrapper that
+# leaves the flag open.
+LANE_UNIT_RTL = rtl/hatysa_carry_add.sv rtl/hatysa_accumulate.sv rtl/hatysa_product_scale.sv rtl/hatysa_tap_update.sv \
+    rtl/hatysa_booth_encoder.sv rtl/hatysa_booth_row.sv rtl/hatysa_csa.sv rtl/hatysa_compressor_tree.sv \
+    rtl/hatysa_product_pair.sv rtl/hatysa_complex_multiplier.sv rtl/hatysa_clock_gate.sv
+
 lane-unit:
 	@mkdir -p build/lane
+	sed 's/^module hatysa_lane #/module hatysa_lane_flagged #/' rtl/hatysa_lane.sv > build/lane/hatysa_lane_flagged.sv
+	grep -q '^module hatysa_lane_flagged #' build/lane/hatysa_lane_flagged.sv
 	$(VERILATOR_SIM) --top-module hatysa_lane_unit_tb -Mdir build/lane/unit -Irtl \
-	    tb/unit/hatysa_lane_unit.vlt tb/unit/hatysa_lane_unit_tb.sv rtl/hatysa_lane.sv rtl/hatysa_clock_gate.sv \
-	    tb/models/sg13g2_slgcp_1.v > build/lane/unit.log 2>&1
+	    tb/unit/hatysa_lane_unit.vlt tb/unit/hatysa_lane_unit_tb.sv tests/cases/hatysa_lane_unit_wrapper.sv \
+	    build/lane/hatysa_lane_flagged.sv $(LANE_UNIT_RTL) tb/models/sg13g2_slgcp_1.v > build/lane/unit.log 2>&1
 	build/lane/unit/Vhatysa_lane_unit_tb +seed=1 > build/lane/unit_run.log 2>&1
 	grep -B2 -x PASS build/lane/unit_run.log
 

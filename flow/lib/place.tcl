@@ -9,6 +9,11 @@ buffer_ports -inputs -outputs
 # Global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Block placement steps between global placement and repair
+if {[file exists $::env(BLOCK_DIR)/port_enables.tcl]} {
+    source $::env(BLOCK_DIR)/port_enables.tcl
+}
+
 # Scan chains by location
 if {[file exists $::env(BLOCK_DIR)/scan.tcl]} {
     source $::env(BLOCK_DIR)/scan.tcl
