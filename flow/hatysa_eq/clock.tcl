@@ -281,10 +281,14 @@ foreach inst $gates {
 }
 puts "split gates into $copies copies"
 
+# Gated leaves are held to the same span as ungated ones. In run 37 two
+# gated leaves of seven and six registers, one over the port strip's
+# element registers, reached 189 ps of clock transition at the typical
+# corner and put those registers 0.53 ns after the mean arrival.
 set branch_levels [dict create]
 set gate_index 0
 foreach inst $gates {
-    lassign [build_branch [[$inst findITerm GCLK] getNet] branch_g$gate_index] root levels
+    lassign [build_branch [[$inst findITerm GCLK] getNet] branch_g$gate_index $branch_leaf_span] root levels
     lassign [$root getLocation] x y
     $inst setLocation [expr {$x - 5 * 480}] $y
     dict incr branch_levels $levels

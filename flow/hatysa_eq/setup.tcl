@@ -96,9 +96,9 @@ set clock_layers {Metal3 Metal5}
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-# An ungated leaf wider than this is split even under eight registers,
-# because the scattered ungated registers otherwise share leaves up to
-# 800 um wide.
+# A leaf wider than this is split even under eight registers, because the
+# scattered ungated registers otherwise share leaves up to 800 um wide, and
+# the port strip's registers follow their pins along the south edge.
 set branch_leaf_span 200.0
 set cts_cluster_diameter 150
 set cts_buffer_distance 300

@@ -76,6 +76,23 @@ foreach name [lsort -unique $overloaded] {
     incr eco_buffers
 }
 
+# Clock gates late on their enables
+foreach gate $eco_delayed_gates {
+    set enable [get_pins $gate/GATE]
+    set slack [get_property [lindex [find_timing_paths -path_delay max -through $enable] 0] slack]
+    if {$slack >= $eco_setup_margin} {
+        puts "ECO gate $gate: enable slack [format %.3f $slack] ns, clock left as it is"
+        continue
+    }
+    lassign [[$block findInst $gate] getLocation] x y
+    set name [string map {. _} $gate]_delay
+    insert_buffer -buffer_cell $eco_gate_delay_buffer -load_pins [get_pins $gate/CLK] -buffer_name $name \
+        -net_name ${name}_net -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+        [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    set slack [get_property [lindex [find_timing_paths -path_delay max -through $enable] 0] slack]
+    puts "ECO gate $gate: enable slack [format %.3f $slack] ns behind $name"
+}
+
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 90
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 90
