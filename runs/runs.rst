@@ -45,6 +45,11 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 31  :doc:`30_release_1_4`            ECO sign-off -0.267     -2.74      +0.030     \-         0       703,403       +0.323 / +0.030
 32  :doc:`30_release_1_4`            sign-off     -0.319     -2.87      +0.031     0          0       703,403       +0.370 / +0.031
 33  :doc:`30_release_1_4`            release      -0.319     -2.87      +0.031     0          0       703,403       +0.370 / +0.031
+34  :doc:`34_trial_2_0`              global route -0.949     -40.83     +0.056     0          not run 730,900       \-
+35  :doc:`35_timing_2_0`             GDS          -0.196     -0.20      +0.031     0          0       748,558       \-
+36  :doc:`35_timing_2_0`             global route -0.349     -1.15      +0.052     0          not run 749,452       \-
+37  :doc:`35_timing_2_0`             sign-off     -0.461     -0.46      +0.030     0          0       750,501       -0.447 / +0.030
+38  :doc:`35_timing_2_0`             GDS          +0.103     0          +0.030     0          0       750,674       \-
 === ================================ ============ ========== ========== ========== ========== ======= ============= ==================
 
 The floorplan and grid decisions that runs 2 to 4 share are in
@@ -104,3 +109,11 @@ clock, which failed its goal of added cells. Runs 32 and 33 are clean
 saturation ECO byte for byte; their timing columns are the ECO's, and
 run 33 is the release.
 
+Runs 34 to 38 are release 2.0 at 6.25 ns. Run 34 is the trial of the 1.4
+RTL with its saturation flag folded in, to global route. Runs 35 to 38
+close it: the arithmetic mapped module by module, the tap clamp after its
+register, the resizer's buffer chains taken out, the capture enables
+placed at their gates, and a clock buffer in front of the fresh flags'
+gate in the ECO stage (run 38's figures are its routed database through
+that stage). Their routed figures are the functional mode on the flow's
+extraction.

@@ -163,16 +163,23 @@ proc remove_rebuffer_chains {} {
     return [llength $chained]
 }
 
+# Global routing again after cells moved
+# The incremental global route aborted with GRT-0183, a heap underflow in
+# its 3D maze routing, after run 39's repair at global route. A full route of
+# the block takes half a minute, so the stage routes everything again.
+proc route_again {report} {
+    detailed_placement
+    global_route -congestion_iterations 50 -congestion_report_file $report
+    estimate_parasitics -global_routing
+}
+
 # On global-route parasitics the second repair crashed on the nets that the
 # removal left without routes (run 35), so that stage routes them again first.
-proc repair_setup {margin utilization {reroute 0}} {
+proc repair_setup {margin utilization {report ""}} {
     repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization $utilization
     remove_rebuffer_chains
-    if {$reroute} {
-        global_route -start_incremental
-        detailed_placement
-        global_route -end_incremental
-        estimate_parasitics -global_routing
+    if {$report ne ""} {
+        route_again $report
     }
     repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization $utilization -skip_buffering
 }

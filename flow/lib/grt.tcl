@@ -61,20 +61,18 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/gr
 estimate_parasitics -global_routing
 report_stage grt_first
 
-# Repair on global-route parasitics
-# Each round moves cells, so the router reroutes what legalization touched.
+# Repair
+# Each round moves cells, so the block is routed again after it. Electrical
+# repair works on placement estimates here: on global-route parasitics it
+# routes each net it buffers at once, and that aborted with GRT-0183 on one
+# of its new nets in run 39. The ECO stage repairs again on extracted wires.
+estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin 25 -cap_margin 25
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_design.rpt
+route_again $build/reports/grt_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_setup $setup_margin 85 1
+repair_setup $setup_margin 85 $build/reports/grt_congestion_setup.rpt
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_timing.rpt
-estimate_parasitics -global_routing
+route_again $build/reports/grt_congestion_timing.rpt
 report_stage grt_repaired
 
 # Antennas
