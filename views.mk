@@ -251,3 +251,31 @@ eco-views:
 	grep -v '^#' build/views/$(DESIGN).pin_order.cfg > $(ECO_DIR)/views/work/pin_order.base
 	cmp $(ECO_DIR)/views/work/pin_order.eco $(ECO_DIR)/views/work/pin_order.base
 	@echo "views of $(ECO): LEF and pin order equal to the base's"
+
+# The block's LEF and pin order against those of an earlier release, kept
+# outside the repository by its own build (RELEASE_VIEWS names the folder
+# that holds that release's hatysa_eq.lef and hatysa_eq.pin_order.cfg). The
+# LEF must be equal byte for byte, and the pin order but for its header.
+.PHONY: views-compare views-compare-fails
+RELEASE_VIEWS ?= build/release_1_4
+
+views-compare: build/views/$(DESIGN).lef build/views/$(DESIGN).pin_order.cfg
+	test -s $(RELEASE_VIEWS)/$(DESIGN).lef
+	test -s $(RELEASE_VIEWS)/$(DESIGN).pin_order.cfg
+	cmp $(RELEASE_VIEWS)/$(DESIGN).lef build/views/$(DESIGN).lef
+	@mkdir -p build/views/work
+	grep -v '^#' $(RELEASE_VIEWS)/$(DESIGN).pin_order.cfg > build/views/work/pin_order.release
+	grep -v '^#' build/views/$(DESIGN).pin_order.cfg > build/views/work/pin_order.this
+	cmp build/views/work/pin_order.release build/views/work/pin_order.this
+	@echo "views-compare: LEF and pin order equal to those in $(RELEASE_VIEWS)"
+
+# A release LEF with one pin moved must be refused.
+views-compare-fails: build/views/$(DESIGN).lef
+	@mkdir -p build/views/work/release_moved
+	cp $(RELEASE_VIEWS)/$(DESIGN).pin_order.cfg build/views/work/release_moved/
+	awk '/^  PIN snap_valid/ { pin = 1 } pin && /RECT/ && !done { $$2 = $$2 + 1; done = 1 } { print }' \
+	    $(RELEASE_VIEWS)/$(DESIGN).lef > build/views/work/release_moved/$(DESIGN).lef
+	! cmp -s build/views/work/release_moved/$(DESIGN).lef $(RELEASE_VIEWS)/$(DESIGN).lef
+	if $(MAKE) --no-print-directory views-compare RELEASE_VIEWS=build/views/work/release_moved > build/views/work/release_moved.log 2>&1; then \
+	    echo "views-compare passed a LEF with snap_valid moved"; exit 1; fi
+	@echo "views-compare refused a LEF with snap_valid moved"

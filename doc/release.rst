@@ -6,7 +6,7 @@ Release 1.4
 
 Release 1.4 is release 1.3's layout with a sticky saturation flag in
 status bit 9, added by a change in metal alone (interface specification,
-section "Release 1.4 and later: saturation status"). Every cell keeps its
+section "Saturation status"). Every cell keeps its
 master, place and orientation, and only Metal1 to Metal5 and their vias
 differ from 1.3. The ECO is ``eco/saturation``: an RTL patch, a bench
 patch, and ``patch.tcl``, which takes 75 spare cells and reroutes 197 nets

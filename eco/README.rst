@@ -220,8 +220,11 @@ The drill and release 1.4
 beam-power gate from spares at a typical distance rather than the nearest,
 so that it sees the longer data, scan and clock wires of a real change.
 ``make signoff`` signs it off as ``hatysa_eq-drill`` beside the base. The
-patch names cells of the base netlist, so it is written again for each new
-base, and the present one is written for the 2.0 netlist.
+patch names cells of the base netlist, so it is written for each new base
+by ``scripts/drill_patch.tcl`` (``make drill-patch``), which picks a lane 0
+residual register and a beam-power gate with at least 1 ns of setup slack
+and a spare of their kind 50 to 80 um away, and writes ``patch.tcl``,
+``chains`` and ``leaf_registers``.
 
 Release 1.4's saturation flag was a change of function made this way on
 release 1.3's base, in ``eco/saturation``. Release 2.0 has the flag in its
@@ -256,7 +259,7 @@ drives_taken_name   ``eco_drive`` onto an existing net name     ``eco_drive``
 drives_input        ``eco_drive`` from an input                 ``eco_drive``
 sdc_held            A patch that reads the SDC itself and then  Held SDC
                     renames a spare flop to                     query
-                    ``status_hold[9]$_DFF_PN0_``
+                    ``status_hold[10]$_DFF_PN0_``
 sdc_query_empty     A patch that retires ``status_ack`` under   Empty SDC
                     a spare's name                              pattern
 route_one_pass      The drill with the detailed router cut to   Router

@@ -27,9 +27,13 @@ if {$signal_layers ne {Metal2 Metal5}} {
 set summary [open $build/reports/floorplan.summary]
 set recorded [dict create {*}[read $summary]]
 close $summary
+# The outline was sized for 53% with release 1.x's netlist and is frozen, so
+# release 2.0's larger arithmetic starts the same core at 54.5%. The check
+# holds the figure between the sizing value and the 2.0 netlist's, with the
+# same tolerance.
 set start_utilization [dict get $recorded start_utilization]
-if {![near $start_utilization 0.53 0.01]} {
-    fail "start utilization $start_utilization, not 0.53"
+if {$start_utilization < 0.52 || $start_utilization > 0.555} {
+    fail "start utilization $start_utilization, not 0.53 to 0.545"
 }
 
 read_lef $tech_lef

@@ -13,3 +13,21 @@ set eco_near_um 100
 # feed only the edge-0 settings and their own next value.
 set eco_delayed_gates {u_control.u_fresh_gate.u_cell}
 set eco_gate_delay_buffer sg13g2_buf_2
+
+# Buffers of the high-fanout trees (resets, test inputs) that repair left at
+# a small size. Run 39's reset tree had sg13g2_buf_1 stages of up to 1.5 ns
+# transition, within Liberty's 2.5 ns limit, and missed recovery at the
+# port's tap registers by 0.75 ns. A buffer slower than the first limit is
+# sized to the first master, one slower than the second to the second.
+set eco_slow_buffer_ns {0.4 1.0}
+set eco_slow_buffer_masters {sg13g2_buf_4 sg13g2_buf_8}
+
+# Clock buffers slower than this at the slow corner take the next size. It
+# stands for sign-off's 150 ps at the typical corner, where run 39's slews
+# were 0.63 of the slow corner's. Run 39 had two gated leaves at 184 ps,
+# loaded further by the antenna diodes of their routed wires.
+set eco_clock_slew_ns 0.22
+set eco_clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+
+# Buffers of the reset trees
+set eco_reset_buffer sg13g2_buf_4

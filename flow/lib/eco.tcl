@@ -93,7 +93,90 @@ foreach gate $eco_delayed_gates {
     puts "ECO gate $gate: enable slack [format %.3f $slack] ns behind $name"
 }
 
+# Bank inputs over their slew limit
+# A bank's data input allows 0.6 ns, and a gate that drives one across a
+# long wire (an o21ai_1 of the write select in run 39, at 0.73 ns) has no
+# larger size and its loads lie near it. A buffer at the bank's pin takes the
+# wire instead, and the legalizer sets it just outside the halo.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set bank_buffers 0
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    # A bank pin's brackets index its bus, an instance name's are escaped
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {![[[$db_pin getInst] getMaster] isBlock] || ![$db_pin isInputSignal]} continue
+    lassign [$db_pin getAvgXY] - x y
+    insert_buffer -buffer_cell $eco_buffer -load_pins $pin -buffer_name eco_bank_$bank_buffers \
+        -net_name eco_bank_net_$bank_buffers \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    puts "ECO buffer eco_bank_$bank_buffers at $name"
+    incr bank_buffers
+}
+
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# Slow clock buffers
+set resized_clock_buffers 0
+foreach inst [get_cells {branch_* clk_ungated* ring_clk_ungated* clkbuf_*}] {
+    set slew [get_property [get_pins [get_full_name $inst]/X] slew_max]
+    set master [get_property $inst ref_name]
+    if {$slew eq "" || $slew <= $eco_clock_slew_ns || ![dict exists $eco_clock_sizes $master]} continue
+    replace_cell $inst [dict get $eco_clock_sizes $master]
+    incr resized_clock_buffers
+}
+puts "ECO sized up $resized_clock_buffers slow clock buffers"
+
+# Slow buffers
+lassign $eco_slow_buffer_ns slow_limit very_slow_limit
+lassign $eco_slow_buffer_masters slow_master very_slow_master
+set resized_buffers 0
+foreach inst [get_cells -filter "ref_name == sg13g2_buf_1 || ref_name == sg13g2_buf_2"] {
+    set slew [get_property [get_pins [get_full_name $inst]/X] slew_max]
+    if {$slew eq "" || $slew <= $slow_limit} continue
+    set master [expr {$slew > $very_slow_limit ? $very_slow_master : $slow_master}]
+    replace_cell $inst $master
+    incr resized_buffers
+}
+puts "ECO sized up $resized_buffers slow buffers"
+
+# Reset trees
+# The resizer repairs setup and hold but not recovery, and repair builds the
+# reset trees from small buffers. Their nets are new in this stage, so their
+# delay is an estimate until they are routed, and run 39 missed recovery by
+# 0.65 ns behind eleven such stages. Every buffer that a reset synchronizer
+# drives, through buffers and the test bypass, takes the reset size.
+set reset_nets {}
+foreach inst [$block getInsts] {
+    if {[string match *reset_sync*stage2* [$inst getName]]} {
+        lappend reset_nets [[$inst findITerm Q] getNet]
+    }
+}
+if {[llength $reset_nets] == 0} {
+    error "no reset synchronizer found"
+}
+set reset_buffers 0
+set seen [dict create]
+while {[llength $reset_nets] > 0} {
+    set reset_nets [lassign $reset_nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf_[0-9]+|mux2_[0-9]+)$} $master] || [dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+            replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $eco_reset_buffer
+            incr reset_buffers
+        }
+        lappend reset_nets [[$inst findITerm X] getNet]
+    }
+}
+puts "ECO sized $reset_buffers reset tree buffers to $eco_reset_buffer"
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization 90
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 90
 
