@@ -86,6 +86,13 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.digest | sram-libs
 	    RTL_INCLUDES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(@D)/design.json"))["inc"] or []))')" \
 	    yosys -q -l $(@D)/logs/synth.log -c $(FLOW_LIB)/synth.tcl
 
+# The drill's patch, chain lengths and leaf register, picked again on BASE
+# whenever its gate names or placement change
+.PHONY: drill-patch
+drill-patch: $(BASE)/fill.odb | sram-libs
+	@mkdir -p build/eco/drill_patch
+	OUT=build/eco/drill_patch DRILL_BASE=$(BASE) $(OPENROAD) -log build/eco/drill_patch/drill_patch.log scripts/drill_patch.tcl
+
 # Sign-off of one ECO, with the base's folder as its start
 eco-signoff: $(ECO_DIR)/final.gds
 	@test -n "$$HOME" || { echo "eco-signoff: HOME is unset, and Magic crashes without it (an empty folder serves)"; exit 1; }
@@ -134,14 +141,14 @@ $(ECO_FAIL_TARGETS) eco-fail-blocks_pin: eco-fail-%: $(BASE)/fill.odb $(BASE)/fi
 # Misuse of each command
 eco-fail-adds_cell: ECO_CASE_STOP = masters and places differ from the base after patch: .* sg13g2_buf_1 at .* added
 eco-fail-cuts_signal: ECO_CASE_STOP = eco_cut: .* is not on a spare tie net
-eco-fail-uses_logic: ECO_CASE_STOP = eco_use: _21930_ is not a spare cell
-eco-fail-moves_onto_tie: ECO_CASE_STOP = eco_move: spare_c23_xnor2_0/A is on spare_c23_tielo_4_net, not open
-eco-fail-ties_ninth_load: ECO_CASE_STOP = eco_tie: spare_c00_tielo_6_net already has 8 loads
+eco-fail-uses_logic: ECO_CASE_STOP = eco_use: _[0-9]*_ is not a spare cell
+eco-fail-moves_onto_tie: ECO_CASE_STOP = eco_move: spare_c23_xnor2_0/A is on spare_c23_tielo_[0-9]*_net, not open
+eco-fail-ties_ninth_load: ECO_CASE_STOP = eco_tie: spare_c00_tielo_[0-9]*_net already has 8 loads
 eco-fail-diode_twice: ECO_CASE_STOP = eco_diode: spare_c00_diode_0/A is on .*, not open
 eco-fail-rename_taken: ECO_CASE_STOP = eco_rename: u_lane_0.residual_q_4.*_DFF_P_ is taken
 eco-fail-net_open: ECO_CASE_STOP = eco_net: spare_c00_inv_1/Y is open
-eco-fail-connects_tied_pin: ECO_CASE_STOP = eco_connect: spare_c00_inv_0/A is on spare_c00_tielo_6_net, not open
-eco-fail-connects_tie_net: ECO_CASE_STOP = eco_connect: spare_c00_tielo_5_net is a spare tie net
+eco-fail-connects_tied_pin: ECO_CASE_STOP = eco_connect: spare_c00_inv_0/A is on spare_c00_tielo_[0-9]*_net, not open
+eco-fail-connects_tie_net: ECO_CASE_STOP = eco_connect: spare_c00_tielo_[0-9]*_net is a spare tie net
 eco-fail-drives_taken_name: ECO_CASE_STOP = eco_drive: u_lane_0.residual_q_4.* is taken
 eco-fail-drives_input: ECO_CASE_STOP = eco_drive: spare_c00_inv_0/A is not an output
 
@@ -149,7 +156,7 @@ eco-fail-drives_input: ECO_CASE_STOP = eco_drive: spare_c00_inv_0/A is not an ou
 # A patch that reads the SDC before a rename holds the status crossing's
 # cells without the new register. A register retired under a spare's name
 # leaves its pattern of the base with no match.
-eco-fail-sdc_held: ECO_CASE_STOP = SDC query get_cells {request\* status_hold\* status_toggle\*}: pattern status_hold\* matches status_hold\[9\]$$_DFF_PN0_, a cell renamed in the patch
+eco-fail-sdc_held: ECO_CASE_STOP = SDC query get_cells {request\* status_hold\* status_toggle\*}: pattern status_hold\* matches status_hold\[10\]$$_DFF_PN0_, a cell renamed in the patch
 eco-fail-sdc_query_empty: ECO_CASE_STOP = SDC query get_cells {config_image\* image_toggle\* status_ack\*}: pattern status_ack\* matched 1 on the base
 
 # Stops after routing and fill

@@ -1,2 +1,7 @@
 # ECO patch that takes a logic gate of the block for a spare
-eco_use _21930_
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_xnor2_1" && ![string match spare_* [$inst getName]]} {
+        eco_use [$inst getName]
+        break
+    }
+}

@@ -10,10 +10,14 @@ foreach lef $macro_lefs {
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 
-# Nets on the pins of the register that the drill moved
-set register [$block findInst {u_lane_0.residual_q_4\[10\]$_DFF_P_}]
+# Nets on the pins of the register that the drill moved, which its patch
+# generator names in leaf_registers
+set file [open eco/drill/leaf_registers]
+set name [lindex [split [string trim [read $file]] \n] 0]
+close $file
+set register [$block findInst [string map {[ \\[ ] \\]} $name]]
 if {$register eq "NULL"} {
-    error "no moved register in $::env(ECO_DB)"
+    error "no moved register $name in $::env(ECO_DB)"
 }
 set nets {}
 foreach iterm [$register getITerms] {
