@@ -1,11 +1,11 @@
 # Drill: a lane register and a beam power gate rebuilt from spares
 # Written by scripts/drill_patch.tcl (make drill-patch
 # BASE=build/flow/hatysa_eq) from build/flow/hatysa_eq/fill.odb (sha256
-# d66597631c6371a25a9fc093da03a6b026c36ab3eb1e3b9d8e7537c461de5a95), with
+# 163c0894b538798c61194251b588df7ebf7b8f4bdc8dd861b5d19472e410117d), with
 # slacks at the slow corner on that base's extraction. Both cells were picked
 # at a typical distance from their spare, not the nearest one, so that the
 # drill sees the longer data, scan and clock wires of a real change. The
-# register residual_i_4[15] of lane 0's residual stage had 2.01 ns of setup
+# register residual_i_4[15] of lane 0's residual stage had 2.02 ns of setup
 # slack on its D path and 1.33 ns on its Q paths, and 0.26 ns of hold slack on
 # D at the fast corner. spare_c01_flop_0, a flop of its nearest cluster
 # without a clock slot, stands 65 um from it (90 um Manhattan) and 44 um from

@@ -22,11 +22,12 @@ set eco_gate_delay_buffer sg13g2_buf_2
 set eco_slow_buffer_ns {0.4 1.0}
 set eco_slow_buffer_masters {sg13g2_buf_4 sg13g2_buf_8}
 
-# Clock buffers slower than this at the slow corner take the next size. It
-# stands for sign-off's 150 ps at the typical corner, where run 39's slews
-# were 0.63 of the slow corner's. Run 39 had two gated leaves at 184 ps,
-# loaded further by the antenna diodes of their routed wires.
-set eco_clock_slew_ns 0.22
+# Clock buffers with a load pin slower than this at the slow corner take the
+# next size. It stands for sign-off's 150 ps at the typical corner, where
+# run 39's slews at the far pins of a leaf were 0.75 of the slow corner's.
+# Run 39 had two gated leaves at 184 ps, loaded further by the antenna
+# diodes of their routed wires.
+set eco_clock_slew_ns 0.19
 set eco_clock_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 
 # Buffers of the reset trees

@@ -123,7 +123,10 @@ repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -c
 # Slow clock buffers
 set resized_clock_buffers 0
 foreach inst [get_cells {branch_* clk_ungated* ring_clk_ungated* clkbuf_*}] {
-    set slew [get_property [get_pins [get_full_name $inst]/X] slew_max]
+    set slew 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/X]] -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
     set master [get_property $inst ref_name]
     if {$slew eq "" || $slew <= $eco_clock_slew_ns || ![dict exists $eco_clock_sizes $master]} continue
     replace_cell $inst [dict get $eco_clock_sizes $master]
@@ -143,6 +146,36 @@ foreach inst [get_cells -filter "ref_name == sg13g2_buf_1 || ref_name == sg13g2_
     incr resized_buffers
 }
 puts "ECO sized up $resized_buffers slow buffers"
+
+# Drivers still over their slew limit
+# A driver with no larger size (an xor2_1 of lane 0's digits in run 39, at
+# 2.56 ns) gets a strong buffer beside it for all of its loads.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slow_drivers [dict create]
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set slow_drivers [get_full_name $driver] 1
+    }
+}
+set driver_buffers 0
+foreach name [dict keys $slow_drivers] {
+    set driver [get_pins [string map {[ \\[ ] \\]} $name]]
+    set db_driver [sta::sta_to_db_pin $driver]
+    if {[[[$db_driver getInst] getMaster] isBlock]} continue
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    lassign [$db_driver getAvgXY] - x y
+    insert_buffer -buffer_cell $eco_buffer -load_pins $loads -buffer_name eco_drive_$driver_buffers \
+        -net_name eco_drive_net_$driver_buffers \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+    puts "ECO buffer eco_drive_$driver_buffers for the [llength $loads] loads of $name"
+    incr driver_buffers
+}
 
 # Reset trees
 # The resizer repairs setup and hold but not recovery, and repair builds the
