@@ -274,5 +274,5 @@ before its first landing. Three faults were found (H1 to H3).
    * - H3
      - Inside the channelizer ports, 3.13 ns is too kind for snap_valid and snap_first into the clock-gate enables of the edge-0 capture and of control. Those gates are clocked about 0.54 ns ahead of their registers, which leaves about 2.5 ns. Registering the inputs would move the decision one edge late, and the testbench checks the ports cycle for cycle as in release 1.4.
      - medium
-     - That class is budgeted at 2.5 ns, and the remedy is chosen from the trial's paths. The trial met it with +0.155 ns at global route, so the 1.x gates stay.
-     - the trial's port-class paths, sign-off's port paths and the eight-masked power ratio on the final database
+     - That class is budgeted at 2.5 ns, and the remedy is chosen from the paths. The trial met it at global route (+0.155 ns), but routed it missed by up to 0.46 ns (runs 35 and 37), with the enable logic 850 um from the pins. The gates stay, their enable cells are placed at their registers, and the fresh flags' gate gets a clock buffer in the ECO stage, so the masked elements' registers still do not load.
+     - runs/34_trial_2_0.rst and runs/35_timing_2_0.rst; run 40's sign-off (setup +0.033 ns, port-register skew 0.437 ns) and eight-masked ratio (59.7%); the fill bound at the fresh flags' gate stays open at -0.022 ns

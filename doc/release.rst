@@ -1,6 +1,128 @@
 Hatysa-EQ releases
 ==================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 160 MHz grade of release 1.4: ``clk`` runs at 6.25 ns
+in the functional mode, and every other target of the specification stays.
+It replaces 1.4 at the chip without change. The outline, pins, pin order,
+routing layers and TopMetal1 grid are 1.4's, and the LEF and pin order
+compare equal with 1.4's (``make views-compare``). Every port behaves
+cycle for cycle as in 1.4, which the locked bench checks at 6.25 ns with a
+tap latency of exactly 10. The channelizer ports keep 2.9 ns outside,
+which leaves 3.13 ns inside after the uncertainty, against 4.15 ns in 1.x.
+
+1.4's saturation flag is now in the RTL instead of in metal, as 1.4's patch
+defined it, and its 28 hand mutants run against the RTL.
+
+What changed
+~~~~~~~~~~~~
+
+- The clock, every one-period bound (resets and both crossing directions
+  in both modes, the flow's test-input bound) and the synthesis period are
+  6.25 ns, and the benches read the period from design.json.
+- ``scan_en`` is timed in the shift mode as a tester input, 20 ns outside,
+  and the flow repairs it against that budget. The functional mode holds it
+  at 0.
+- RTL, each change from a path of the trial at 6.25 ns (run 34): the clamp
+  of the tap update moved after the write-word register, the complex
+  multiplies' carry-propagate adds are their own module, and the beam
+  power's partial squares and its average are written at their true widths
+  and as one three-input sum.
+- Synthesis maps the arithmetic modules one at a time before it flattens,
+  so that ABC no longer leaves the adders as ripple chains.
+- Placement puts the snapshot port's capture enables at their gates'
+  registers, and setup repair takes out the resizer's buffer chains.
+- The clock tree holds gated leaves to 200 um, like ungated ones.
+- The global-route stage repairs on placement estimates and routes the
+  whole block again after each repair, which avoids an abort of the
+  router.
+- The ECO stage on the routed database delays the clock of the fresh
+  flags' gate by one buffer, sizes the reset trees, slow buffers and slow
+  clock buffers up, and buffers the bank inputs and drivers still over
+  their slew limits.
+- The drill is picked again for the 2.0 netlist by a generator, and the ECO
+  engine's failing cases find their cells by query.
+
+Figures
+~~~~~~~
+
+All figures are run 40's, a clean ``make signoff`` of commit ca24063, on
+its routed and filled database, from sign-off unless the table names a
+project target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.4 (run 33)
+     - 2.0 target
+     - 2.0 (run 40)
+   * - Sign-off of ``hatysa_eq`` at the locked limits
+     - PASS at 7.27 ns
+     - SIGNOFF PASS at 6.25 ns
+     - SIGNOFF PASS, 29 checks
+   * - Worst setup ``func`` and ``shift``, hold
+     - +0.370, +1.709, +0.031 ns
+     - at least 0 each
+     - +0.033, +1.800, +0.017 ns
+   * - Fill bound (setup with the fill as ground)
+     - +0.326 ns
+     - at least 0
+     - -0.022 ns, missed
+   * - Tap latency, block cycles
+     - 10, 512
+     - 10, 512
+     - 10, 512
+   * - Outline, pins and pin order against 1.4's
+     - \-
+     - equal
+     - equal (``make views-compare``)
+   * - Port-register skew
+     - 0.29 ns
+     - within 500 ps
+     - 0.437 ns
+   * - Standard cells at full load, clock network, typical
+     - 45.1, 9.9 mW
+     - at most 60, 17.5 mW
+     - 56.5, 13.1 mW
+   * - Idle and eight masked against full load, typical
+     - 6.8%, 59.7%
+     - at most 12%, 60%
+     - 6.8%, 59.7%
+   * - Block's IR at the chip's feeds, VDD and VSS
+     - 0.15%, 0.14%
+     - at most 1.5%
+     - 0.16%, 0.20%
+   * - Spares, share of area and register to a whole cluster
+     - 3.43%, 126.4 um
+     - at least 2%, at most 150 um
+     - 3.29%, 126.9 um
+   * - Drill with ``[frozen]``
+     - PASS
+     - PASS
+     - SIGNOFF PASS, 30 checks
+   * - Density windows, DRC, LVS, antennas
+     - pass
+     - pass
+     - pass, thinnest window by 0.51 point
+   * - Coverage and mutants, saturation hand mutants
+     - 100% / 99.4%, 30 of 30, 28 of 28
+     - 90%, all caught
+     - pass, 100% and 95% (control) of the draw, 28 of 28
+   * - ``clk`` mean arrival and skew between register leaves
+     - 1.597, 0.520 ns
+     - reported
+     - 1.600, 0.730 ns
+
+The fill bound, the ECO engine's long_net case and the drill's record
+missed (``signoff/pending``), so release 2.0 is delivered from run 40's
+database with those three open and is not signed off by the project's
+rule, although sign-off and the release run passed. runs/34_trial_2_0.rst, runs/35_timing_2_0.rst
+and runs/39_closure_2_0.rst give the path of each change.
+
 Release 1.4
 -----------
 

@@ -50,6 +50,8 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 36  :doc:`35_timing_2_0`             global route -0.349     -1.15      +0.052     0          not run 749,452       \-
 37  :doc:`35_timing_2_0`             sign-off     -0.461     -0.46      +0.030     0          0       750,501       -0.447 / +0.030
 38  :doc:`35_timing_2_0`             GDS          +0.103     0          +0.030     0          0       750,674       \-
+39  :doc:`39_closure_2_0`            sign-off     +0.033     0          +0.017     0          0       761,426       +0.033 / +0.017
+40  :doc:`39_closure_2_0`            sign-off     +0.033     0          +0.017     0          0       761,426       +0.033 / +0.017
 === ================================ ============ ========== ========== ========== ========== ======= ============= ==================
 
 The floorplan and grid decisions that runs 2 to 4 share are in
@@ -117,3 +119,9 @@ placed at their gates, and a clock buffer in front of the fresh flags'
 gate in the ECO stage (run 38's figures are its routed database through
 that stage). Their routed figures are the functional mode on the flow's
 extraction.
+
+Run 39 is the closure of release 2.0. Its figures are the last ECO build,
+judged by sign-off's slack, clock and electrical checks. Run 40 is a clean
+``make signoff`` of ``ca24063``, which rebuilt the same final and filled
+databases byte for byte and ended in SIGNOFF PASS at ``hatysa_eq`` and the
+drill.
