@@ -235,12 +235,12 @@ most of the 0.52 ns, and with about 4.5 ns of lane logic there is no room
 for more. We keep the tree's structure (two buffer levels under every gate) and
 hold the skew between register leaves to the 1.x figure.
 
-The SRAM clock lead is chosen from both sides. Whatever the lead gives the
-read path, the bank's address, data and enable inputs lose from their
+How far the SRAM clock runs ahead of the registers is chosen from both
+sides. Whatever that advance gives the read path, the bank's address, data and enable inputs lose from their
 setup, and they gain it on their hold. At 6.25 ns the read path has the
 smaller setup margin of the two (+0.654 ns against +1.403 ns in the trial),
 but the binding side is the inputs' hold at the fast corner, which read
-+0.04 ns in run 6. The lead must therefore not shrink. It stays at about
++0.04 ns in run 6. The advance must therefore not shrink. It stays at about
 0.4 to 0.55 ns ahead of the registers in the 2.0 runs, close to 1.x's 0.44
 to 0.60 ns.
 
@@ -513,7 +513,7 @@ Lane stages                      about 4.5 ns of logic after clock to
                                  (about 5.5 ns in 1.x)
 Skew between ``clk`` register    at most 1.x's 0.52 ns, 8% of the period
 leaves
-SRAM clock lead                  about 0.4 to 0.55 ns ahead of the
+SRAM clock advance               about 0.4 to 0.55 ns ahead of the
                                  registers, kept from shrinking by the
                                  banks' input hold at the fast corner
 Resets and crossings             one core period, 6.25 ns

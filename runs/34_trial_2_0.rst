@@ -15,7 +15,7 @@ write word (``bank_write_data``)     -0.949      57         +0.37       ``u_lane
 beam power                           -0.814      18                     ``u_beam_power.low_i[2]`` to ``u_beam_power.cross_i_2[14]``
 SRAM read                            +0.654      0          +1.4        ``u_bank_1`` ``A_DOUT[41]`` to ``bank_read_data[105]``
 SRAM address, data and enable        +1.403      0                      ``gen_lane_1.u_lane_1.beat_element[1]`` to ``u_bank_3`` ``A_WEN``
-snapshot port into clock-gate enable +0.155      0                      ``snap_first`` to ``u_snapshot_port.u_settings_gate``
+snapshot port into gate enables      +0.155      0                      ``snap_first`` to ``u_snapshot_port.u_settings_gate``
 snapshot port into registers         +0.123      0                      ``snap_first`` to ``status[6]``
 tap port and ``snap_ready``          +1.615      0                      ``u_reset_sync.stage2`` to ``snap_ready``
 control fan-out                      +1.069      0                      ``u_control.restart`` to ``u_snapshot_port.u_elem1_gate``
