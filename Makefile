@@ -286,8 +286,9 @@ include eco.mk
 include mutants.mk
 include wires.mk
 include signoff.mk
+include order_bench.mk
 
-ci: model-test lane-unit four-state four-state-fails bench-random bench-random-fails signoff-function eco-ci ci-flow
+ci: model-test lane-unit four-state four-state-fails bench-random bench-random-fails order-bench order-bench-fails signoff-function eco-ci ci-flow
 
 clean-flow:
 	rm -rf build/flow

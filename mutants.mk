@@ -2,27 +2,43 @@
 
 # Each patch in tests/cases/saturation_mutants goes on its own copy of rtl/,
 # is built with the bench and runs every run of the design file. A mutant is
-# caught when at least one run fails. A patch that does not apply or build
-# stops the target, since it caught nothing.
+# caught when at least one run fails that passes on the unchanged RTL, which
+# is built and run first. A run that already fails there can catch nothing,
+# and is named. A patch that does not apply or build stops the target, since
+# it caught nothing.
 SATURATION_MUTANT_CASES = tests/cases/saturation_mutants
 SATURATION_MUTANT_DIR = build/saturation_mutants
 SATURATION_MUTANT_NAMES = $(patsubst $(SATURATION_MUTANT_CASES)/%.patch,%,$(wildcard $(SATURATION_MUTANT_CASES)/*.patch))
+SATURATION_BASELINE = $(SATURATION_MUTANT_DIR)/unchanged_rtl
 
 .PHONY: saturation-mutants saturation-mutants-fails
 .PRECIOUS: $(SATURATION_MUTANT_DIR)/%/sim/Vhatysa_eq_tb
 
-saturation-mutants: $(patsubst %,$(SATURATION_MUTANT_DIR)/%/logs/summary,$(SATURATION_MUTANT_NAMES))
+saturation-mutants: $(SATURATION_BASELINE)/logs/summary \
+    $(patsubst %,$(SATURATION_MUTANT_DIR)/%/logs/summary,$(SATURATION_MUTANT_NAMES))
 	@test -n "$(SATURATION_MUTANT_NAMES)" || { echo "make saturation-mutants: no patches in $(SATURATION_MUTANT_CASES)"; exit 1; }
 	@runs=$(words $(BENCH_RUNS)); caught=0; \
+	test $$(wc -l < $(SATURATION_BASELINE)/logs/summary) -eq $$runs \
+	    || { echo "unchanged RTL: only $$(wc -l < $(SATURATION_BASELINE)/logs/summary) of $$runs runs finished"; exit 1; }; \
+	sed -n 's/^\(.*\): BENCH FAIL.*/\1/p' $(SATURATION_BASELINE)/logs/summary > $(SATURATION_MUTANT_DIR)/baseline_failures; \
+	if [ -s $(SATURATION_MUTANT_DIR)/baseline_failures ]; then \
+	    echo "unchanged RTL: fails $$(paste -sd ' ' $(SATURATION_MUTANT_DIR)/baseline_failures), which catch nothing"; fi; \
 	for name in $(SATURATION_MUTANT_NAMES); do \
 	    summary=$(SATURATION_MUTANT_DIR)/$$name/logs/summary; \
-	    failed=$$(sed -n 's/^\(.*\): BENCH FAIL.*/\1/p' $$summary | paste -sd ' '); \
+	    failed=$$(sed -n 's/^\(.*\): BENCH FAIL.*/\1/p' $$summary | grep -v -x -F -f $(SATURATION_MUTANT_DIR)/baseline_failures | paste -sd ' '); \
 	    if [ $$(wc -l < $$summary) -ne $$runs ]; then echo "$$name: only $$(wc -l < $$summary) of $$runs runs finished"; \
 	    elif [ -n "$$failed" ]; then echo "$$name: caught by $$failed"; caught=$$((caught + 1)); \
-	    else echo "$$name: SURVIVED, passed all $$runs runs"; fi; \
+	    else echo "$$name: SURVIVED, passed every run that passes on the unchanged RTL"; fi; \
 	done; \
 	echo "make saturation-mutants: $$caught of $(words $(SATURATION_MUTANT_NAMES)) mutants caught"; \
 	[ $$caught -eq $(words $(SATURATION_MUTANT_NAMES)) ]
+
+$(SATURATION_BASELINE)/sim/Vhatysa_eq_tb: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v
+	rm -rf $(SATURATION_BASELINE)
+	mkdir -p $(SATURATION_BASELINE)
+	$(VERILATOR_SIM) --top-module hatysa_eq_tb -Mdir $(@D) -Itb -Irtl $(RTL_FILES) $(BENCH_FILES) \
+	    tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) > $(SATURATION_BASELINE)/build.log 2>&1 \
+	    || { tail -n 20 $(SATURATION_BASELINE)/build.log; exit 1; }
 
 # -N and --fuzz=0 refuse a patch that is already applied or whose context has changed.
 $(SATURATION_MUTANT_DIR)/%/sim/Vhatysa_eq_tb: $(SATURATION_MUTANT_CASES)/%.patch $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) \
@@ -62,6 +78,6 @@ saturation-mutants-fails:
 	if $(MAKE) --no-print-directory saturation-mutants SATURATION_MUTANT_CASES=$(SATURATION_MUTANT_FAILS_DIR)/cases \
 	    SATURATION_MUTANT_DIR=$(SATURATION_MUTANT_FAILS_DIR)/mutants > $(SATURATION_MUTANT_FAILS_DIR)/mutants.log 2>&1; then \
 	    echo "saturation-mutants passed the unchanged RTL"; exit 1; fi
-	grep '^unchanged: SURVIVED, passed all $(words $(BENCH_RUNS)) runs' $(SATURATION_MUTANT_FAILS_DIR)/mutants.log
+	grep '^unchanged: SURVIVED, passed every run that passes on the unchanged RTL' $(SATURATION_MUTANT_FAILS_DIR)/mutants.log
 	grep '^make saturation-mutants: 0 of 1 mutants caught' $(SATURATION_MUTANT_FAILS_DIR)/mutants.log
 	@echo "saturation-mutants refused the unchanged RTL"

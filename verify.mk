@@ -60,8 +60,8 @@ LANE_UNIT_RTL = rtl/hatysa_carry_add.sv rtl/hatysa_accumulate.sv rtl/hatysa_prod
 
 lane-unit:
 	@mkdir -p build/lane
-	sed 's/^module hatysa_lane #/module hatysa_lane_flagged #/' rtl/hatysa_lane.sv > build/lane/hatysa_lane_flagged.sv
-	grep -q '^module hatysa_lane_flagged #' build/lane/hatysa_lane_flagged.sv
+	sed 's/^module hatysa_lane (/module hatysa_lane_flagged (/' rtl/hatysa_lane.sv > build/lane/hatysa_lane_flagged.sv
+	grep -q '^module hatysa_lane_flagged (' build/lane/hatysa_lane_flagged.sv
 	$(VERILATOR_SIM) --top-module hatysa_lane_unit_tb -Mdir build/lane/unit -Irtl \
 	    tb/unit/hatysa_lane_unit.vlt tb/unit/hatysa_lane_unit_tb.sv tests/cases/hatysa_lane_unit_wrapper.sv \
 	    build/lane/hatysa_lane_flagged.sv $(LANE_UNIT_RTL) tb/models/sg13g2_slgcp_1.v > build/lane/unit.log 2>&1

@@ -270,11 +270,6 @@ def place(rows, bin_index, s, elements):
 
 def next_tap(model, element, bin_index):
     """The tap that the next integration block reads for an element."""
-    fresh = model.fresh
-    if model.block_index == 0:
-        fresh |= model.active.mask & ~model.pending.mask
-        if (fresh >> element) & 1:
-            return hm.ZERO
     return tuple(model.memory[element][bin_index][0:2])
 
 

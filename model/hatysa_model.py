@@ -222,7 +222,6 @@ class HatysaModel:
         self.block_index = 0
         self.restart = False
         self.seed = False
-        self.fresh = 0
         self.framing_error = False
         self.updates = 0
         self.sum = ZERO
@@ -233,6 +232,9 @@ class HatysaModel:
 
     def _advance(self, cycle):
         assert self.cycle is None or cycle >= self.cycle, "events out of order"
+        if cycle != self.cycle:
+            self.running_before_edge = self.state == RUNNING
+            self.withdrawn_on_edge = False
         self.cycle = cycle
 
     # Inputs
@@ -250,10 +252,29 @@ class HatysaModel:
         self.last_beat_cycle = None
         self._clear_core()
 
+    def ring_reset(self, cycle):
+        """The core sees the ring node in reset at rising edge `cycle`.
+
+        An engine that was not running before the edge drops its pending image,
+        since the image may come from the node's state before its first reset.
+        A running engine keeps it. Like an image, this acts after the beats of
+        the same edge.
+        """
+        self._advance(cycle)
+        if self.running_before_edge:
+            return
+        self.pending = Config()
+        self.withdrawn_on_edge = True
+
+        # The clear counts as a copy of an all-zero image, which sets the
+        # restart flag. An image copied on the same edge is lost.
+        self.restart = True
+
     def copy_image(self, cycle, value):
         """Configuration image copied into the pending register at edge `cycle`."""
         self._advance(cycle)
-        self.pending = Config.from_image(value)
+        if not self.withdrawn_on_edge:
+            self.pending = Config.from_image(value)
         if not self.pending.start:
             self.restart = True
 
@@ -307,7 +328,6 @@ class HatysaModel:
             self.state = STARTING
             self.restart = False
             self.active = pending
-            self.fresh = pending.mask
             self.framing_error = False
             self.updates = 0
             self.saturation_clears.append(cycle + 1)
@@ -317,7 +337,6 @@ class HatysaModel:
             return
 
         if self.block_index == 0:
-            self.fresh |= self.active.mask & ~pending.mask
             self.active = pending
         length = self.active.integration + 1
         self.block = Block(INTEGRATION_BLOCK, self.active,
@@ -331,8 +350,6 @@ class HatysaModel:
             self.block_index = 0
         elif block.kind == INTEGRATION_BLOCK:
             self.seed = False
-            if block.first:
-                self.fresh = 0
             if block.update:
                 self.updates = (self.updates + 1) & 0xFFFF
                 self.block_index = 0
@@ -358,14 +375,13 @@ class HatysaModel:
         elements = (2 * pair, 2 * pair + 1)
         config = block.config
 
+        # Start block, masked elements written as zero
         if block.kind == START_BLOCK:
             taps = []
             for element in elements:
-                if config.masked(element):
-                    taps.append(ZERO)
-                else:
-                    self._write(cycle, element, bin_index, (UNITY, 0), ZERO)
-                    taps.append((UNITY, 0))
+                w = ZERO if config.masked(element) else (UNITY, 0)
+                self._write(cycle, element, bin_index, w, ZERO)
+                taps.append(w)
             return self._emit(cycle, position == 0, taps)
 
         # Beam power on the first beat of the bin
@@ -380,16 +396,16 @@ class HatysaModel:
 
         taps = []
         for element, x in zip(elements, (x0, x1)):
+            # A masked word takes the zero tap sent, so that the memory always
+            # holds what the filter bank holds, also after a block cut short.
             if config.masked(element):
+                if block.update:
+                    self._write(cycle, element, bin_index, ZERO, ZERO)
                 taps.append(ZERO)
                 continue
             word = self.memory[element][bin_index]
             w = word[0:2]
-            c = word[2:4]
-            if block.first:
-                c = ZERO
-                if (self.fresh >> element) & 1:
-                    w = ZERO
+            c = ZERO if block.first else word[2:4]
             if product_saturates(tuple(x), self.sum, w, config.shift):
                 self.product_saturations += 1
                 self._saturation(cycle + PRODUCT_FLAG_EDGE)

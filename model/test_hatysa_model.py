@@ -105,10 +105,38 @@ class Bench:
                 self.model.copy_image(self.cycle, hm.config_image(**image_after[1]))
         return taps
 
+    def cut(self, data, position):
+        """A snap_first at `position`, then the rest of the block that it begins."""
+        taps = [self.beat(data, position, first=True)]
+        taps += [self.beat(data, other) for other in range(1, hm.BLOCK_BEATS)]
+        return [tap for tap in taps if tap is not None]
+
+    def ring_reset(self, edges):
+        for _ in range(edges):
+            self.cycle += 1
+            self.model.ring_reset(self.cycle)
+
 
 def memory_taps(model):
     return [[model.memory[element][bin_index][0:2] for bin_index in range(hm.BINS)]
             for element in range(hm.ELEMENTS)]
+
+
+def bank_copy(bench):
+    return [row[:] for row in bench.bank.taps]
+
+
+def expected_update(taps, blocks, shift, step, exponent):
+    """New taps of an integration over `blocks` that reads `taps` by element and bin."""
+    table = {}
+    for element in range(hm.ELEMENTS):
+        for bin_index in range(hm.BINS):
+            w = taps[element][bin_index]
+            c = hm.ZERO
+            for data in blocks:
+                c = hm.accumulate(data.x[element][bin_index], data.s[bin_index], w, c, shift)
+            table[element, bin_index] = hm.tap_update(w, c, hm.total_shift(step, exponent[bin_index]))
+    return table
 
 
 # Arithmetic
@@ -196,11 +224,14 @@ def first_difference(first, second):
     return f"at {index}: {first[index]} != {second[index]}"
 
 
-class EngineTest(unittest.TestCase):
+class ModelTest(unittest.TestCase):
 
     def assertSame(self, first, second):
         if first != second:
             self.fail(first_difference(first, second))
+
+
+class EngineTest(ModelTest):
 
     def test_r1_beam_at_minus_12_dbfs_adapts(self):
         rng = random.Random(1)
@@ -632,16 +663,133 @@ class EngineTest(unittest.TestCase):
         data = random_block(rng, 4096)
         self.assertEqual(len(bench.block(data, count=50)), 50)
         bench.beat(data, 50, first=True)
+        bank = bank_copy(bench)
 
         data = random_block(rng, [64 * (b + 1) for b in range(hm.BINS)])
         taps = tap_table(bench.block(data, gap=lambda position: 20 if position == 0 else 0))
         self.assertSame(bench.model.power, [hm.beam_power(s) for s in data.s])
-        for bin_index in range(hm.BINS):
-            c = hm.accumulate(data.x[1][bin_index], data.s[bin_index], hm.ZERO, hm.ZERO, 9)
-            n = hm.total_shift(1, bench.model.exponent[bin_index])
-            self.assertEqual(taps[1, bin_index], hm.tap_update(hm.ZERO, c, n))
+        self.assertSame(taps, expected_update(bank, [data], 9, 1, bench.model.exponent))
 
-    def test_start_block_clears_fresh_of_unmasked_elements(self):
+    def test_cut_masked_update_then_unmasked_reads_filter_bank(self):
+        rng = random.Random(22)
+        settings = dict(start=1, shift=9, step=1, integration=0)
+        bench = Bench()
+        bench.image(mask=0, **settings)
+        for _ in range(3):
+            bench.block(random_block(rng, 4096))
+
+        # Element 3's zero tap reaches bins 0 to 36 only
+        bench.image(mask=0x0008, **settings)
+        data = random_block(rng, 4096)
+        self.assertEqual(len(bench.block(data, count=296)), 296)
+        self.assertEqual(bench.cut(data, 296), [])
+        bank = bank_copy(bench)
+        self.assertEqual(bank[3][:37], [hm.ZERO] * 37)
+        self.assertNotIn(hm.ZERO, bank[3][37:])
+
+        bench.image(mask=0, **settings)
+        data = random_block(rng, 4096)
+        taps = tap_table(bench.block(data))
+        self.assertSame(taps, expected_update(bank, [data], 9, 1, bench.model.exponent))
+        self.assertSame(memory_taps(bench.model), bench.bank.taps)
+
+    def test_cut_update_of_masked_integration_then_unmasked(self):
+        rng = random.Random(23)
+        settings = dict(start=1, shift=9, step=1, integration=1)
+        bench = Bench()
+        bench.image(mask=0, **settings)
+        for _ in range(5):
+            bench.block(random_block(rng, 4096))
+
+        # The first block under the mask leaves element 3's word alone
+        bench.image(mask=0x0008, **settings)
+        words = bench.model.memory[3][:]
+        self.assertEqual(bench.block(random_block(rng, 4096)), [])
+        self.assertEqual(bench.model.memory[3], words)
+        data = random_block(rng, 4096)
+        self.assertEqual(len(bench.block(data, count=296)), 296)
+        self.assertEqual(bench.cut(data, 296), [])
+        bank = bank_copy(bench)
+        self.assertEqual(bank[3][:37], [hm.ZERO] * 37)
+        self.assertNotIn(hm.ZERO, bank[3][37:])
+
+        bench.image(mask=0, **settings)
+        blocks = [random_block(rng, 4096) for _ in range(2)]
+        self.assertEqual(bench.block(blocks[0]), [])
+        taps = tap_table(bench.block(blocks[1]))
+        self.assertSame(taps, expected_update(bank, blocks, 9, 1, bench.model.exponent))
+        self.assertSame(memory_taps(bench.model), bench.bank.taps)
+
+    def test_abandoned_masked_integration_keeps_taps(self):
+        rng = random.Random(24)
+        settings = dict(start=1, shift=9, step=1, integration=1)
+        bench = Bench()
+        bench.image(mask=0, **settings)
+        for _ in range(3):
+            bench.block(random_block(rng, 4096))
+
+        bench.image(mask=0x0008, **settings)
+        data = random_block(rng, 4096)
+        self.assertEqual(bench.block(data, count=100), [])
+        self.assertEqual(bench.cut(data, 100), [])
+        bank = bank_copy(bench)
+        self.assertNotIn(hm.ZERO, bank[3])
+        self.assertSame(memory_taps(bench.model), bank)
+
+        bench.image(mask=0, **settings)
+        blocks = [random_block(rng, 4096) for _ in range(2)]
+        self.assertEqual(bench.block(blocks[0]), [])
+        taps = tap_table(bench.block(blocks[1]))
+        self.assertSame(taps, expected_update(bank, blocks, 9, 1, bench.model.exponent))
+
+    def test_cut_first_integration_of_unmasked_element_keeps_sent_taps(self):
+        rng = random.Random(25)
+        settings = dict(start=1, shift=9, step=1, integration=0)
+        bench = Bench()
+        bench.image(mask=0x0008, **settings)
+        bench.block(random_block(rng, 4096))
+        bench.block(random_block(rng, 4096))
+        self.assertEqual(bench.bank.taps[3], [hm.ZERO] * hm.BINS)
+
+        # Element 3's first taps reach bins 0 to 36, and bins 37 to 63 stay zero
+        bench.image(mask=0, **settings)
+        data = random_block(rng, 4096)
+        self.assertEqual(len(bench.block(data, count=296)), 296)
+        self.assertEqual(bench.cut(data, 296), [])
+        bank = bank_copy(bench)
+        first = expected_update([[hm.ZERO] * hm.BINS] * hm.ELEMENTS, [data], 9, 1, bench.model.exponent)
+        self.assertEqual(bank[3][:37], [first[3, bin_index] for bin_index in range(37)])
+        self.assertEqual(bank[3][37:], [hm.ZERO] * 27)
+        self.assertNotIn(hm.ZERO, bank[3][:37])
+
+        data = random_block(rng, 4096)
+        taps = tap_table(bench.block(data))
+        self.assertSame(taps, expected_update(bank, [data], 9, 1, bench.model.exponent))
+        self.assertSame(memory_taps(bench.model), bench.bank.taps)
+
+    def test_memory_holds_filter_bank_taps(self):
+        for seed in range(4):
+            rng = random.Random(40 + seed)
+            bench = Bench(seed)
+            bench.image(start=1, shift=9, step=2, integration=0, mask=rng.getrandbits(16))
+            bench.block(random_block(rng, 4096))
+            for _ in range(12):
+                choice = rng.random()
+                if choice < 0.1:
+                    bench.image(start=0, shift=9, step=2, integration=0)
+                if choice < 0.4:
+                    bench.image(start=1, shift=9, step=2, integration=rng.randint(0, 2),
+                                mask=rng.getrandbits(16) & rng.getrandbits(16))
+                data = random_block(rng, 4096)
+                if rng.random() < 0.4:
+                    position = rng.randrange(1, hm.BLOCK_BEATS)
+                    bench.block(data, count=position)
+                    bench.cut(data, position)
+                else:
+                    bench.block(data)
+                self.assertSame(memory_taps(bench.model), bench.bank.taps)
+
+    def test_start_block_rewrites_taps_after_cut_first_block(self):
         rng = random.Random(20)
         bench = Bench()
         bench.image(start=1, shift=9, step=1, integration=0, mask=0x8000)
@@ -661,6 +809,129 @@ class EngineTest(unittest.TestCase):
             c = hm.accumulate(data.x[15][bin_index], data.s[bin_index], UNITY_TAP, hm.ZERO, 9)
             n = hm.total_shift(1, bench.model.exponent[bin_index])
             self.assertEqual(taps[15, bin_index], hm.tap_update(UNITY_TAP, c, n))
+
+
+# Ring reset seen by the core
+
+class RingResetTest(ModelTest):
+
+    # start 1, shift 31, step 2, integration 24, mask 0xE88A
+    POWER_UP_IMAGE = 0xE88A60BF
+
+    def test_withdraws_image_after_core_reset(self):
+        rng = random.Random(30)
+        bench = Bench()
+        bench.cycle += 1
+        bench.model.reset(bench.cycle)
+        bench.cycle += 3
+        bench.model.copy_image(bench.cycle, self.POWER_UP_IMAGE)
+        self.assertEqual(bench.model.status(), 0x2)
+
+        bench.ring_reset(16)
+        self.assertEqual(bench.model.status(), 0)
+        memory = [row[:] for row in bench.model.memory]
+        self.assertEqual(bench.block(random_block(rng, 4096)), [])
+        self.assertSame(bench.model.memory, memory)
+        self.assertEqual(bench.model.status(), 0)
+
+        bench.image(start=1, shift=9, step=1, integration=0, mask=0x0100)
+        self.assertEqual(bench.model.status(), 0x2)
+        taps = tap_table(bench.block(random_block(rng, 4096)))
+        self.assertEqual(len(taps), 2 * hm.BLOCK_BEATS)
+        for (element, bin_index), tap in taps.items():
+            self.assertEqual(tap, hm.ZERO if element == 8 else UNITY_TAP)
+        self.assertEqual(bench.model.status(), 0x1)
+
+    def test_leaves_running_engine(self):
+        def run(ring_reset):
+            rng = random.Random(31)
+            bench = Bench()
+            bench.image(start=1, shift=9, step=1, integration=1)
+            taps = bench.block(random_block(rng, 4096))
+            taps += bench.block(random_block(rng, 4096))
+            for block in range(3):
+                data = random_block(rng, 4096)
+                for position in range(hm.BLOCK_BEATS):
+                    tap = bench.beat(data, position)
+                    if tap is not None:
+                        taps.append(tap)
+                    if ring_reset and (block, position) >= (0, 300) and (block, position) < (2, 50):
+                        bench.model.ring_reset(bench.cycle)
+            return taps, bench.model.status()
+
+        taps, status = run(True)
+        self.assertEqual(len(taps), 3 * hm.BLOCK_BEATS)
+        self.assertEqual(status, 0x1 | 2 << 16)
+        self.assertSame((taps, status), run(False))
+
+    def test_start_block_in_progress_completes_then_engine_stops(self):
+        rng = random.Random(32)
+        bench = Bench()
+        bench.image(start=1, shift=9, integration=0)
+        data = random_block(rng, 4096)
+        taps = bench.block(data, count=100)
+        bench.ring_reset(16)
+        self.assertEqual(bench.model.status(), 0x2)
+        taps += bench.block(data, begin=100)
+        self.assertEqual(len(taps), hm.BLOCK_BEATS)
+        self.assertTrue(all(tap.tap0 == UNITY_TAP and tap.tap1 == UNITY_TAP for tap in taps))
+        self.assertEqual(bench.model.status(), 0x1)
+
+        self.assertEqual(bench.block(random_block(rng, 4096)), [])
+        self.assertEqual(bench.model.status(), 0)
+
+    def test_acts_on_state_before_edge(self):
+        def run(offset):
+            rng = random.Random(33)
+            bench = Bench()
+            bench.image(start=1, shift=9, integration=0)
+            bench.block(random_block(rng, 4096))
+            bench.cycle += offset
+            bench.model.ring_reset(bench.cycle)
+            return bench.block(random_block(rng, 4096)), bench.model.status()
+
+        # On the edge of the start block's last beat the engine was still starting
+        self.assertEqual(run(0), ([], 0))
+        taps, status = run(1)
+        self.assertEqual(len(taps), hm.BLOCK_BEATS)
+        self.assertEqual(status, 0x1 | 1 << 16)
+
+    def test_withdraw_sets_restart(self):
+        image = hm.config_image(start=1, shift=9, integration=0)
+
+        def run(order):
+            rng = random.Random(34)
+            bench = Bench()
+            bench.model.copy_image(1, image)
+            bench.cycle = 1
+            data = random_block(rng, 4096)
+            bench.block(data, count=100)
+            edge = bench.cycle + 2
+            if order == "edge before":
+                bench.model.copy_image(edge - 1, image)
+                bench.model.ring_reset(edge)
+            elif order == "copy first":
+                bench.model.copy_image(edge, image)
+                bench.model.ring_reset(edge)
+            else:
+                bench.model.ring_reset(edge)
+                bench.model.copy_image(edge, image)
+            bench.cycle = edge
+            bench.ring_reset(15)
+            self.assertEqual(bench.model.status() & 0x3, 0x2)
+
+            # A frame after the ring reset, then the rest of the start block
+            bench.cycle += 1
+            bench.model.copy_image(bench.cycle, image)
+            bench.block(data, begin=100)
+            return tap_table(bench.block(random_block(rng, 4096))), bench.model.status()
+
+        # The clear sets the restart flag in every order, so the frame's image gives a start block
+        for order in ("edge before", "copy first", "withdraw first"):
+            taps, status = run(order)
+            self.assertEqual(len(taps), 2 * hm.BLOCK_BEATS, order)
+            self.assertTrue(all(tap == UNITY_TAP for tap in taps.values()), order)
+            self.assertEqual(status, 0x1, order)
 
 
 # Saturation flag
@@ -807,7 +1078,7 @@ class SaturationTest(unittest.TestCase):
         self.assertEqual(self.bench.model.status() & hm.SATURATED, 0)
         self.assertEqual(self.bench.model.product_saturations, 0)
 
-    def test_fresh_element_counts(self):
+    def test_unmasked_element_counts(self):
         self.start(shift=2, step=15, integration=0, mask=0x0001)
         self.bench.image(start=1, shift=2, step=15, integration=0, mask=0)
         data = uniform_block((0, 0), (0, 0), (1500, 0))

@@ -3,7 +3,7 @@
 // We count the beats of each block to keep the frame and decide, as a beat is
 // accepted, whether it is processed and under which settings. The pending
 // image is applied only at the first beat of a block, and every processed
-// beat leaves with its own flags, shift, step, mask and fresh bits, so a later
+// beat leaves with its own flags, shift, step and mask bits, so a later
 // image never reaches it. Everything that depends on snap_valid and snap_first
 // is a final select between values prepared from registers, which keeps the
 // path from the pins to the edge-0 registers short.
@@ -20,7 +20,6 @@ module hatysa_control (
     output logic [1:0]  load_element,
     output logic        load_sum,
     output logic [1:0]  take_masked,
-    output logic [1:0]  take_fresh,
     output logic        take_start,
     output logic        take_first,
     output logic        take_update,
@@ -58,7 +57,6 @@ module hatysa_control (
     logic [3:0]    active_step;
     logic [5:0]    active_integration;
     logic [15:0]   active_mask;
-    logic [15:0]   fresh;
     logic          restart;
     logic          seed;
     logic          framing_error;
@@ -87,12 +85,10 @@ module hatysa_control (
     logic [3:0]    next_step;
     logic [5:0]    next_integration;
     logic [1:0]    next_mask;
-    logic [15:0]   next_fresh;
     logic [3:0]    even_element;
     logic [3:0]    odd_element;
     logic          start_due;
     logic          active_clk;
-    logic          fresh_clk;
 
     assign pending_start = pending_image[0];
     assign pending_shift = pending_image[5:1];
@@ -121,15 +117,6 @@ module hatysa_control (
     assign next_mask = apply_pending ? pending_mask[1:0] : active_mask[1:0];
     assign begin_update = begin_run & (block_index == next_integration);
 
-    always_comb begin
-        next_fresh = fresh;
-        if (begin_start) begin
-            next_fresh = pending_mask;
-        end else if (begin_first) begin
-            next_fresh = fresh | (active_mask & ~pending_mask);
-        end
-    end
-
     // Settings of the accepted beat
     // Every output here is one select on snap_first, or an AND with accept,
     // between values prepared from registers. This keeps the paths from the
@@ -154,8 +141,6 @@ module hatysa_control (
     assign take_step = snap_first ? next_step : active_step;
     assign take_masked[0] = snap_first ? next_mask[0] : active_mask[even_element];
     assign take_masked[1] = snap_first ? next_mask[1] : active_mask[odd_element];
-    assign take_fresh[0] = snap_first ? (begin_first & next_fresh[0]) : (block_first & fresh[even_element]);
-    assign take_fresh[1] = snap_first ? (begin_first & next_fresh[1]) : (block_first & fresh[odd_element]);
     assign take_bin = position[8:3];
     assign take_pair = position[2:0];
 
@@ -199,10 +184,9 @@ module hatysa_control (
         end
     end
 
-    // Active settings and fresh flags
-    // Both groups sit behind clock gates, so that the late accept and
-    // snap_first only reach two gate enables. The fresh flags clear at the
-    // last beat of a first block, where no block can begin.
+    // Active settings
+    // They sit behind a clock gate, so that the late accept and snap_first
+    // only reach its enable.
     hatysa_clock_gate u_active_gate (
         .clk        (clk),
         .enable     (begin_block & apply_pending),
@@ -221,23 +205,6 @@ module hatysa_control (
             active_step <= pending_step;
             active_integration <= pending_integration;
             active_mask <= pending_mask;
-        end
-    end
-
-    hatysa_clock_gate u_fresh_gate (
-        .clk        (clk),
-        .enable     ((begin_block & apply_pending) | (block_end & block_take & block_first)),
-        .test_enable(test_enable),
-        .gated_clk  (fresh_clk)
-    );
-
-    always_ff @(posedge fresh_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fresh <= 16'd0;
-        end else if (last_position) begin
-            fresh <= 16'd0;
-        end else begin
-            fresh <= next_fresh;
         end
     end
 

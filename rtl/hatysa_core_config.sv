@@ -2,15 +2,19 @@
 //
 // A change of the synchronized image toggle means the ring's image is stable,
 // and we copy it into the pending register. The request level, set by the core
-// reset, makes the ring toggle until the first copy. Status goes to the ring
-// through a holding register that is reloaded once the ring has acknowledged
-// the previous one.
+// reset, makes the ring toggle until the first copy. While the ring is held in
+// reset and the engine is not running, the pending image is cleared as if an
+// all-zero image had been copied, so that an image taken from a ring that was
+// never reset cannot start the engine.
+// Status goes to the ring through a holding register that is reloaded once the
+// ring has acknowledged the previous one.
 module hatysa_core_config (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_enable,
     input  logic [31:0] ring_image,
     input  logic        ring_image_toggle,
+    input  logic        ring_ready,
     output logic [31:0] pending_image,
     output logic        image_copied,
     output logic        request,
@@ -23,6 +27,8 @@ module hatysa_core_config (
     logic image_seen;
     logic image_taken;
     logic image_change;
+    logic ring_ready_seen;
+    logic withdraw;
     logic pending_clk;
     logic ack_seen;
     logic status_load;
@@ -38,15 +44,28 @@ module hatysa_core_config (
 
     assign image_change = image_seen ^ image_taken;
 
+    // Ring reset seen by the core
+    hatysa_sync u_ring_ready_sync (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .async_in(ring_ready),
+        .sync_out(ring_ready_seen)
+    );
+
+    // Status bit 0 is the running state
+    assign withdraw = ~ring_ready_seen & ~status[0];
+
     hatysa_clock_gate u_pending_gate (
         .clk        (clk),
-        .enable     (image_change),
+        .enable     (image_change | withdraw),
         .test_enable(test_enable),
         .gated_clk  (pending_clk)
     );
 
     always_ff @(posedge pending_clk or negedge rst_n) begin
         if (!rst_n) begin
+            pending_image <= 32'd0;
+        end else if (withdraw) begin
             pending_image <= 32'd0;
         end else begin
             pending_image <= ring_image;
@@ -60,7 +79,7 @@ module hatysa_core_config (
             request <= 1'b1;
         end else begin
             image_taken <= image_seen;
-            image_copied <= image_change;
+            image_copied <= image_change | withdraw;
             if (image_change) begin
                 request <= 1'b0;
             end

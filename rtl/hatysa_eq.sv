@@ -45,6 +45,7 @@ module hatysa_eq #(
     // Configuration crossing
     logic [31:0]            config_image;
     logic                   image_toggle;
+    logic                   ring_ready;
     logic [31:0]            pending_image;
     logic                   image_copied;
     logic                   request;
@@ -58,7 +59,6 @@ module hatysa_eq #(
     logic [1:0]             load_element;
     logic                   load_sum;
     logic [1:0]             take_masked;
-    logic [1:0]             take_fresh;
     logic                   take_start;
     logic                   take_first;
     logic                   take_update;
@@ -71,7 +71,6 @@ module hatysa_eq #(
     // Edge-0 registers
     logic [LANES-1:0]       lane_valid;
     logic [LANES-1:0]       lane_masked;
-    logic [LANES-1:0]       lane_fresh;
     logic [LANES-1:0][3:0]  lane_element;
     logic [LANES-1:0][11:0] lane_x_i;
     logic [LANES-1:0][11:0] lane_x_q;
@@ -131,6 +130,7 @@ module hatysa_eq #(
     hatysa_ring_node u_ring_node (
         .ring_clk      (ring_clk),
         .ring_rst_n    (ring_rst_n),
+        .core_rst_n    (core_rst_n),
         .test_mode     (test_mode),
         .test_enable   (scan_en),
         .ring_in_data  (ring_in_data),
@@ -139,6 +139,7 @@ module hatysa_eq #(
         .ring_out_frame(ring_out_frame),
         .config_image  (config_image),
         .image_toggle  (image_toggle),
+        .ring_ready    (ring_ready),
         .core_request  (request),
         .status_hold   (status_hold),
         .status_toggle (status_toggle),
@@ -151,6 +152,7 @@ module hatysa_eq #(
         .test_enable      (scan_en),
         .ring_image       (config_image),
         .ring_image_toggle(image_toggle),
+        .ring_ready       (ring_ready),
         .pending_image    (pending_image),
         .image_copied     (image_copied),
         .request          (request),
@@ -176,7 +178,6 @@ module hatysa_eq #(
         .load_element (load_element),
         .load_sum     (load_sum),
         .take_masked  (take_masked),
-        .take_fresh   (take_fresh),
         .take_start   (take_start),
         .take_first   (take_first),
         .take_update  (take_update),
@@ -206,7 +207,6 @@ module hatysa_eq #(
         .load_element(load_element),
         .load_sum    (load_sum),
         .take_masked (take_masked),
-        .take_fresh  (take_fresh),
         .take_start  (take_start),
         .take_first  (take_first),
         .take_update (take_update),
@@ -217,7 +217,6 @@ module hatysa_eq #(
         .take_step   (take_step),
         .lane_valid  (lane_valid),
         .lane_masked (lane_masked),
-        .lane_fresh  (lane_fresh),
         .lane_element(lane_element),
         .lane_x_i    (lane_x_i),
         .lane_x_q    (lane_x_q),
@@ -256,7 +255,6 @@ module hatysa_eq #(
         .test_enable  (scan_en),
         .beat_valid   (lane_valid[0]),
         .beat_masked  (lane_masked[0]),
-        .beat_fresh   (lane_fresh[0]),
         .beat_start   (beat_start),
         .beat_first   (beat_first),
         .beat_update  (beat_update),
@@ -293,15 +291,12 @@ module hatysa_eq #(
 
         // The tap port frames on lane 0 alone, so lane 1's element, bin and
         // block flags are needed only for its writes.
-        hatysa_lane #(
-            .TAP_OUTPUT(1'b0)
-        ) u_lane_1 (
+        hatysa_lane u_lane_1 (
             .clk          (clk),
             .rst_n        (core_rst_n),
             .test_enable  (scan_en),
             .beat_valid   (lane_valid[1]),
             .beat_masked  (lane_masked[1]),
-            .beat_fresh   (lane_fresh[1]),
             .beat_start   (beat_start),
             .beat_first   (beat_first),
             .beat_update  (beat_update),

@@ -5,21 +5,19 @@
 // nine stages, and both complex multiplies leave carry-save pairs at edges 3
 // and 5 for the next stage to add. Data stages are clock-gated by valid and
 // not masked and control stages by valid alone, so a masked beat still
-// carries its element, bin and flags down to the write request. Shift, step
-// and the read flags serve only unmasked beats and ride in the data stages.
-// Element and bin are clocked only for beats that write or send a tap, and
-// in a lane whose tap output nobody reads they ride in the data stages with
-// the block flags.
-module hatysa_lane #(
-    parameter bit TAP_OUTPUT = 1'b1
-) (
+// carries its element, bin and flags down to the write request. On start and
+// update blocks a masked element's word is written with zeros, the tap that
+// the port sends for it, so that the memory always holds the filter bank's
+// taps. Shift, step and the first-block flag serve only unmasked beats and
+// ride in the data stages. Element and bin are clocked only for beats that
+// write or send a tap.
+module hatysa_lane (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               test_enable,
 
     input  logic               beat_valid,
     input  logic               beat_masked,
-    input  logic               beat_fresh,
     input  logic               beat_start,
     input  logic               beat_first,
     input  logic               beat_update,
@@ -122,35 +120,27 @@ module hatysa_lane #(
         );
     end
 
-    // A lane whose tap output is read keeps its block flags in the control
-    // stages, and clocks element and bin for every beat that writes or sends
-    // a tap. In the other lane all four serve only writes and ride in the
-    // data stages.
+    // Element and bin of every beat that writes or sends a tap
     logic [9:1] flag_clk;
     logic [9:1] tap_clk;
 
-    assign flag_clk = TAP_OUTPUT ? control_clk : data_clk;
+    assign flag_clk = control_clk;
 
-    if (TAP_OUTPUT) begin : g_tap_gates
-        for (genvar stage = 1; stage <= 9; stage++) begin : g_stage
-            hatysa_clock_gate u_tap_gate (
-                .clk        (clk),
-                .enable     (valid[stage-1] & (~masked[stage-1] | start[stage-1] | update[stage-1])),
-                .test_enable(test_enable),
-                .gated_clk  (tap_clk[stage])
-            );
-        end
-    end else begin : g_tap_data
-        assign tap_clk = data_clk;
+    for (genvar stage = 1; stage <= 9; stage++) begin : g_tap_gate
+        hatysa_clock_gate u_tap_gate (
+            .clk        (clk),
+            .enable     (valid[stage-1] & (~masked[stage-1] | start[stage-1] | update[stage-1])),
+            .test_enable(test_enable),
+            .gated_clk  (tap_clk[stage])
+        );
     end
 
     // Read request
-    assign read_enable = beat_valid & ~beat_masked & ~beat_start & ~beat_fresh;
+    assign read_enable = beat_valid & ~beat_masked & ~beat_start;
     assign read_bank = beat_element[1:0];
     assign read_address = {beat_element[3:2], beat_bin};
 
     // Edge 1: beat
-    logic               fresh_1;
     logic               first_1;
     logic [3:0]         element_1;
     logic [5:0]         bin_1;
@@ -180,7 +170,6 @@ module hatysa_lane #(
         x_q_1 <= x_q;
         s_i_1 <= s_i;
         s_q_1 <= s_q;
-        fresh_1 <= beat_fresh;
         first_1 <= beat_first;
         shift_1 <= beat_shift;
         step_1 <= beat_step;
@@ -212,7 +201,6 @@ module hatysa_lane #(
         .two       (x_q_two)
     );
 
-    logic               fresh_2;
     logic               first_2;
     logic [3:0]         element_2;
     logic [5:0]         bin_2;
@@ -242,7 +230,6 @@ module hatysa_lane #(
         s_i_2 <= s_i_1;
         s_q_2 <= s_q_1;
         select_2 <= element_1[1:0];
-        fresh_2 <= fresh_1;
         first_2 <= first_1;
         shift_2 <= shift_1;
         step_2 <= step_1;
@@ -262,18 +249,6 @@ module hatysa_lane #(
 
     assign {x_i_negative_2, x_i_one_2, x_i_two_2, x_q_negative_2, x_q_one_2, x_q_two_2} = digits_2;
 
-    // A fresh element reads its tap as zero. Zeroing the digits instead of
-    // the read word keeps the gate off the late read-data path.
-    logic [5:0] own_i_one;
-    logic [5:0] own_i_two;
-    logic [5:0] own_q_one;
-    logic [5:0] own_q_two;
-
-    assign own_i_one = x_i_one_2 & {6{~fresh_2}};
-    assign own_i_two = x_i_two_2 & {6{~fresh_2}};
-    assign own_q_one = x_q_one_2 & {6{~fresh_2}};
-    assign own_q_two = x_q_two_2 & {6{~fresh_2}};
-
     logic [30:0] residual_sum_i;
     logic [30:0] residual_carry_i;
     logic [30:0] residual_sum_q;
@@ -291,11 +266,11 @@ module hatysa_lane #(
         .y_i         (read_data[63:48]),
         .y_q         (read_data[47:32]),
         .x_i_negative(x_i_negative_2),
-        .x_i_one     (own_i_one),
-        .x_i_two     (own_i_two),
+        .x_i_one     (x_i_one_2),
+        .x_i_two     (x_i_two_2),
         .x_q_negative(x_q_negative_2),
-        .x_q_one     (own_q_one),
-        .x_q_two     (own_q_two),
+        .x_q_one     (x_q_one_2),
+        .x_q_two     (x_q_two_2),
         .addend_i    (s_i_2),
         .addend_q    (s_q_2),
         .sum_i       (residual_sum_i),
@@ -338,10 +313,10 @@ module hatysa_lane #(
         residual_carry_i_3 <= residual_carry_i;
         residual_sum_q_3 <= residual_sum_q;
         residual_carry_q_3 <= residual_carry_q;
-        tap_i_3 <= fresh_2 ? 16'sd0 : read_data[63:48];
-        tap_q_3 <= fresh_2 ? 16'sd0 : read_data[47:32];
-        cross_i_3 <= (first_2 | fresh_2) ? 16'sd0 : read_data[31:16];
-        cross_q_3 <= (first_2 | fresh_2) ? 16'sd0 : read_data[15:0];
+        tap_i_3 <= read_data[63:48];
+        tap_q_3 <= read_data[47:32];
+        cross_i_3 <= first_2 ? 16'sd0 : read_data[31:16];
+        cross_q_3 <= first_2 ? 16'sd0 : read_data[15:0];
         shift_3 <= shift_2;
         step_3 <= step_2;
     end
@@ -691,6 +666,7 @@ module hatysa_lane #(
 
     logic               write_enable_9;
     logic               tap_valid_9;
+    logic               masked_9;
     logic [3:0]         element_9;
     logic [5:0]         bin_9;
     logic signed [16:0] write_tap_i_9;
@@ -702,12 +678,13 @@ module hatysa_lane #(
             write_enable_9 <= 1'b0;
             tap_valid_9 <= 1'b0;
         end else begin
-            write_enable_9 <= valid[8] & ~masked[8];
+            write_enable_9 <= valid[8] & (~masked[8] | start_8 | update_8);
             tap_valid_9 <= valid[8] & (start_8 | update_8);
         end
     end
 
     always_ff @(posedge tap_clk[9]) begin
+        masked_9 <= masked_8;
         element_9 <= element_8;
         bin_9 <= bin_8;
     end
@@ -728,7 +705,7 @@ module hatysa_lane #(
     assign write_enable = write_enable_9;
     assign write_bank = element_9[1:0];
     assign write_address = {element_9[3:2], bin_9};
-    assign write_data = {write_tap_i, write_tap_q, write_cross_9};
+    assign write_data = masked_9 ? 64'd0 : {write_tap_i, write_tap_q, write_cross_9};
 
     // Saturation flag
     // The data stages hold their operands between beats, so each stage's
@@ -761,7 +738,7 @@ module hatysa_lane #(
     assign tap_valid = tap_valid_9;
     assign tap_element = element_9;
     assign tap_bin = bin_9;
-    assign tap_i = write_enable_9 ? write_tap_i : 16'sd0;
-    assign tap_q = write_enable_9 ? write_tap_q : 16'sd0;
+    assign tap_i = masked_9 ? 16'sd0 : write_tap_i;
+    assign tap_q = masked_9 ? 16'sd0 : write_tap_q;
 
 endmodule

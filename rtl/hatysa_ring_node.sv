@@ -4,10 +4,12 @@
 // strobe, loads the register into the configuration image and the latest core
 // status into the register, as a JTAG data register does. The image reaches
 // the core with a toggle that the core synchronizes, and the status comes back
-// over a toggle and acknowledge pair.
+// over a toggle and acknowledge pair. The core also sees whether the node is
+// held in reset.
 module hatysa_ring_node (
     input  logic        ring_clk,
     input  logic        ring_rst_n,
+    input  logic        core_rst_n,
     input  logic        test_mode,
     input  logic        test_enable,
     input  logic        ring_in_data,
@@ -16,6 +18,7 @@ module hatysa_ring_node (
     output logic        ring_out_frame,
     output logic [31:0] config_image,
     output logic        image_toggle,
+    output logic        ring_ready,
     input  logic        core_request,
     input  logic [31:0] status_hold,
     input  logic        status_toggle,
@@ -23,6 +26,7 @@ module hatysa_ring_node (
 );
 
     logic        rst_n;
+    logic        toggle_rst_n;
     logic [31:0] shift_register;
     logic [31:0] status_copy;
     logic        image_loaded;
@@ -57,9 +61,9 @@ module hatysa_ring_node (
     end
 
     // Configuration image
-    // The image register has no reset, so that a ring reset leaves the core's
-    // configuration alone. The synchronized reset keeps it from loading while
-    // the node is held in reset.
+    // The image register has no reset, so that a ring reset leaves a running
+    // engine's configuration alone. The synchronized reset keeps it from
+    // loading while the node is held in reset.
     hatysa_clock_gate u_config_gate (
         .clk        (ring_clk),
         .enable     (ring_in_frame & rst_n),
@@ -72,6 +76,17 @@ module hatysa_ring_node (
     end
 
     // Image toggle, also driven by a core request after a core reset
+    // The toggle is cleared with the core's synchronizer by the core reset,
+    // and not by the ring reset, so that the two ends agree after either
+    // reset whatever state they powered up in, and a frame loaded before a
+    // ring reset still reaches the core.
+    hatysa_reset_sync u_toggle_reset_sync (
+        .clk      (ring_clk),
+        .rst_n_in (core_rst_n),
+        .test_mode(test_mode),
+        .rst_n_out(toggle_rst_n)
+    );
+
     hatysa_sync u_request_sync (
         .clk     (ring_clk),
         .rst_n   (rst_n),
@@ -82,14 +97,25 @@ module hatysa_ring_node (
     always_ff @(posedge ring_clk or negedge rst_n) begin
         if (!rst_n) begin
             image_loaded <= 1'b0;
+        end else if (ring_in_frame) begin
+            image_loaded <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge ring_clk or negedge toggle_rst_n) begin
+        if (!toggle_rst_n) begin
             image_toggle <= 1'b0;
+        end else if (rst_n & (ring_in_frame | (request_seen & image_loaded))) begin
+            image_toggle <= ~image_toggle;
+        end
+    end
+
+    // Node out of reset, for the core
+    always_ff @(posedge ring_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_ready <= 1'b0;
         end else begin
-            if (ring_in_frame) begin
-                image_loaded <= 1'b1;
-            end
-            if (ring_in_frame | (request_seen & image_loaded)) begin
-                image_toggle <= ~image_toggle;
-            end
+            ring_ready <= 1'b1;
         end
     end
 

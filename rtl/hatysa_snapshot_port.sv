@@ -23,7 +23,6 @@ module hatysa_snapshot_port #(
     input  logic [1:0]             load_element,
     input  logic                   load_sum,
     input  logic [1:0]             take_masked,
-    input  logic [1:0]             take_fresh,
     input  logic                   take_start,
     input  logic                   take_first,
     input  logic                   take_update,
@@ -34,7 +33,6 @@ module hatysa_snapshot_port #(
     input  logic [3:0]             take_step,
     output logic [LANES-1:0]       lane_valid,
     output logic [LANES-1:0]       lane_masked,
-    output logic [LANES-1:0]       lane_fresh,
     output logic [LANES-1:0][3:0]  lane_element,
     output logic [LANES-1:0][11:0] lane_x_i,
     output logic [LANES-1:0][11:0] lane_x_q,
@@ -52,7 +50,6 @@ module hatysa_snapshot_port #(
 
     logic        beat_valid;
     logic [1:0]  beat_masked;
-    logic [1:0]  beat_fresh;
     logic [2:0]  beat_pair;
     logic [11:0] elem0_i;
     logic [11:0] elem0_q;
@@ -85,7 +82,6 @@ module hatysa_snapshot_port #(
     always_ff @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_masked <= 2'd0;
-            beat_fresh <= 2'd0;
             beat_start <= 1'b0;
             beat_first <= 1'b0;
             beat_update <= 1'b0;
@@ -96,7 +92,6 @@ module hatysa_snapshot_port #(
             beat_step <= 4'd0;
         end else begin
             beat_masked <= take_masked;
-            beat_fresh <= take_fresh;
             beat_start <= take_start;
             beat_first <= take_first;
             beat_update <= take_update;
@@ -157,7 +152,6 @@ module hatysa_snapshot_port #(
 
         assign lane_valid = {2{beat_valid}};
         assign lane_masked = beat_masked;
-        assign lane_fresh = beat_fresh;
         assign lane_element[0] = {beat_pair, 1'b0};
         assign lane_element[1] = {beat_pair, 1'b1};
         assign lane_x_i[0] = elem0_i;
@@ -185,7 +179,6 @@ module hatysa_snapshot_port #(
 
         assign lane_valid = beat_valid | second_half;
         assign lane_masked = second_half ? beat_masked[1] : beat_masked[0];
-        assign lane_fresh = second_half ? beat_fresh[1] : beat_fresh[0];
         assign lane_element = {beat_pair, second_half};
         assign lane_x_i = second_half ? elem1_i : elem0_i;
         assign lane_x_q = second_half ? elem1_q : elem0_q;

@@ -9,9 +9,9 @@ set eco_near_um 100
 # its registers, and the resizer leaves gating checks alone, so a gate whose
 # enable still misses by less than a buffer's delay gets that buffer in
 # front of its clock pin, which moves its registers' clock by the same.
-# Run 38 missed by 0.012 ns into the fresh flags' gate, whose registers
+# The active settings' gate is the one left in control, and its registers
 # feed only the edge-0 settings and their own next value.
-set eco_delayed_gates {u_control.u_fresh_gate.u_cell}
+set eco_delayed_gates {u_control.u_active_gate.u_cell}
 set eco_gate_delay_buffer sg13g2_buf_2
 
 # Buffers of the high-fanout trees (resets, test inputs) that repair left at

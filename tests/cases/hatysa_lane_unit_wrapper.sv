@@ -1,12 +1,11 @@
 // The lane as the unit testbench instantiates it, without the saturation
-// flag output that release 1.4 added. make lane-unit renames the lane under
-// test to hatysa_lane_flagged and leaves the flag open here, since the unit
-// testbench connects its ports by name and predates the flag. The flag is
-// checked by the top-level testbench. data_clk is the stage clock that the
-// testbench samples inside the lane.
-module hatysa_lane #(
-    parameter bit TAP_OUTPUT = 1'b1
-) (
+// flag output that release 1.4 added and with the fresh input that release
+// 2.0's lane no longer has. make lane-unit renames the lane under test to
+// hatysa_lane_flagged and leaves the flag open and the fresh input unread
+// here, since the unit testbench connects its ports by name and predates
+// both. The flag is checked by the top-level testbench. data_clk is the
+// stage clock that the testbench samples inside the lane.
+module hatysa_lane (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               test_enable,
@@ -45,7 +44,7 @@ module hatysa_lane #(
     logic       saturated;
     logic [9:1] data_clk;
 
-    hatysa_lane_flagged #(.TAP_OUTPUT(TAP_OUTPUT)) u_lane (.*);
+    hatysa_lane_flagged u_lane (.*);
 
     assign data_clk = u_lane.data_clk;
 
