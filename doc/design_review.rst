@@ -42,7 +42,7 @@ First review
    * - R5
      - Power-up, mask 0x8000, start, clear the mask: element 15 reads power-up data (0x8000 reads as -2.0) and sends it on the next update.
      - high
-     - Fresh flag per element, set for masked elements at start and when a mask bit falls; a fresh element reads tap and accumulator as zero in the first block of the integration.
+     - A masked element's word is written with a zero tap and a zero accumulator on start and update blocks, on the edge on which its zero tap leaves the tap port. The memory then holds the tap that the filter bank holds for every element and bin, and an element whose mask bit falls reads that tap.
      - model ``test_r5_*``; ``test=review`` from random SRAM contents
    * - R6
      - Integration 1, frame changes step and shift during block k: bin 63's beats reach stages 7 and 9 after block k+1's first beat and take the new values.
@@ -274,5 +274,5 @@ before its first landing. Three faults were found (H1 to H3).
    * - H3
      - Inside the channelizer ports, 3.13 ns is too kind for snap_valid and snap_first into the clock-gate enables of the edge-0 capture and of control. Those gates are clocked about 0.54 ns ahead of their registers, which leaves about 2.5 ns. Registering the inputs would move the decision one edge late, and the testbench checks the ports cycle for cycle as in release 1.4.
      - medium
-     - That class is budgeted at 2.5 ns, and the remedy is chosen from the paths. The trial met it at global route (+0.155 ns), but routed it missed by up to 0.46 ns (runs 35 and 37), with the enable logic 850 um from the pins. The gates stay, their enable cells are placed at their registers, and the fresh flags' gate gets a clock buffer in the ECO stage, so the masked elements' registers still do not load.
-     - runs/34_trial_2_0.rst and runs/35_timing_2_0.rst; run 40's sign-off (setup +0.033 ns, port-register skew 0.437 ns) and eight-masked ratio (59.7%); the fill bound at the fresh flags' gate stays open at -0.022 ns
+     - That class is budgeted at 2.5 ns, and the remedy is chosen from the paths. The trial met it at global route (+0.155 ns), but routed it missed by up to 0.46 ns (runs 35 and 37), with the enable logic 850 um from the pins. The gates stay, their enable cells are placed at their registers, and a gate in control whose enable still misses gets a clock buffer in the ECO stage, so the masked elements' registers still do not load.
+     - runs/34_trial_2_0.rst and runs/35_timing_2_0.rst; run 40's sign-off (setup +0.033 ns, port-register skew 0.437 ns) and eight-masked ratio (59.7%); the fill bound (-0.022 ns in run 40) stays open

@@ -163,22 +163,24 @@ derated, and so brackets these means.
 ========== ============ ============ ============
 Clock      Slow         Typical      Fast
 ========== ============ ============ ============
-clk        1.595 ns     0.999 ns     0.660 ns
+clk        1.600 ns     0.999 ns     0.660 ns
 ring_clk   0.834 ns     0.515 ns     0.338 ns
 ========== ============ ============ ============
 
 The SRAM clock pins are tapped from the clk tree about 0.5 ns ahead of the
 register leaves, which the SRAMs' read path uses. The skew between
-register leaves of clk is 0.52 ns at the slow corner, between branches
-spread over a lane and small ones near the trunk, and it is inside the
-block's own timing. The transition at the register clock pins is at most
-142 ps at the typical corner.
+register leaves of clk is 0.730 ns at the slow corner, and it is inside
+the block's own timing. The transition at the register clock pins is at
+most 148.9 ps at the typical corner.
 
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently
 and asynchronously. Each must stay low for at least two cycles of its own
 clock with the clock running, and is released through a two-flop
 synchronizer inside the block. The interface specification lists what
-each reset does alone.
+each reset does alone and what both do together. The ring's state is
+undefined after power-up until its own reset, so at power-up
+``ring_rst_n`` must be applied before ``rst_n`` is released, or no
+snapshot block sent until both resets have been applied.
 
 Register ring
 -------------
@@ -208,27 +210,27 @@ TopVia2 at each crossing:
 Feeds                                   VDD       VSS
 ======================================= ========= =========
 Whole straps, for reference             0.103%    0.101%
-Rails at 75.6 um per net                0.149%    0.138%
+Rails at 75.6 um per net                0.16%     0.20%
 Rails at 151.2 um per net               0.193%    0.177%
 ======================================= ========= =========
 
-At 75.6 um the block takes 0.15% and leaves 2.85% per rail to the chip's
-grid. The worst nodes lie in the Metal1 and Metal5 spread between straps,
-so a coarser chip grid adds little. Sign-off's own IR check is fed at the
-same 75.6-um crossings (signoff/hatysa_eq.feeds.toml) and reads 0.09% with
-ideal feeds and its own power figure. Current density at the feeds is not
-checked. The first rails are assumed 13.6 um above the block's south edge,
-as the platform places them. A chip grid on other positions or at another
-pitch should be checked with ``make ir-feeds``, whose feed file is written
-from the database's straps.
+At 75.6 um the block takes at most 0.20% and leaves 2.80% per rail to the
+chip's grid. The worst nodes lie in the Metal1 and Metal5 spread between
+straps, so a coarser chip grid adds little. Sign-off's own IR check is fed
+at the same 75.6-um crossings (signoff/hatysa_eq.feeds.toml) and reads
+0.15% with ideal feeds and its own power figure. Current density at the
+feeds is not checked. The first rails are assumed 13.6 um above the
+block's south edge, as the platform places them. A chip grid on other
+positions or at another pitch should be checked with ``make ir-feeds``,
+whose feed file is written from the database's straps.
 
 Power at the typical corner from the workload's gate-level activity is
-about 71 mW, 27 mW of it in the four SRAMs and 10 mW in the clock tree
-(the power report). The standard cells alone draw 44 mW. Their idle power
-is 7% of that, and with eight elements masked 60% (59.6% at the typical
-corner and 59.7% at the slow one). Sign-off's own workload figure is
-62 mW, with the SRAMs' power from its own activity. The SRAM figures rest
-on the memory's Liberty power tables and are estimates.
+about 71 mW, 27 mW of it in the four SRAMs (the power report). The
+standard cells alone draw 56.5 mW, 13.1 mW of it in the clock network.
+Their idle power is 6.8% of that, and with eight elements masked 59.7%,
+both at the typical corner. Sign-off's own workload figure is 75.0 mW,
+25.2 mW of it in the SRAMs from its own activity. The SRAM figures rest on
+the memory's Liberty power tables and are estimates.
 
 Metal fill and density
 ----------------------
@@ -271,20 +273,20 @@ over the whole die. The block's share is below the global minimum on
 Activ and Metal1 to Metal5, so the chip's fill outside the block must be
 denser to meet them. Sign-off's release run leaves density out for that
 reason, and the density run is recorded in runs/13_fill_and_density.rst.
-The thinnest window margins on release 1.3's layout are 1.0 point on
-Metal3 and 1.3 on Metal4 (0.9 and 1.4 on release 1.1's). The kit's density
-deck itself, run on release 1.3's layout, flags no window rule.
+On the final layout the thinnest window margin is 0.51 point. The kit's
+density deck itself, run on release 1.3's layout, flags no window rule.
 
 The fill is in the database and the GDS that sign-off judged. OpenRCX does
 not extract it, so sign-off's timing leaves it out. Extracted as a grounded
 net, which bounds floating fill from above (``make fill-bound``), it takes
-the worst setup slack from +0.512 to +0.418 ns, and hold at the fast corner
-from +0.030 to +0.045 ns (run 25).
+the worst setup slack from +0.033 to -0.022 ns, so the real slack with
+floating fill lies between the two. Hold at the fast corner went from
++0.030 to +0.045 ns in that bound on release 1.3's layout (run 25).
 
 Spare cells and metal-only changes
 ----------------------------------
 
-The block carries 51 clusters of spare cells, one in each tile of a grid
+The block carries 52 clusters of spare cells, one in each tile of a grid
 over its registers, so that a late fix can be made in Metal1 to Metal5 and
 their vias alone. Every cluster holds scan flops, the common logic gates,
 a clock gate, a strong buffer, a tie-high cell and two antenna diodes, with
@@ -330,8 +332,8 @@ There are nine chains, stitched by location after placement:
 ======== =============== ================ ========================
 Chain    Input           Output           Registers
 ======== =============== ================ ========================
-0 to 7   ``scan_in[n]``  ``scan_out[n]``  658 each, on ``clk``
-8        ``scan_in[8]``  ``scan_out[8]``  100, on ``ring_clk``
+0 to 7   ``scan_in[n]``  ``scan_out[n]``  665 each, on ``clk``
+8        ``scan_in[8]``  ``scan_out[8]``  101, on ``ring_clk``
 ======== =============== ================ ========================
 
 Shift runs at 25 MHz on both clocks, with ``test_mode`` held at 1.

@@ -7,7 +7,10 @@ it, and after each integration it returns a fresh set of 1,024 taps to the
 channelizer's filter bank. A daisy-chained register ring on its own clock
 configures it. This document specifies everything that can be seen at the
 ports and in the ring registers, fully enough to verify the block from. The
-reference model in ``model/hatysa_model.py`` follows it bit for bit.
+reference model in ``model/hatysa_model.py`` follows it bit for bit. It
+covers the block as delivered, built with ``LANES`` = 2. The RTL's other
+size, ``LANES`` = 1, is not delivered, and its port timing is not specified
+here.
 
 Ports
 -----
@@ -112,8 +115,9 @@ shift), and sat16 clamps to [-32768, 32767], I and Q separately.
    0 for n = 0, and ``w' = sat16(w + inc)``. The accumulator is then
    cleared (c' = 0 is written).
 
-A fresh element (see Masks and fresh elements) reads w = 0 and c = 0 in the
-first block of an integration.
+The tap w in the word is always the one that the tap port sent last for
+that element and bin (see Masks), so step 1 removes the same contribution
+that the channelizer put into the sum.
 
 Beam power and step exponent
 ----------------------------
@@ -162,11 +166,11 @@ leaves the stopped state only through a start block.
 Every block that the engine processes is one of these kinds:
 
 * A start block, the first block after ``start`` is applied. It writes
-  every unmasked element's tap as unity (I = 0x4000, Q = 0) and its accumulator
-  as zero, and sends those initial taps on the tap port (zero for a masked
-  element). It does not touch the beam-power averages. When all 512 of its
-  beats have been accepted without a framing error, the engine is running
-  and the next block begins the first integration.
+  every unmasked element's tap as unity (I = 0x4000, Q = 0) and every
+  masked element's as zero, each with a zero accumulator, and sends those
+  initial taps on the tap port. It does not touch the beam-power averages.
+  When all 512 of its beats have been accepted without a framing error, the
+  engine is running and the next block begins the first integration.
 * An integration block. An integration is ``integration + 1`` blocks
   (1 to 64). Its first block reads every accumulator as zero. Its last
   block is the update block: it computes the new taps, clears the
@@ -198,8 +202,10 @@ Bits    Field            Meaning
 
 The core copies each new image into a pending register (see The register
 ring). Nothing in the pending register acts at once. The image is applied
-at the first beat of a block (a beat accepted with ``snap_first`` while the
-engine is in frame):
+at the first beat of a block, which is a beat accepted with ``snap_first``
+that becomes beat 0 (see Framing). An erroring beat is never a first beat,
+and nothing is applied at it. What a first beat does depends on ``start``
+and the engine's state:
 
 * If ``start`` is 0, the engine stops. That block and every later one is
   accepted and dropped until a start block. An integration that was running
@@ -207,8 +213,7 @@ engine is in frame):
 * If ``start`` is 1 and the engine is stopped or starting, or the restart
   flag is set, the block is a start block. The whole pending image
   (``shift``, ``step``, ``integration`` and ``mask``) takes effect at its
-  first beat and is used for its taps and fresh flags. The restart flag is
-  cleared.
+  first beat and is used for its taps. The restart flag is cleared.
 * If ``start`` is 1 and the engine is running, the block continues the
   integration. At the first block of an integration the pending ``shift``,
   ``step``, ``integration`` and ``mask`` take effect. Inside an integration
@@ -228,28 +233,32 @@ image that was pending before.
 
 A start block that is cut short by a framing error leaves the engine
 starting, so the next block in frame is a start block again, with the
-pending image. An update or first block cut short leaves any taps that it
-already sent in place, in the engine's memory and in the filter bank alike.
+pending image. Any block that is cut short leaves the taps that it already
+sent in place. The memory and the filter bank then hold the same taps,
+because each tap that the tap port sends is written to the element's word
+on the same edge, zero for a masked element included.
 
-Masks and fresh elements
-------------------------
+Masks
+-----
 
-A masked element is left out of every stage. Its memory word is neither
-read nor written, and its tap port field is 0 on start and update blocks.
-The beam sum and the beam-power average do not depend on the mask.
+A masked element is left out of the products, the accumulation and the
+saturation flag. On start and update blocks its tap port field is 0, and
+its memory word is written with a zero tap and a zero accumulator on the
+same edge. On every other block its word is neither read nor written. The
+beam sum and the beam-power average do not depend on the mask.
 
-Each element has a fresh flag. When a start block begins, the flags are
-loaded with its mask, so they are set for every masked element and cleared
-for every other one. A flag is also set for every element whose mask bit
-goes from 1 to 0 when a new mask takes effect at the first block of an
-integration. In
-the first block of an integration a fresh element reads its tap and its
-accumulator as zero, which matches the zero tap that the filter bank holds
-for it. All flags are cleared when that first block has been accepted in
-full without a framing error. If the block is cut short they stay set, so
-the next integration's first block again reads zero. With an integration
-of one block, taps that a cut-short first block already sent for a fresh
-element are therefore recomputed from zero by the next block.
+Once a start block has been accepted in full, the memory therefore holds,
+for every element and bin, the tap that the tap port sent last, which is
+also the tap in the filter bank. An element whose mask bit is cleared at
+the first block of an integration reads its word like any other unmasked
+element. Its tap is the one in the filter bank, and its accumulator is read
+as zero, as in every first block.
+
+For example, with element 3 masked, an update block that a framing error
+cuts at beat 296 (bin 37) has sent zero taps for element 3 in bins 0 to 36
+only. Bins 37 to 63 keep the element's earlier taps, in the memory and in
+the filter bank alike. When the mask bit is cleared, each lane removes
+those taps from the sum, bin by bin.
 
 Framing
 -------
@@ -298,110 +307,197 @@ Bits    Field              Meaning
 1       ``starting``       a start block is due, in progress or cut short
 2       ``framing_error``  sticky, cleared when a start block begins
 8:3     ``block``          index in the integration of the block in
-                           progress; advances when a block's last beat
-                           is accepted
+                           progress, which advances when a block's last
+                           beat is accepted, and 0 while the engine is
+                           stopped or starting
 9       ``saturated``      sticky: a product or a tap that the engine
                            keeps has saturated since the last start block
                            or core reset (see Saturation status)
 15:10   \-                 0
 31:16   ``updates``        update blocks completed since the last start
-                           block, modulo 2^16
+                           block, modulo 2^16, which advances one clk
+                           cycle after ``block`` returns to 0, so one
+                           status word can pair ``block`` 0 with the
+                           previous count
 ======= ================== ===============================================
 
-The status is refreshed continuously over the handshake below, and the
-copy loaded at a frame is at most about 4 ring cycles old.
+The status is refreshed continuously over the handshake below. A frame on
+a rising ``ring_clk`` edge loads a status that the core took 2 to 3 clk
+cycles after the fourth, fifth or sixth rising ``ring_clk`` edge before it,
+or one clk cycle later where a synchronizer resolves late. At 20 and
+160 MHz the status is therefore between 3.5 and 5.75 ring cycles old.
+
+``ring_clk`` may stop between frames. The bound above counts ring edges,
+so it holds across a stop. While ``ring_clk`` is stopped the ring answers
+no request from the core, so after a core reset the image comes back only
+once ``ring_clk`` runs again.
 
 Ring to core handshake
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A frame load toggles an image flag in the ring domain. The core
 synchronizes the flag through two flops and, on each change, copies the
-image, which is stable by then, into its pending register. After a core
-reset the core raises a request level through its own synchronizer. While
-the ring sees the request and holds an image loaded since its last reset,
-it toggles the image flag on every ring cycle, and the core clears the
-request at its first copy. The core and the ring thus agree without a new
-frame, whatever the length of the reset. A copy of an unchanged image has no
-effect, except that an image with ``start`` = 0 sets the restart flag again.
+image, which is stable by then, into its pending register. The copy lands
+on the third rising ``clk`` edge after the ``ring_clk`` edge of the strobe,
+or on the fourth if the flag change misses the first edge's setup time. A
+copy of an unchanged image has no effect, except that an image with
+``start`` = 0 sets the restart flag again.
+
+After a core reset the core raises a request level, which the ring
+synchronizes through two flops. While the ring sees the request and holds an
+image loaded by a frame since its last reset, it toggles the image flag on
+every ring cycle, and the core clears the request at its first copy. The
+core and the ring thus agree without a new frame, whatever the length of the
+reset. The core reset also clears the image flag, asynchronously, and
+releases it through a two-flop synchronizer on ``ring_clk`` after the core's
+own release. Both ends of the flag therefore start from 0, and the core
+copies only an image that the ring sends. A ring reset leaves the flag
+alone, so an image that the ring loaded before a ring reset still reaches
+the core, where a running engine keeps it.
+
+The ring's reset state crosses to the core through a two-flop synchronizer
+as well. While the core sees the ring in reset and the engine is not
+running (stopped or starting), it clears the pending image to all zero on
+every ``clk`` edge, as if an all-zero image had been copied, so the restart
+flag is set as well. A running engine keeps its pending image.
 
 Status goes the other way with a toggle and an acknowledge. The core loads
-its status into a holding register and toggles a flag, the ring copies the
-holding register when it sees the change and returns the flag, and the core
-loads the next status once the acknowledge is back.
+its status into a holding register and toggles a flag. The ring copies the
+holding register on the third rising ``ring_clk`` edge after the toggle and
+returns the flag on the same edge, and the core loads the next status 2 to
+3 clk cycles after that edge. With both clocks running the ring takes a new
+copy on every third ``ring_clk`` edge.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released through a two-flop
-synchronizer in their own clock domain. ``test_mode`` bypasses both
-synchronizers. Each reset must stay low for at least two cycles of its own
-clock, with that clock running. Nothing longer is needed, because every
+synchronizer in their own clock domain. ``rst_n`` also clears the ring's
+image flag, which is released through a second two-flop synchronizer on
+``ring_clk`` after the core's own release. ``test_mode`` bypasses every
+reset synchronizer. Each reset must stay low for at least two cycles of its
+own clock, with that clock running. Nothing longer is needed, because every
 crossing is a level that the other side samples until it is served.
 
 ================= ========================================================
 Reset             Effect
 ================= ========================================================
 ``rst_n``         Clears the whole core: engine stopped and out of frame,
-                  pending image all zero, fresh flags, restart flag,
-                  beam-power averages and exponents, status. ``snap_ready``
-                  and ``tap_valid`` are low during the reset. The memory
-                  contents are kept but never used before a start block
-                  rewrites them. After the release the core requests the
-                  ring's image, and if it holds ``start`` = 1 the first
-                  block in frame is a start block.
+                  pending image all zero, restart flag, beam-power
+                  averages and exponents, status. It also clears the
+                  ring's image flag. ``snap_ready`` and ``tap_valid`` are
+                  low during the reset. The memory contents are kept but
+                  never used before a start block rewrites them. After the
+                  release the core requests the ring's image. If the ring
+                  holds one loaded by a frame since its last reset, and
+                  that image has ``start`` = 1, the first block in frame
+                  after the copy is a start block. Until the core's first
+                  status after the release reaches the ring, a frame can
+                  load the status from before the reset.
 ``ring_rst_n``    Clears the ring node: shift register, output flops,
-                  status copy and the image-loaded flag. The configuration
-                  register and the core keep their contents, so a running
-                  engine is not disturbed. Frames are ignored during the
-                  reset. Until the next frame, a core reset leaves the
-                  engine stopped.
-both together     Engine stopped until a frame with ``start`` = 1 and
-                  then a start block.
+                  status copy, the image-loaded flag and the request
+                  synchronizer. The image flag and the configuration
+                  register keep their contents. Frames are ignored during
+                  the reset. While the core sees the ring in reset and the
+                  engine is not running, the core clears the pending
+                  image, so no start block begins until a frame with
+                  ``start`` = 1 arrives. A start block already in progress
+                  completes, and the next first beat stops the engine
+                  unless a new frame has arrived. A running engine keeps
+                  its configuration and is not disturbed. Until the next
+                  frame, a core reset leaves the engine stopped.
+both together     In any order or overlap, once both have been applied,
+                  the engine is stopped until a frame with ``start`` = 1
+                  arrives, and that frame's first block in frame is a
+                  start block. The one exception is a start block that
+                  completes after ``rst_n`` is released and before
+                  ``ring_rst_n`` falls. The engine then runs on, as after
+                  a ring reset alone.
 ================= ========================================================
+
+The core clears the pending image of an engine that is not running on
+every rising ``clk`` edge from the third after ``ring_rst_n`` falls to the
+second after the third rising ``ring_clk`` edge after its release, each
+one edge later where a synchronizer resolves late.
+
+After power-up and before the ring's first reset, the ring's state is
+undefined. A core reset released before that ring reset can take an image
+from that state, in answer to its request, about 3 ring cycles after its
+release, and a block sent before the ring reset falls can start the engine
+on it. The ring reset then withdraws the image, unless a start block has
+already completed and the engine is running. At power-up ``ring_rst_n`` must
+therefore be applied before ``rst_n`` is released, or no block sent until
+both resets have been applied.
 
 First access after a reset:
 
 * ``rst_n``: ``snap_ready`` rises on the third rising ``clk`` edge after
   ``rst_n`` rises, or the second if the release meets the first edge's
   setup time. A beat accepted on the first edge with ``snap_ready`` high is
-  taken. It is dropped unless it carries ``snap_first`` and the engine has
-  an image with ``start`` = 1 by then, which the ring's handshake takes at
-  least 3 ring cycles to deliver.
+  taken. The pending image stays all zero until the ring's image is
+  copied, so a block whose first beat is accepted on the copy edge or
+  earlier is dropped. The ring, if it holds an image, answers the request
+  from the third rising ``ring_clk`` edge after ``snap_ready`` rises, and
+  the core copies the image on the third rising ``clk`` edge after that
+  ring edge, or the fourth if the flag change misses the first edge's
+  setup time. At 20 and 160 MHz the copy lands between 2 ring cycles plus
+  3 clk cycles and 3 ring cycles plus 5 clk cycles after the release
+  (118.75 to 181.25 ns). The first block whose first beat comes after the
+  copy edge is a start block if the image has ``start`` = 1.
+* Status after ``rst_n``: a frame up to the fourth rising ``ring_clk`` edge
+  after ``rst_n`` rises can load the status from before the reset. From the
+  fifth edge on, a frame loads the core's status.
 * ``ring_rst_n``: the node shifts from the third rising ``ring_clk`` edge
   after ``ring_rst_n`` rises. A frame strobe on that edge loads the image.
+  A frame on the third to fifth ``ring_clk`` edge after the release loads
+  status 0, and from the sixth edge on a frame loads the core's status.
+
+Ring edges are counted here for a release that meets the setup time of the
+first ``ring_clk`` edge. A release that misses it moves each of them one
+edge later.
 
 Requests that meet
 ------------------
 
-================================================ ==========================
-Case                                             Outcome
-================================================ ==========================
-New image copied on the edge of a first beat     the first beat uses the
-                                                 image pending before
-Images with start 0 then 1 before any first beat restart flag forces a
-                                                 start block
-Image with start 0 while a start block runs      the block finishes; the
-                                                 next first beat stops the
-                                                 engine
-Framing error in a start block                   the next block in frame is
-                                                 a start block again
-Framing error in the first block of an           fresh flags stay set; the
-integration                                      seed of beam power repeats
-                                                 in the next block
-Frame strobe during ``ring_rst_n``               ignored
-Core reset during a ring frame                   the frame loads; the core
-                                                 requests the image after
-                                                 its release
-Memory read and write of one bank on one edge    internal only: the write
-                                                 waits one cycle; not
-                                                 visible at the ports
-Beats of two blocks in the pipeline at once      each keeps the settings it
-                                                 was accepted under
-================================================ ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
-The seed of the beam-power averages, like the fresh flags, is only
-complete when the seed block has been accepted in full. If it is cut
-short, the next block in frame seeds again.
+   * - Case
+     - Outcome
+   * - New image copied on the edge of a first beat
+     - The first beat uses the image pending before.
+   * - Images with start 0 then 1 before any first beat
+     - The restart flag forces a start block.
+   * - Image with start 0 while a start block runs
+     - The block finishes, and the next first beat stops the engine.
+   * - Framing error in a start block
+     - The next block in frame is a start block again.
+   * - Framing error in the first block of an integration
+     - The integration is abandoned, and the next block in frame begins a
+       new one with the taps that the tap port sent last. The seed of beam
+       power repeats in the next block if it was the seed block.
+   * - Frame strobe during ``ring_rst_n``
+     - Ignored.
+   * - Ring reset that falls while a frame's image is crossing to the core
+     - A running engine keeps the image. Otherwise the core clears it once
+       it sees the ring in reset, and the engine does not start on it. A
+       first beat accepted between the copy and the clear begins a start
+       block, which completes. The next first beat then stops the engine,
+       or begins a start block if a frame with ``start`` = 1 has arrived
+       since.
+   * - Core reset during a ring frame
+     - The frame loads, and the ring sends the image in answer to the
+       core's request after the release.
+   * - Memory read and write of one bank on one edge
+     - Internal only. The write waits one cycle, which is not visible at
+       the ports.
+   * - Beats of two blocks in the pipeline at once
+     - Each keeps the settings it was accepted under.
+
+The seed of the beam-power averages is only complete when the seed block
+has been accepted in full. If it is cut short, the next block in frame
+seeds again.
 
 Saturation status
 -----------------
@@ -461,7 +557,8 @@ frame, of elements that are not masked.
 * A masked element's product and tap are never computed, and a dropped
   beat (out of frame, during the holdoff after a framing error, or while
   the engine is stopped) is not processed, so neither counts.
-* Fresh elements count like any other unmasked element.
+* The zero word that a start or update block writes for a masked element
+  is not a tap update and does not count.
 
 When the flag changes
 ~~~~~~~~~~~~~~~~~~~~~

@@ -76,18 +76,20 @@ the new value.
 Beside the data, each lane carries a control pipeline with the beat's
 mask bit, element, bin and block flags (start, update). It is enabled by
 beat valid and never by the mask, so a masked beat still carries its
-control to the end, where the tap port frames its output on it. Every
+control to the end, where the tap port frames its output on it and, on
+start and update blocks, its zero word is written. Element and bin are
+clocked only for beats that write or send a tap. Every
 beat also carries the configuration it was accepted under (shift and step)
-and its read flags (first and fresh), so a configuration that changes at a
-block boundary never reaches a beat of an earlier block. Only an unmasked
+and its first-block flag, so a configuration that changes at a block
+boundary never reaches a beat of an earlier block. Only an unmasked
 beat uses those, so they ride in the data stages, which hold on a masked
 beat. For the same reason the read mux in front of the first complex
 multiply is selected by a data register, so that a masked beat changes
-neither of the multiplier's operands. The tap port frames on lane 0 alone,
-so lane 1 carries its element, bin and block flags in the data stages too
-and its control pipeline holds only the mask bit. The power account of
-release 1.1 (run 15) gives the reason for each of these: the control
-clocks and the first multiply were where masked beats still spent power.
+neither of the multiplier's operands. Both lanes carry the same control
+pipeline, since each writes its masked elements' zero words. The power
+account of release 1.1 (run 15) gives the reason for each of these: the
+control clocks and the first multiply were where masked beats still spent
+power.
 
 Arithmetic units
 ~~~~~~~~~~~~~~~~
@@ -150,10 +152,16 @@ The ring node in the block is a 32-bit shift register with a configuration
 register behind it and one output flop on each of data and frame. The
 configuration reaches the core as a qualified crossing. A flag that toggles
 with each new image is synchronized into ``clk`` by two flops, and the core
-then copies the image, which has been stable for at least two ring cycles,
-into its pending register. After a core reset the core holds a request
-level high until it has an image, and the ring answers by toggling the flag
-again. Status goes back the same way, with a toggle and an acknowledge.
+then copies the image, which holds still until the next frame, into its
+pending register. After a core reset the core holds a request level high
+until it has an image, and the ring answers by toggling the flag again if
+it holds an image loaded since its own last reset. The core reset also
+clears the flag, and a synchronizer on ``ring_clk`` releases it, so both
+ends of the flag start from 0 whatever state they powered up in. The
+ring's reset state crosses to the core through one more synchronizer, and
+while the ring is in reset the core clears the pending image of an engine
+that is not running. Status goes back the same way as the image, with a
+toggle and an acknowledge.
 
 The core applies the pending image only at a block's first beat, and only
 at the boundaries that the interface specification lists. Every beat then
