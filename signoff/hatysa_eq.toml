@@ -84,6 +84,12 @@ modes = ["func"]
 reason = "outside pins, each released by a hatysa_reset_sync in every domain that it resets"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core's released reset clears the ring's image flag, released again on ring_clk by its own hatysa_reset_sync"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]

@@ -14,6 +14,11 @@ set eco_near_um 100
 set eco_delayed_gates {u_control.u_active_gate.u_cell}
 set eco_gate_delay_buffer sg13g2_buf_2
 
+# Free-running port registers whose own leaves clock them about 0.5 ns ahead
+# of the gated port registers. Run 41 read tap_valid and tap_first 0.530 ns
+# before the port registers' mean, against a window of 0.5 ns.
+set eco_delayed_registers {tap_valid* tap_first*}
+
 # Buffers of the high-fanout trees (resets, test inputs) that repair left at
 # a small size. Run 39's reset tree had sg13g2_buf_1 stages of up to 1.5 ns
 # transition, within Liberty's 2.5 ns limit, and missed recovery at the

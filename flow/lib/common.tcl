@@ -173,13 +173,8 @@ proc route_again {report} {
     estimate_parasitics -global_routing
 }
 
-# On global-route parasitics the second repair crashed on the nets that the
-# removal left without routes (run 35), so that stage routes them again first.
-proc repair_setup {margin utilization {report ""}} {
+proc repair_setup {margin utilization} {
     repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization $utilization
     remove_rebuffer_chains
-    if {$report ne ""} {
-        route_again $report
-    }
     repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization $utilization -skip_buffering
 }

@@ -57,15 +57,16 @@ foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.
     }
 }
 set eco_buffers 0
+# The loads are taken from the timing graph, since a database name already
+# carries the escapes of its brackets.
 foreach name [lsort -unique $overloaded] {
-    set driver [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
-    lassign [$driver getAvgXY] - x y
+    set driver_pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    lassign [[sta::sta_to_db_pin $driver_pin] getAvgXY] - x y
     set far {}
-    foreach iterm [[$driver getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] - load_x load_y
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] - load_x load_y
         if {abs($load_x - $x) + abs($load_y - $y) > $eco_near_um * [$block getDbUnitsPerMicron]} {
-            lappend far [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+            lappend far $load
         }
     }
     if {[llength $far] == 0} continue
@@ -91,6 +92,23 @@ foreach gate $eco_delayed_gates {
         [expr {double($y) / [$block getDbUnitsPerMicron]}]]
     set slack [get_property [lindex [find_timing_paths -path_delay max -through $enable] 0] slack]
     puts "ECO gate $gate: enable slack [format %.3f $slack] ns behind $name"
+}
+
+# Port registers on early leaves
+# A free-running port register on a leaf of its own is clocked well before
+# the gated port registers, and a buffer in front of its clock pin brings it
+# back inside the port-register window.
+foreach pattern $eco_delayed_registers {
+    foreach inst [get_cells -quiet $pattern] {
+        set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+        if {[llength $clock_pin] == 0} continue
+        lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] - x y
+        set name eco_clock_delay_[regsub -all {[^A-Za-z0-9]} [get_full_name $inst] _]
+        insert_buffer -buffer_cell $eco_gate_delay_buffer -load_pins $clock_pin -buffer_name $name \
+            -net_name ${name}_net -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+            [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+        puts "ECO clock of [get_full_name $inst] delayed by $name"
+    }
 }
 
 # Bank inputs over their slew limit
@@ -121,16 +139,20 @@ foreach {- name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # Slow clock buffers
+# Two rounds, so that a buffer can go up two sizes. Run 41 had a buf_8 leaf
+# still at 191 ps at the typical corner after one round.
 set resized_clock_buffers 0
-foreach inst [get_cells {branch_* clk_ungated* ring_clk_ungated* clkbuf_*}] {
-    set slew 0.0
-    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/X]] -filter "direction == input"] {
-        set slew [expr {max($slew, [get_property $load slew_max])}]
+for {set round 0} {$round < 2} {incr round} {
+    foreach inst [get_cells {branch_* clk_ungated* ring_clk_ungated* clkbuf_*}] {
+        set slew 0.0
+        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $inst]/X]] -filter "direction == input"] {
+            set slew [expr {max($slew, [get_property $load slew_max])}]
+        }
+        set master [get_property $inst ref_name]
+        if {$slew eq "" || $slew <= $eco_clock_slew_ns || ![dict exists $eco_clock_sizes $master]} continue
+        replace_cell $inst [dict get $eco_clock_sizes $master]
+        incr resized_clock_buffers
     }
-    set master [get_property $inst ref_name]
-    if {$slew eq "" || $slew <= $eco_clock_slew_ns || ![dict exists $eco_clock_sizes $master]} continue
-    replace_cell $inst [dict get $eco_clock_sizes $master]
-    incr resized_clock_buffers
 }
 puts "ECO sized up $resized_clock_buffers slow clock buffers"
 

@@ -70,7 +70,15 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin 25 -cap_margin 25
 route_again $build/reports/grt_congestion_design.rpt
 
-repair_setup $setup_margin 85 $build/reports/grt_congestion_setup.rpt
+# Setup repair here is one round, and its buffer chains stay. Removing them
+# crashed the router's net removal (signal 11 in GlobalRouter::removeNet)
+# twice in run 41, and a second round after routing the block again stopped
+# with RSZ-0074 on nets whose guides no longer covered their moved pins. The
+# new buffers' nets have no routes until the block is routed again, so hold
+# is repaired on placement estimates. The ECO stage repairs both again on
+# extracted wires.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 route_again $build/reports/grt_congestion_timing.rpt
 report_stage grt_repaired
