@@ -276,3 +276,46 @@ before its first landing. Three faults were found (H1 to H3).
      - medium
      - That class is budgeted at 2.5 ns, and the remedy is chosen from the paths. The trial met it at global route (+0.155 ns), but routed it missed by up to 0.46 ns (runs 35 and 37), with the enable logic 850 um from the pins. The gates stay, their enable cells are placed at their registers, and a gate in control whose enable still misses gets a clock buffer in the ECO stage, so the masked elements' registers still do not load.
      - runs/34_trial_2_0.rst and runs/35_timing_2_0.rst; run 40's sign-off (setup +0.033 ns, port-register skew 0.437 ns) and eight-masked ratio (59.7%); the fill bound (-0.022 ns in run 40) stays open
+
+Review of the crossing and masked-word mends
+--------------------------------------------
+
+The two mends of release 2.0's RTL, the crossing's reset behaviour and the
+zero words of masked elements, were read against the requirements, the
+plan and the interface specification after they were written, and worked
+case by case against the RTL. Five faults were found (M1 to M5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Locked bench, config run: element 15's first block is cut at beat 100, the filter bank and the memory hold the taps that it sent for bins 0 to 11, and the bench's reference reads zero there.
+     - high
+     - None in the design, which follows requirement 1. The locked bench is kept as it is, and its run stands in ``signoff/pending`` with sign-off's coverage, mutants and gatesim rows that follow from it.
+     - ``make order-bench`` (cut blocks against the filter bank, 96 runs)
+   * - M2
+     - A running engine, a frame edge, and ``ring_rst_n`` falling within about 0.3 ns after it: the shift register is cleared asynchronously while the configuration register captures it behind its gate, so the core can copy a partly cleared image.
+     - medium
+     - None in this release. The same race stood in 1.x, since the shift register's reset and the image's load were unchanged. A synchronous clear of the shift register would close it; until then the ring reset must not fall within one ``ring_clk`` cycle after a frame strobe (interface specification, Resets).
+     - not covered by a test
+   * - M3
+     - Both resets with a start block in flight: the core copies a start image after its reset, a start block begins, and ``ring_rst_n`` falls at beat 100. The block completes and the engine reads running until the next first beat.
+     - low
+     - The interface specification's "both together" row names that case.
+     - model ``RingResetTest``
+   * - M4
+     - Eight masked elements: the zero writes and lane 1's control clocks on masked beats raise the masked-to-full ratio from 59.7% to 60.1% (run 41), over release 1.2's 60% and within the specification's 65%.
+     - low
+     - None. The 60% target stands as missed in ``signoff/pending``, and an integration of one block, where every block writes the masked words, was not measured.
+     - ``make power-ratio``
+   * - M5
+     - Status across a core reset: the core reloads its holding register on its first edge after the release while the ring may be copying it, so a frame in the first ring edges after the release can load a word that mixes the status from before the reset with the new one.
+     - low
+     - The interface specification states it. The handshake was not changed.
+     - not covered by a test

@@ -378,6 +378,10 @@ image flag, which is released through a second two-flop synchronizer on
 reset synchronizer. Each reset must stay low for at least two cycles of its
 own clock, with that clock running. Nothing longer is needed, because every
 crossing is a level that the other side samples until it is served.
+``ring_rst_n`` must not fall within one ``ring_clk`` cycle after the edge
+of a frame strobe. The reset clears the shift register at once, while the
+configuration register takes it on that edge behind a clock gate, so the
+image could be taken partly cleared.
 
 ================= ========================================================
 Reset             Effect
@@ -393,7 +397,8 @@ Reset             Effect
                   that image has ``start`` = 1, the first block in frame
                   after the copy is a start block. Until the core's first
                   status after the release reaches the ring, a frame can
-                  load the status from before the reset.
+                  load the status from before the reset, or a word that
+                  mixes it with the new status.
 ``ring_rst_n``    Clears the ring node: shift register, output flops,
                   status copy, the image-loaded flag and the request
                   synchronizer. The image flag and the configuration
@@ -409,10 +414,12 @@ Reset             Effect
 both together     In any order or overlap, once both have been applied,
                   the engine is stopped until a frame with ``start`` = 1
                   arrives, and that frame's first block in frame is a
-                  start block. The one exception is a start block that
-                  completes after ``rst_n`` is released and before
-                  ``ring_rst_n`` falls. The engine then runs on, as after
-                  a ring reset alone.
+                  start block. A start block that begins before the core
+                  sees the ring in reset completes, and the next first
+                  beat stops the engine. The one exception is a start
+                  block that completes after ``rst_n`` is released and
+                  before ``ring_rst_n`` falls. The engine then runs on, as
+                  after a ring reset alone.
 ================= ========================================================
 
 The core clears the pending image of an engine that is not running on
