@@ -148,18 +148,21 @@ $(BENCH_RANDOM_DIR)/sim/Vhatysa_eq_tb: $(DESIGN_JSON) $(BENCH_RANDOM_RTL) $(BENC
 	$(VERILATOR_SIM) --top-module hatysa_eq_tb -Mdir $(BENCH_RANDOM_DIR)/sim -Itb -Irtl \
 	    $(BENCH_RANDOM_RTL) $(BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) > $(BENCH_RANDOM_DIR)/build.log 2>&1
 
-# A copy of the RTL whose pending image has lost its reset passes the review
-# run from a zero start and must fail it from a random one.
-BENCH_BROKEN_DIR = $(BENCH_RANDOM_DIR)/pending_image_no_reset
+# A copy of the RTL whose framing registers have lost their reset passes the
+# review run from a zero start and must fail it from a random one. (The
+# pending image's reset, the earlier case, is now also cleared while the
+# core sees the ring's reset synchronizer at 0 after a core reset, so its
+# loss no longer shows.)
+BENCH_BROKEN_DIR = $(BENCH_RANDOM_DIR)/framing_no_reset
 
 bench-random-fails:
 	@mkdir -p $(BENCH_BROKEN_DIR)
-	patch -s -o - rtl/hatysa_core_config.sv tests/cases/pending_image_no_reset.patch > $(BENCH_BROKEN_DIR)/hatysa_core_config.sv
+	patch -s -o - rtl/hatysa_control.sv tests/cases/framing_no_reset.patch > $(BENCH_BROKEN_DIR)/hatysa_control.sv
 	if $(MAKE) --no-print-directory bench-random BENCH_RANDOM_DIR=$(BENCH_BROKEN_DIR) \
-	    BENCH_RANDOM_RTL="$(subst rtl/hatysa_core_config.sv,$(BENCH_BROKEN_DIR)/hatysa_core_config.sv,$(RTL_FILES))" \
+	    BENCH_RANDOM_RTL="$(subst rtl/hatysa_control.sv,$(BENCH_BROKEN_DIR)/hatysa_control.sv,$(RTL_FILES))" \
 	    > $(BENCH_BROKEN_DIR)/bench_random.log 2>&1; then \
-	    echo "bench-random passed the RTL with the pending image's reset removed"; exit 1; fi
+	    echo "bench-random passed the RTL with the framing registers' reset removed"; exit 1; fi
 	grep '^test=review seed=[0-9]*: BENCH FAIL' $(BENCH_BROKEN_DIR)/bench_random.log
 	$(BENCH_BROKEN_DIR)/sim/Vhatysa_eq_tb +test=review +seed=1 +period_ns=$(PERIOD_NS) > $(BENCH_BROKEN_DIR)/zero_start.log 2>&1
 	tail -n 5 $(BENCH_BROKEN_DIR)/zero_start.log | grep -q '^BENCH PASS'
-	@echo "bench-random refused the RTL with the pending image's reset removed"
+	@echo "bench-random refused the RTL with the framing registers' reset removed"

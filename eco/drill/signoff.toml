@@ -113,7 +113,13 @@ reason = "the flow swaps in scan flops and stitches nine chains after global pla
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "outside pins, each released by its own hatysa_reset_sync"
+reason = "outside pins, each released by a hatysa_reset_sync in every domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core's released reset clears the ring's image flag, released again on ring_clk by its own hatysa_reset_sync"
 
 [[crossing]]
 scheme = "other"
@@ -141,6 +147,11 @@ reason = "held while its toggle crosses; the core copies it when the synchronize
 scheme = "synchroniser"
 from = ["request"]
 reason = "core request for the image after a core reset, two flops in hatysa_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_ready"]
+reason = "ring node out of reset, two flops in hatysa_sync; the core clears its pending image while it reads 0"
 
 # Status, core to ring, and its acknowledge
 [[crossing]]
