@@ -5,7 +5,10 @@ These notes are for the team that places ``hatysa_eq`` in the receive
 ASIC. The block is a hard macro of 1,722.24 x 1,088.64 um on IHP SG13G2.
 It abuts the channelizer on its south edge and joins the register ring and
 the clock and reset network on its north edge. Figures below come from the
-final database and its sign-off run, named in the README.
+final database and its sign-off run, named in the README, except the
+figures of the timing models and standalone SDCs, which come from release
+1.x's views where marked. The views of 2.0's final database are written by
+``make views`` and were not rebuilt for these notes.
 
 Views
 -----
@@ -71,7 +74,7 @@ therefore has two arcs, under the conditions ``snap_valid`` and
 ``!snap_valid``, one fitted for max paths and one for min paths. While
 ``snap_valid`` is free, as in every mode of the chip, OpenSTA keeps both
 arcs and takes the larger delay on max paths and the smaller on min paths.
-The two differ by 2 to 8 ps. A tool that evaluates the condition, or an SDC
+In release 1.2's views (run 18) the two differ by 2 to 8 ps. A tool that evaluates the condition, or an SDC
 that holds ``snap_valid`` constant, keeps one arc of each pair, and one side
 is then kinder by up to 8 ps.
 
@@ -79,8 +82,8 @@ The fit is exact at the standalone SDC's port conditions: a
 ``sg13g2_buf_4`` driving every input and 10 or 20 fF on the outputs. The
 setup and hold arcs are single values, so a weaker driver or a heavier load
 moves the block's timing in ways the model does not follow. The output
-tables keep their load axis, moved as a whole. Worst arcs of the final
-views, model beside flat (ns, pessimism 1 ps on each):
+tables keep their load axis, moved as a whole. Worst arcs of release
+1.2's views (run 18), model beside flat (ns, pessimism 1 ps on each):
 
 ============ ============ =================== ========= ========
 Corner       Arc          Port                Model     Flat
@@ -101,7 +104,7 @@ so that under the chip's ``set_max_delay -ignore_clock_latency`` bound it
 equals the block less 1 ps. They have no hold or removal arc, because the
 block's release is synchronized inside and sign-off leaves their hold out.
 The model's clock pins carry the flat block's earliest and latest derated
-register arrivals as their insertion (``clk`` 0.867 to 1.846 ns at the
+register arrivals as their insertion (in run 18, ``clk`` 0.867 to 1.846 ns at the
 slow corner). There is no model of the shift mode. The scan ports keep
 their timing in the functional model, but in operation the chip holds
 ``test_mode`` and ``scan_en`` at 0 and the scan ports carry nothing.
@@ -113,10 +116,11 @@ The standalone SDCs need no project script. There is one file for each
 mode and corner, each written with only its corner loaded. Their port
 delays are numbers against ``clk`` and ``ring_clk``, the budgets moved by
 the derated clock arrival at the register that sign-off's budgets count
-from (for ``clk`` at the slow corner, 1.637 ns late and 1.481 ns early).
+from (in release 1.x's files, for ``clk`` at the slow corner, 1.637 ns late
+and 1.481 ns early).
 Timed flat, each file gives the same slack on every port arc, max and
 min, as the mode SDC does at its corner, within 1 ps (the largest difference
-was 0.05 ps). Use the slow files
+was 0.05 ps in release 1.x). Use the slow files
 for setup and the fast files for hold, or both for both. They are meant for
 timing the block alone or its model. At the chip level the budgets below
 are what the channelizer must meet.
@@ -163,15 +167,15 @@ derated, and so brackets these means.
 ========== ============ ============ ============
 Clock      Slow         Typical      Fast
 ========== ============ ============ ============
-clk        1.600 ns     0.999 ns     0.660 ns
-ring_clk   0.834 ns     0.515 ns     0.338 ns
+clk        1.566 ns     0.983 ns     0.652 ns
+ring_clk   0.794 ns     0.492 ns     0.325 ns
 ========== ============ ============ ============
 
 The SRAM clock pins are tapped from the clk tree about 0.5 ns ahead of the
 register leaves, which the SRAMs' read path uses. The skew between
-register leaves of clk is 0.730 ns at the slow corner, and it is inside
+register leaves of clk is 0.833 ns at the slow corner, and it is inside
 the block's own timing. The transition at the register clock pins is at
-most 148.9 ps at the typical corner.
+most 141.9 ps at the typical corner.
 
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently
 and asynchronously. Each must stay low for at least two cycles of its own
@@ -201,7 +205,7 @@ The requirements' 3% static drop per rail is shared between the levels:
 at most 1.5% for the block, from the crossings to its cells, and the rest
 for the chip's grid down to the crossings. ``make ir-feeds`` computes the
 block's share with OpenROAD's grid analysis and the workload's power
-(72 mW at the typical corner), with the supply fed only at the crossings
+(88.3 mW at the typical corner), with the supply fed only at the crossings
 of a chip grid of 2.2-um TopMetal2 rails running east-west, ``VDD`` and
 ``VSS`` alternating, each net at the platform's pitch of 75.6 um, with one
 TopVia2 at each crossing:
@@ -209,28 +213,28 @@ TopVia2 at each crossing:
 ======================================= ========= =========
 Feeds                                   VDD       VSS
 ======================================= ========= =========
-Whole straps, for reference             0.103%    0.101%
-Rails at 75.6 um per net                0.16%     0.20%
-Rails at 151.2 um per net               0.193%    0.177%
+Whole straps, for reference             0.114%    0.102%
+Rails at 75.6 um per net                0.173%    0.148%
+Rails at 151.2 um per net               0.230%    0.198%
 ======================================= ========= =========
 
-At 75.6 um the block takes at most 0.20% and leaves 2.80% per rail to the
-chip's grid. The worst nodes lie in the Metal1 and Metal5 spread between
-straps, so a coarser chip grid adds little. Sign-off's own IR check is fed
-at the same 75.6-um crossings (signoff/hatysa_eq.feeds.toml) and reads
-0.15% with ideal feeds and its own power figure. Current density at the
+At 75.6 um the block takes at most 0.173% and leaves 2.8% per rail to the
+chip's grid, and a grid at twice that pitch adds about 0.06 point.
+Sign-off's own IR check is fed at the same 75.6-um crossings
+(signoff/hatysa_eq.feeds.toml) and reads 0.10% with ideal feeds and its
+own power figure. Current density at the
 feeds is not checked. The first rails are assumed 13.6 um above the
 block's south edge, as the platform places them. A chip grid on other
 positions or at another pitch should be checked with ``make ir-feeds``,
 whose feed file is written from the database's straps.
 
-Power at the typical corner from the workload's gate-level activity is
-about 71 mW, 27 mW of it in the four SRAMs (the power report). The
-standard cells alone draw 56.5 mW, 13.1 mW of it in the clock network.
-Their idle power is 6.8% of that, and with eight elements masked 59.7%,
-both at the typical corner. Sign-off's own workload figure is 75.0 mW,
-25.2 mW of it in the SRAMs from its own activity. The SRAM figures rest on
-the memory's Liberty power tables and are estimates.
+Power at the typical corner from the workload's gate-level activity
+(``make power-ratio``) is 88.3 mW, 31.6 mW of it in the four SRAMs. The
+standard cells alone draw 56.7 mW. Their idle power is 7.0% of that, and
+with eight elements masked 60.1%, both at the typical corner. Sign-off's
+own workload figure is 75.1 mW, with 25.2 mW in the SRAMs and 11.8 mW in
+the clock network from its own activity. The SRAM figures rest on the
+memory's Liberty power tables and are estimates.
 
 Metal fill and density
 ----------------------
@@ -273,20 +277,20 @@ over the whole die. The block's share is below the global minimum on
 Activ and Metal1 to Metal5, so the chip's fill outside the block must be
 denser to meet them. Sign-off's release run leaves density out for that
 reason, and the density run is recorded in runs/13_fill_and_density.rst.
-On the final layout the thinnest window margin is 0.51 point. The kit's
+On the final layout the thinnest window margin is 0.64 point. The kit's
 density deck itself, run on release 1.3's layout, flags no window rule.
 
 The fill is in the database and the GDS that sign-off judged. OpenRCX does
 not extract it, so sign-off's timing leaves it out. Extracted as a grounded
 net, which bounds floating fill from above (``make fill-bound``), it takes
-the worst setup slack from +0.033 to -0.022 ns, so the real slack with
-floating fill lies between the two. Hold at the fast corner went from
-+0.030 to +0.045 ns in that bound on release 1.3's layout (run 25).
+the worst setup slack from +0.073 to +0.017 ns, so the real slack with
+floating fill lies between the two, and hold at the fast corner from
++0.028 to +0.030 ns.
 
 Spare cells and metal-only changes
 ----------------------------------
 
-The block carries 52 clusters of spare cells, one in each tile of a grid
+The block carries 53 clusters of spare cells, one in each tile of a grid
 over its registers, so that a late fix can be made in Metal1 to Metal5 and
 their vias alone. Every cluster holds scan flops, the common logic gates,
 a clock gate, a strong buffer, a tie-high cell and two antenna diodes, with
@@ -332,8 +336,8 @@ There are nine chains, stitched by location after placement:
 ======== =============== ================ ========================
 Chain    Input           Output           Registers
 ======== =============== ================ ========================
-0 to 7   ``scan_in[n]``  ``scan_out[n]``  665 each, on ``clk``
-8        ``scan_in[8]``  ``scan_out[8]``  101, on ``ring_clk``
+0 to 7   ``scan_in[n]``  ``scan_out[n]``  663 each, on ``clk``
+8        ``scan_in[8]``  ``scan_out[8]``  104, on ``ring_clk``
 ======== =============== ================ ========================
 
 Shift runs at 25 MHz on both clocks, with ``test_mode`` held at 1.

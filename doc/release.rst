@@ -16,6 +16,13 @@ which leaves 3.13 ns inside after the uncertainty, against 4.15 ns in 1.x.
 1.4's saturation flag is now in the RTL instead of in metal, as 1.4's patch
 defined it, and its 28 hand mutants run against the RTL.
 
+Two functional faults of the first 2.0 layout are mended in the RTL, and the
+block was laid out again (run 41). A core reset released before the ring's
+first reset could start the engine on the ring's power-up state, and after a
+block cut short by a framing error a newly unmasked element read a zero tap
+where the filter bank held another. The interface specification's sections
+Resets, Ring to core handshake and Masks give the behaviour now.
+
 What changed
 ~~~~~~~~~~~~
 
@@ -35,44 +42,56 @@ What changed
 - Placement puts the snapshot port's capture enables at their gates'
   registers, and setup repair takes out the resizer's buffer chains.
 - The clock tree holds gated leaves to 200 um, like ungated ones.
-- The global-route stage repairs on placement estimates and routes the
-  whole block again after each repair, which avoids an abort of the
-  router.
-- The ECO stage on the routed database delays the clock of the fresh
-  flags' gate by one buffer, sizes the reset trees, slow buffers and slow
-  clock buffers up, and buffers the bank inputs and drivers still over
-  their slew limits.
+- The core reset clears the ring's image flag through a reset synchronizer
+  on ``ring_clk``, the ring reset leaves it alone, and the core clears its
+  pending image while it sees the ring in reset and the engine is not
+  running.
+- The fresh flags are gone. A masked element's word is written with zeros
+  on start and update blocks, so the memory always holds the filter bank's
+  taps, and lane 1 carries its control for masked beats as lane 0 does.
+- The global-route stage repairs on placement estimates, makes one setup
+  round without taking out its buffer chains, and routes the whole block
+  again after each repair, which avoids two faults of the router.
+- The ECO stage on the routed database sizes the reset trees, slow buffers
+  and slow clock buffers up, buffers the bank inputs, far loads and drivers
+  still over their limits, and delays the clocks of the two free-running
+  tap port registers by one buffer each.
 - The drill is picked again for the 2.0 netlist by a generator, and the ECO
   engine's failing cases find their cells by query.
 
 Figures
 ~~~~~~~
 
-All figures are run 40's, a clean ``make signoff`` of commit ca24063, on
-its routed and filled database, from sign-off unless the table names a
-project target.
+All figures are run 41's, ``make signoff`` of commit ce56a6e on the
+databases that its stages built, from sign-off unless the table names a
+project target. Run 40 is the first 2.0 layout, before the two mends.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Figure
      - 1.4 (run 33)
      - 2.0 target
      - 2.0 (run 40)
+     - 2.0 (run 41)
    * - Sign-off of ``hatysa_eq`` at the locked limits
      - PASS at 7.27 ns
      - SIGNOFF PASS at 6.25 ns
      - SIGNOFF PASS, 29 checks
+     - SIGNOFF OPEN, 25 passed, the locked bench's config run open
    * - Worst setup ``func`` and ``shift``, hold
      - +0.370, +1.709, +0.031 ns
      - at least 0 each
      - +0.033, +1.800, +0.017 ns
+     - +0.073, +1.984, +0.028 ns
    * - Fill bound (setup with the fill as ground)
      - +0.326 ns
      - at least 0
      - -0.022 ns, missed
+     - +0.017 ns
    * - Tap latency, block cycles
+     - 10, 512
      - 10, 512
      - 10, 512
      - 10, 512
@@ -80,48 +99,65 @@ project target.
      - \-
      - equal
      - equal (``make views-compare``)
+     - same floorplan and pin files, not compared again
    * - Port-register skew
      - 0.29 ns
      - within 500 ps
      - 0.437 ns
-   * - Standard cells at full load, clock network, typical
-     - 45.1, 9.9 mW
-     - at most 60, 17.5 mW
-     - 56.5, 13.1 mW
+     - 0.449 ns
+   * - Standard cells at full load, typical
+     - 45.1 mW
+     - at most 60 mW
+     - 56.5 mW
+     - 56.7 mW
    * - Idle and eight masked against full load, typical
      - 6.8%, 59.7%
      - at most 12%, 60%
      - 6.8%, 59.7%
+     - 7.0%, 60.1% (masked missed)
    * - Block's IR at the chip's feeds, VDD and VSS
      - 0.15%, 0.14%
      - at most 1.5%
      - 0.16%, 0.20%
+     - 0.173%, 0.148%
    * - Spares, share of area and register to a whole cluster
      - 3.43%, 126.4 um
      - at least 2%, at most 150 um
      - 3.29%, 126.9 um
+     - 3.32%, 127.5 um
    * - Drill with ``[frozen]``
      - PASS
      - PASS
      - SIGNOFF PASS, 30 checks
+     - frozen passed; crossings passed once listed; the bench's four checks open
    * - Density windows, DRC, LVS, antennas
      - pass
      - pass
      - pass, thinnest window by 0.51 point
+     - pass, thinnest window by 0.64 point
    * - Coverage and mutants, saturation hand mutants
      - 100% / 99.4%, 30 of 30, 28 of 28
      - 90%, all caught
      - pass, 100% and 95% (control) of the draw, 28 of 28
-   * - ``clk`` mean arrival and skew between register leaves
-     - 1.597, 0.520 ns
+     - not measured, 28 of 28 hand mutants
+   * - ``clk`` mean arrival, slow
+     - 1.597 ns
      - reported
-     - 1.600, 0.730 ns
+     - 1.600 ns
+     - 1.566 ns
+   * - Skew between ``clk`` register leaves, slow
+     - 0.520 ns
+     - at most 0.52 ns (the plan's budget)
+     - 0.730 ns, missed
+     - 0.833 ns, missed
 
-The fill bound, the ECO engine's long_net case and the drill's record
-missed (``signoff/pending``), so release 2.0 is delivered from run 40's
-database with those three open and is not signed off by the project's
-rule, although sign-off and the release run passed. runs/34_trial_2_0.rst, runs/35_timing_2_0.rst
-and runs/39_closure_2_0.rst give the path of each change.
+Release 2.0 is delivered from run 41's database and is not signed off by
+the project's rule: sign-off ends in SIGNOFF OPEN because the locked
+bench's config run expects the fresh-element behaviour that the mend
+removed, and the skew budget, the eight-masked target of 1.2 and release
+1.2's clock rows are missed (``signoff/pending``). runs/34_trial_2_0.rst,
+runs/35_timing_2_0.rst, runs/39_closure_2_0.rst and runs/41_faults_2_0.rst
+give the path of each change.
 
 Release 1.4
 -----------

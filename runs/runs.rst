@@ -52,6 +52,7 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 38  :doc:`35_timing_2_0`             GDS          +0.103     0          +0.030     0          0       750,674       \-
 39  :doc:`39_closure_2_0`            sign-off     +0.033     0          +0.017     0          0       761,426       +0.033 / +0.017
 40  :doc:`39_closure_2_0`            sign-off     +0.033     0          +0.017     0          0       761,426       +0.033 / +0.017
+41  :doc:`41_faults_2_0`             sign-off     +0.073     0          +0.028     0          0       761,790       +0.073 / +0.028
 === ================================ ============ ========== ========== ========== ========== ======= ============= ==================
 
 The floorplan and grid decisions that runs 2 to 4 share are in
@@ -125,3 +126,8 @@ judged by sign-off's slack, clock and electrical checks. Run 40 is a clean
 ``make signoff`` of ``ca24063``, which rebuilt the same final and filled
 databases byte for byte and ended in SIGNOFF PASS at ``hatysa_eq`` and the
 drill.
+
+Run 41 is the layout of the RTL with the configuration crossing and the
+masked elements' taps mended (:doc:`41_faults_2_0`). Its figures are the
+final database's, judged by ``make signoff`` at ce56a6e in the working
+checkout, which ended in SIGNOFF OPEN on the locked bench's config run.
