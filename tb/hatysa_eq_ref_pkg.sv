@@ -121,6 +121,9 @@ package hatysa_eq_ref_pkg;
     int          block_count;
     bit          block_first;
     bit          block_update;
+    // Elements masked at the start block or unmasked at an integration's first block, until a first block completes.
+    // The flags change no result: a masked element's word is written with zeros on start and update blocks, so every
+    // element reads the tap that the filter bank holds. They mark cases for the testbench's coverage.
     logic [15:0] fresh;
     bit          seed_pending;
 
@@ -310,6 +313,12 @@ package hatysa_eq_ref_pkg;
 
     function void start_lane(int element, int bin, output int out_i, output int out_q);
       if (active.mask[element]) begin
+        // a masked element's word gets the zero tap that the tap port sends for it
+        tap_i[element][bin] = 0;
+        tap_q[element][bin] = 0;
+        cross_i[element][bin] = 0;
+        cross_q[element][bin] = 0;
+        word_known[element][bin] = 1;
         out_i = 0;
         out_q = 0;
         return;
@@ -334,20 +343,23 @@ package hatysa_eq_ref_pkg;
       out_i = 0;
       out_q = 0;
       if (active.mask[element]) begin
+        // an update block writes a masked element's word with the zero tap that the tap port sends for it
+        if (block_update) begin
+          tap_i[element][bin] = 0;
+          tap_q[element][bin] = 0;
+          cross_i[element][bin] = 0;
+          cross_q[element][bin] = 0;
+          word_known[element][bin] = 1;
+        end
         return;
       end
 
-      // read the word
-      if (block_first && fresh[element]) begin
-        w_i = 0;
-        w_q = 0;
-      end else begin
-        if (!word_known[element][bin]) begin
-          unknown_reads++;
-        end
-        w_i = tap_i[element][bin];
-        w_q = tap_q[element][bin];
+      // read the word, whose tap is the one the tap port sent last
+      if (!word_known[element][bin]) begin
+        unknown_reads++;
       end
+      w_i = tap_i[element][bin];
+      w_q = tap_q[element][bin];
       if (block_first) begin
         c_i = 0;
         c_q = 0;

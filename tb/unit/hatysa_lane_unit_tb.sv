@@ -17,7 +17,6 @@ module hatysa_lane_unit_tb;
     // Lane ports
     logic               beat_valid;
     logic               beat_masked;
-    logic               beat_fresh;
     logic               beat_start;
     logic               beat_first;
     logic               beat_update;
@@ -133,7 +132,6 @@ module hatysa_lane_unit_tb;
     int cross_saturated [2];
     int tap_saturated [2];
     int masked_taps = 0;
-    int fresh_beats = 0;
     int first_beats = 0;
     int start_beats = 0;
     int test_enable_beats = 0;
@@ -176,7 +174,7 @@ module hatysa_lane_unit_tb;
         bank = beat_element[1:0];
         address = {beat_element[3:2], beat_bin};
         result.due = accept_count + LATENCY;
-        result.write_enable = ~beat_masked;
+        result.write_enable = ~beat_masked | beat_start | beat_update;
         result.write_bank = bank;
         result.write_address = address;
         result.tap_valid = beat_start | beat_update;
@@ -186,9 +184,12 @@ module hatysa_lane_unit_tb;
         result.tap_i = '0;
         result.tap_q = '0;
 
+        // A masked element's word is written with the zero tap that its tap field carries, on start and
+        // update beats, so that the memory holds the filter bank's taps
         if (beat_masked) begin
             if (result.tap_valid) begin
                 masked_taps++;
+                model_memory[bank][address] = '0;
             end
             return result;
         end
@@ -202,11 +203,10 @@ module hatysa_lane_unit_tb;
         end
 
         word = model_memory[bank][address];
-        w_i = beat_fresh ? 0 : field16(word, 48);
-        w_q = beat_fresh ? 0 : field16(word, 32);
-        c_i = (beat_fresh || beat_first) ? 0 : field16(word, 16);
-        c_q = (beat_fresh || beat_first) ? 0 : field16(word, 0);
-        fresh_beats += int'(beat_fresh);
+        w_i = field16(word, 48);
+        w_q = field16(word, 32);
+        c_i = beat_first ? 0 : field16(word, 16);
+        c_q = beat_first ? 0 : field16(word, 0);
         first_beats += int'(beat_first);
 
         // Own contribution conj(w) x and residual
@@ -285,7 +285,6 @@ module hatysa_lane_unit_tb;
 
     task automatic drive_idle_fields();
         beat_masked = 1'($urandom);
-        beat_fresh = 1'($urandom);
         beat_start = 1'($urandom);
         beat_first = 1'($urandom);
         beat_update = 1'($urandom);
@@ -329,7 +328,6 @@ module hatysa_lane_unit_tb;
         beat_start = ($urandom_range(0, 99) < 8);
         beat_first = !beat_start && ($urandom_range(0, 99) < 30);
         beat_update = !beat_start && ($urandom_range(0, 99) < 35);
-        beat_fresh = beat_first && ($urandom_range(0, 99) < 30);
         x_i = 12'(random_value(12));
         x_q = 12'(random_value(12));
         s_i = 16'(random_value(16));
@@ -349,7 +347,6 @@ module hatysa_lane_unit_tb;
         beat_masked = 1'b0;
         beat_start = 1'b0;
         beat_first = 1'b0;
-        beat_fresh = 1'b0;
         beat_update = 1'b0;
         beat_element = 4'(edge_count % 16);
         beat_bin = 6'd63;
@@ -390,7 +387,7 @@ module hatysa_lane_unit_tb;
         expectation_t item;
         bit           needed;
 
-        needed = beat_valid && !beat_masked && !beat_start && !beat_fresh;
+        needed = beat_valid && !beat_masked && !beat_start;
         if (needed && !read_enable) begin
             report_error("read missing");
         end
@@ -560,7 +557,7 @@ module hatysa_lane_unit_tb;
                 report_error($sformatf("update shift %0d never used", shift));
             end
         end
-        if (clamp_seen == 0 || masked_taps == 0 || fresh_beats == 0 || first_beats == 0 || start_beats == 0 || test_enable_beats == 0) begin
+        if (clamp_seen == 0 || masked_taps == 0 || first_beats == 0 || start_beats == 0 || test_enable_beats == 0) begin
             report_error("a flag case was never reached");
         end
         for (int sign = 0; sign < 2; sign++) begin

@@ -1,17 +1,15 @@
 // The lane as the unit testbench instantiates it, without the saturation
-// flag output that release 1.4 added and with the fresh input that release
-// 2.0's lane no longer has. make lane-unit renames the lane under test to
-// hatysa_lane_flagged and leaves the flag open and the fresh input unread
-// here, since the unit testbench connects its ports by name and predates
-// both. The flag is checked by the top-level testbench. data_clk is the
-// stage clock that the testbench samples inside the lane.
+// flag output that release 1.4 added. make lane-unit renames the lane under
+// test to hatysa_lane_flagged and leaves the flag open here, since the unit
+// testbench connects its ports by name and predates the flag. The flag is
+// checked by the top-level testbench. data_clk is the stage clock that the
+// testbench samples inside the lane.
 module hatysa_lane (
     input  logic               clk,
     input  logic               rst_n,
     input  logic               test_enable,
     input  logic               beat_valid,
     input  logic               beat_masked,
-    input  logic               beat_fresh,
     input  logic               beat_start,
     input  logic               beat_first,
     input  logic               beat_update,
