@@ -287,8 +287,10 @@ include mutants.mk
 include wires.mk
 include signoff.mk
 include order_bench.mk
+include ring_race.mk
 
-ci: model-test lane-unit four-state four-state-fails bench-random bench-random-fails order-bench order-bench-fails signoff-function eco-ci ci-flow
+ci: model-test lane-unit four-state four-state-fails bench-random bench-random-fails order-bench order-bench-fails \
+    order-bench-ring-fails ring-reset-race ring-reset-race-fails signoff-function eco-ci ci-flow
 
 clean-flow:
 	rm -rf build/flow

@@ -6,8 +6,11 @@ ORDER_ORDERS := core_first ring_first overlap together
 ORDER_SEQUENCES := masked_one masked_two fresh_cut
 ORDER_RESET_SEEDS ?= $(shell seq 1 256)
 ORDER_CUT_SEEDS ?= $(shell seq 1 32)
+ORDER_RING_SEEDS ?= $(shell seq 1 4)
+ORDER_RING_CYCLES := $(shell seq -8 10)
+ORDER_RING_EDGE_CYCLES := -24 -16 -8 0
 
-.PHONY: order-bench order-bench-fails
+.PHONY: order-bench order-bench-fails order-bench-ring-fails
 
 # every reset order and cut sequence, one run per seed
 define order_run_list
@@ -20,8 +23,21 @@ define order_run_list
 	done >> $(1)
 endef
 
+# ring reset around the strobe of an image frame, appended to a run list
+define ring_run_list
+	for seed in $(ORDER_RING_SEEDS); do \
+	    for cycle in $(ORDER_RING_CYCLES); do \
+	        for point in clk_before clk_after; do echo "test=ring_reset_crossing cycle=$$cycle point=$$point seed=$$seed"; done; \
+	    done; \
+	    for cycle in $(ORDER_RING_EDGE_CYCLES); do \
+	        for point in ring_before ring_after; do echo "test=ring_reset_crossing cycle=$$cycle point=$$point seed=$$seed"; done; \
+	    done; \
+	done >> $(1)
+endef
+
 order-bench: $(ORDER_BENCH_DIR)/sim/Vhatysa_eq_order_tb
 	$(call order_run_list,$(ORDER_BENCH_DIR)/runs.txt)
+	$(call ring_run_list,$(ORDER_BENCH_DIR)/runs.txt)
 	tests/bench/order_runs.sh $< $(ORDER_BENCH_DIR)/logs $(PERIOD_NS) $(THREADS) $(ORDER_BENCH_DIR)/runs.txt
 
 $(ORDER_BENCH_DIR)/sim/Vhatysa_eq_order_tb: $(DESIGN_JSON) $(RTL_FILES) $(ORDER_BENCH_FILES)
@@ -62,3 +78,31 @@ order-bench-fails:
 $(ORDER_BASE_DIR)/sim/Vhatysa_eq_order_tb: $(ORDER_BASE_DIR)/design.json $(ORDER_BASE_RTL) $(ORDER_BENCH_FILES)
 	$(VERILATOR_SIM) --top-module hatysa_eq_order_tb -Mdir $(ORDER_BASE_DIR)/sim -I$(ORDER_BASE_DIR)/rtl \
 	    $(ORDER_BASE_RTL) $(ORDER_BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) > $(ORDER_BASE_DIR)/build.log 2>&1
+
+# A copy of the RTL whose core withdraws the pending image on a ring reset even while the engine runs
+# must fail the ring reset test. The engine then stops at the first block after the frame, and the
+# status read in that block shows it.
+ORDER_RING_FAULT_DIR := $(ORDER_BENCH_DIR)/ring_fault
+
+order-bench-ring-fails:
+	@mkdir -p $(ORDER_RING_FAULT_DIR)
+	patch -s -o - rtl/hatysa_core_config.sv tests/cases/ring_reset_withdraws.patch > $(ORDER_RING_FAULT_DIR)/hatysa_core_config.sv.new
+	cmp -s $(ORDER_RING_FAULT_DIR)/hatysa_core_config.sv.new $(ORDER_RING_FAULT_DIR)/hatysa_core_config.sv \
+	    && rm $(ORDER_RING_FAULT_DIR)/hatysa_core_config.sv.new \
+	    || mv $(ORDER_RING_FAULT_DIR)/hatysa_core_config.sv.new $(ORDER_RING_FAULT_DIR)/hatysa_core_config.sv
+	$(MAKE) --no-print-directory $(ORDER_RING_FAULT_DIR)/sim/Vhatysa_eq_order_tb \
+	    ORDER_RING_FAULT_RTL="$(subst rtl/hatysa_core_config.sv,$(ORDER_RING_FAULT_DIR)/hatysa_core_config.sv,$(RTL_FILES))"
+	rm -f $(ORDER_RING_FAULT_DIR)/runs.txt
+	$(call ring_run_list,$(ORDER_RING_FAULT_DIR)/runs.txt)
+	if tests/bench/order_runs.sh $(ORDER_RING_FAULT_DIR)/sim/Vhatysa_eq_order_tb $(ORDER_RING_FAULT_DIR)/logs $(PERIOD_NS) $(THREADS) \
+	    $(ORDER_RING_FAULT_DIR)/runs.txt > $(ORDER_RING_FAULT_DIR)/runs.log; then \
+	    echo "the ring reset test passed the RTL that withdraws a running engine's image"; exit 1; fi
+	if grep ': BENCH PASS$$' $(ORDER_RING_FAULT_DIR)/runs.log; then \
+	    echo "some ring reset runs passed the RTL that withdraws a running engine's image"; exit 1; fi
+	grep '^test=ring_reset_crossing cycle=[-0-9]* point=clk_[a-z]* seed=[0-9]*: BENCH FAIL, exit 0: error at .*: status after the ring reset read back as' \
+	    $(ORDER_RING_FAULT_DIR)/runs.log
+	@echo "the ring reset test refused the RTL that withdraws a running engine's image"
+
+$(ORDER_RING_FAULT_DIR)/sim/Vhatysa_eq_order_tb: $(DESIGN_JSON) $(ORDER_RING_FAULT_RTL) $(ORDER_BENCH_FILES)
+	$(VERILATOR_SIM) --top-module hatysa_eq_order_tb -Mdir $(ORDER_RING_FAULT_DIR)/sim -Irtl \
+	    $(ORDER_RING_FAULT_RTL) $(ORDER_BENCH_FILES) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) > $(ORDER_RING_FAULT_DIR)/build.log 2>&1

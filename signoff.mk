@@ -14,7 +14,8 @@ SIGNOFF_BASE_CHAIN := signoff-full check-floorplan-final fill-fails fill-bound i
 # density-windows share their folders with their failing cases.
 SIGNOFF_CHECK_THREADS ?= 2
 SIGNOFF_CHECK_CHAIN := scan-shift power-ratio four-state bench-random fill-bound-fails density-windows \
-    density-windows-fails spare-report spare-report-fails saturation-mutants order-bench order-bench-fails
+    density-windows-fails spare-report spare-report-fails saturation-mutants order-bench order-bench-fails \
+    order-bench-ring-fails ring-reset-race ring-reset-race-fails lane-unit
 
 # The patched copies of ECOs that change the function: their model tests,
 # their bench, their hand mutants and sign-off's function group. All write

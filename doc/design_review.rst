@@ -297,13 +297,13 @@ case by case against the RTL. Five faults were found (M1 to M5).
    * - M1
      - Locked bench, config run: element 15's first block is cut at beat 100, the filter bank and the memory hold the taps that it sent for bins 0 to 11, and the bench's reference reads zero there.
      - high
-     - None in the design, which follows requirement 1. The locked bench is kept as it is, and its run stands in ``signoff/pending`` with sign-off's coverage, mutants and gatesim rows that follow from it.
-     - ``make order-bench`` (cut blocks against the filter bank, 96 runs)
+     - None in the design, which follows requirement 1. The locked bench was revised afterwards: its reference writes a masked element's word with a zero tap on start and update blocks and reads every element's word, and the lane unit bench expects those writes. Both pass on the mended RTL.
+     - ``make order-bench`` (cut blocks against the filter bank, 96 runs), the locked bench's config run, ``make lane-unit``
    * - M2
      - A running engine, a frame edge, and ``ring_rst_n`` falling within about 0.3 ns after it: the shift register is cleared asynchronously while the configuration register captures it behind its gate, so the core can copy a partly cleared image.
      - medium
-     - None in this release. The same race stood in 1.x, since the shift register's reset and the image's load were unchanged. A synchronous clear of the shift register would close it; until then the ring reset must not fall within one ``ring_clk`` cycle after a frame strobe (interface specification, Resets).
-     - not covered by a test
+     - The same race stood in 1.x. Mended in the RTL: the ring reset reaches the image side only through a two-flop synchronizer without a reset (``u_clear_sync``), which clears the shift register and the image-loaded flag on ``ring_clk`` and holds off the configuration gate's and the image flag's enables. A frame strobe on the first two ring edges of a reset still loads, whole. The restriction on the reset's timing is gone from the interface specification.
+     - ``make ring-reset-race``: a timing check of every path from ``ring_rst_n`` to the configuration register, its gate's enable and the image flag over the whole ``ring_clk`` period (``make ring-reset-race-fails`` shows it refusing the RTL before the mend), and the order bench's ring reset at every ``clk`` cycle of the crossing
    * - M3
      - Both resets with a start block in flight: the core copies a start image after its reset, a start block begins, and ``ring_rst_n`` falls at beat 100. The block completes and the engine reads running until the next first beat.
      - low

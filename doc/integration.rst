@@ -180,7 +180,10 @@ most 141.9 ps at the typical corner.
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently
 and asynchronously. Each must stay low for at least two cycles of its own
 clock with the clock running, and is released through a two-flop
-synchronizer inside the block. The interface specification lists what
+synchronizer inside the block. The ring reset reaches the configuration
+register only through a synchronizer as well, so it may also fall at a
+frame strobe's edge: the register then takes the frame's whole image or
+none of it. The interface specification lists what
 each reset does alone and what both do together. The ring's state is
 undefined after power-up until its own reset, so at power-up
 ``ring_rst_n`` must be applied before ``rst_n`` is released, or no

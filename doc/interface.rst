@@ -378,10 +378,17 @@ image flag, which is released through a second two-flop synchronizer on
 reset synchronizer. Each reset must stay low for at least two cycles of its
 own clock, with that clock running. Nothing longer is needed, because every
 crossing is a level that the other side samples until it is served.
-``ring_rst_n`` must not fall within one ``ring_clk`` cycle after the edge
-of a frame strobe. The reset clears the shift register at once, while the
-configuration register takes it on that edge behind a clock gate, so the
-image could be taken partly cleared.
+
+The ring reset reaches the image only through a two-flop synchronizer
+without a reset. Its output clears the shift register and the image-loaded
+flag on ``ring_clk`` and disables the configuration register's clock gate
+and the image flag. It falls on the second rising ``ring_clk`` edge after
+``ring_rst_n`` falls (the third if the first flop resolves late) and rises
+on the second edge after the release, with the rest of the node. A frame
+strobe on the first two edges after the fall therefore still loads the
+image, and the configuration register takes either the frame's whole image
+or none of it, whenever the reset falls. Nothing else in the node that the
+reset clears at once feeds the image.
 
 ================= ========================================================
 Reset             Effect
@@ -399,11 +406,14 @@ Reset             Effect
                   status after the release reaches the ring, a frame can
                   load the status from before the reset, or a word that
                   mixes it with the new status.
-``ring_rst_n``    Clears the ring node: shift register, output flops,
-                  status copy, the image-loaded flag and the request
-                  synchronizer. The image flag and the configuration
-                  register keep their contents. Frames are ignored during
-                  the reset. While the core sees the ring in reset and the
+``ring_rst_n``    Clears the ring node: output flops, ready flag, status
+                  copy and status synchronizer at once, and the shift
+                  register and the image-loaded flag on the third
+                  ``ring_clk`` edge.
+                  The image flag and the configuration register keep their
+                  contents. Frames are ignored from the third ``ring_clk``
+                  edge of the reset, and a frame on the first or second
+                  edge loads. While the core sees the ring in reset and the
                   engine is not running, the core clears the pending
                   image, so no start block begins until a frame with
                   ``start`` = 1 arrives. A start block already in progress
@@ -485,7 +495,12 @@ Requests that meet
        new one with the taps that the tap port sent last. The seed of beam
        power repeats in the next block if it was the seed block.
    * - Frame strobe during ``ring_rst_n``
-     - Ignored.
+     - Ignored from the third ``ring_clk`` edge after the fall (the fourth
+       if the synchronizer resolves late). A strobe on an earlier edge
+       loads the frame's whole image.
+   * - Ring reset that falls at the edge of a frame strobe
+     - The configuration register takes the frame's whole image, and the
+       image flag toggles. The register never holds part of two images.
    * - Ring reset that falls while a frame's image is crossing to the core
      - A running engine keeps the image. Otherwise the core clears it once
        it sees the ring in reset, and the engine does not start on it. A

@@ -46,6 +46,12 @@ What changed
   on ``ring_clk``, the ring reset leaves it alone, and the core clears its
   pending image while it sees the ring in reset and the engine is not
   running.
+- The ring reset clears the ring node's shift register and image-loaded
+  flag through a two-flop synchronizer on ``ring_clk``, and holds off the
+  configuration gate's and the image flag's enables the same way, so a
+  ring reset that falls at a frame strobe's edge can no longer leave part
+  of the image cleared. The interface specification no longer restricts
+  when the ring reset may fall.
 - The fresh flags are gone. A masked element's word is written with zeros
   on start and update blocks, so the memory always holds the filter bank's
   taps, and lane 1 carries its control for masked beats as lane 0 does.

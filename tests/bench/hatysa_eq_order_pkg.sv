@@ -1,4 +1,4 @@
-// Configuration images and lane arithmetic for the reset-order and cut-block bench
+// Configuration images, status words and lane arithmetic for the reset-order and cut-block bench
 package hatysa_eq_order_pkg;
 
     localparam int BEATS = 512;
@@ -39,6 +39,16 @@ package hatysa_eq_order_pkg;
         image[15:10] = 6'(blocks - 1);
         image[31:16] = 16'(mask);
         return image;
+    endfunction
+
+    function automatic logic [31:0] make_status(bit running, bit starting, int block, int updates);
+        logic [31:0] status;
+        status = '0;
+        status[0] = running;
+        status[1] = starting;
+        status[8:3] = 6'(block);
+        status[31:16] = 16'(updates);
+        return status;
     endfunction
 
     function automatic longint sat16(longint value);

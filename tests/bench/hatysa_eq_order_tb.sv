@@ -1,4 +1,5 @@
-// Reset order from a random power-up state, and cut blocks against the filter bank
+// Reset order from a random power-up state, cut blocks against the filter bank, and a ring reset
+// around an image crossing
 module hatysa_eq_order_tb;
 
     import hatysa_eq_order_pkg::*;
@@ -345,6 +346,7 @@ module hatysa_eq_order_tb;
 
     always @(negedge clk) begin
         if (tap_watch) begin
+            settle_outcome();
             if (tap_valid === 1'b1) begin
                 take_taps();
             end else if (tap_valid !== 1'b0) begin
@@ -364,6 +366,7 @@ module hatysa_eq_order_tb;
     bit          decide_at_first = 0;
     int          start_mask = 0;
     int          blocks_begun = 0;
+    realtime     block_start_time = -1.0;
     int          beats_accepted = 0;
     int          bin_x_i[ELEMENTS];
     int          bin_x_q[ELEMENTS];
@@ -422,22 +425,9 @@ module hatysa_eq_order_tb;
         endcase
     endfunction
 
-    function automatic void beat_accepted(int index, longint accept_edge, realtime accept_time);
+    function automatic void expect_beat(int index, longint accept_edge);
         expected_taps_t want;
         bit             sends;
-        beats_accepted++;
-        if (index == 0) begin
-            blocks_begun++;
-            if (decide_at_first && start_strobe_time >= 0.0) begin
-                if (accept_time > start_strobe_time + copy_bound()) begin
-                    plan.kind = KIND_START;
-                    plan.mask = start_mask;
-                    decide_at_first = 0;
-                end else if (accept_time > start_strobe_time) begin
-                    fail("testbench: a first beat fell inside the image copy window");
-                end
-            end
-        end
         want.accept_edge = accept_edge;
         want.bin = index / 8;
         want.pair = index % 8;
@@ -450,6 +440,54 @@ module hatysa_eq_order_tb;
             if (plan.kind == KIND_START) begin
                 start_block_taps++;
             end
+        end
+    endfunction
+
+    // beats held while the image that a block runs on is still open
+    localparam int HELD_BEATS = 64;
+
+    bit      outcome_open = 0;
+    int      held_count = 0;
+    int      held_index[HELD_BEATS];
+    longint  held_edge[HELD_BEATS];
+    int      held_x_i[HELD_BEATS][ELEMENTS];
+    int      held_x_q[HELD_BEATS][ELEMENTS];
+    int      held_sum_i[HELD_BEATS];
+    int      held_sum_q[HELD_BEATS];
+
+    function automatic void hold_beat(int index, longint accept_edge);
+        if (held_count == HELD_BEATS) begin
+            fail("testbench: the open outcome was not resolved in time");
+            return;
+        end
+        held_index[held_count] = index;
+        held_edge[held_count] = accept_edge;
+        held_x_i[held_count] = bin_x_i;
+        held_x_q[held_count] = bin_x_q;
+        held_sum_i[held_count] = bin_sum_i;
+        held_sum_q[held_count] = bin_sum_q;
+        held_count++;
+    endfunction
+
+    function automatic void beat_accepted(int index, longint accept_edge, realtime accept_time);
+        beats_accepted++;
+        if (index == 0) begin
+            blocks_begun++;
+            block_start_time = accept_time;
+            if (decide_at_first && start_strobe_time >= 0.0) begin
+                if (accept_time > start_strobe_time + copy_bound()) begin
+                    plan.kind = KIND_START;
+                    plan.mask = start_mask;
+                    decide_at_first = 0;
+                end else if (accept_time > start_strobe_time) begin
+                    fail("testbench: a first beat fell inside the image copy window");
+                end
+            end
+        end
+        if (outcome_open) begin
+            hold_beat(index, accept_edge);
+        end else begin
+            expect_beat(index, accept_edge);
         end
     endfunction
 
@@ -698,6 +736,233 @@ module hatysa_eq_order_tb;
         @(negedge clk);
     endtask
 
+    // Ring reset across the configuration crossing
+
+    localparam int OLD_SHIFT = 9;
+    localparam int OLD_STEP = 1;
+    localparam int NEW_SHIFT = 10;
+    localparam int NEW_STEP = 3;
+
+    typedef enum int {
+        OUTCOME_NEW,
+        OUTCOME_OLD,
+        OUTCOME_EITHER
+    } outcome_t;
+
+    int          cycle = 0;
+    string       point = "clk_before";
+    logic [31:0] old_image;
+    logic [31:0] new_image;
+    logic [31:0] pending_image;
+    logic [31:0] engine_image;
+    int          block_index = 0;
+    int          updates = 0;
+
+    function automatic void plan_block(logic [31:0] image, int index);
+        plan.kind = KIND_INTEGRATION;
+        plan.first = (index == 0);
+        plan.update = (index == int'(image[15:10]));
+        plan.shift = int'(image[5:1]);
+        plan.step = int'(image[9:6]);
+        plan.mask = int'(image[31:16]);
+    endfunction
+
+    // The old image has an integration of one block and the new one of two, so the first block
+    // after the frame sends taps under the old image and none under the new one. Where either image
+    // is allowed, the tap port at the tenth edge after that block's first beat tells which one runs.
+    function automatic void settle_outcome();
+        int      keep_x_i[ELEMENTS];
+        int      keep_x_q[ELEMENTS];
+        int      keep_sum_i;
+        int      keep_sum_q;
+        if (!outcome_open || held_count == 0 || clk_edge < held_edge[0] + 10) begin
+            return;
+        end
+        engine_image = (tap_valid === 1'b1) ? old_image : new_image;
+        pending_image = engine_image;
+        $display("the engine runs on the %s image after the ring reset", (tap_valid === 1'b1) ? "old" : "new");
+        plan_block(engine_image, 0);
+        outcome_open = 0;
+        keep_x_i = bin_x_i;
+        keep_x_q = bin_x_q;
+        keep_sum_i = bin_sum_i;
+        keep_sum_q = bin_sum_q;
+        for (int beat = 0; beat < held_count; beat++) begin
+            bin_x_i = held_x_i[beat];
+            bin_x_q = held_x_q[beat];
+            bin_sum_i = held_sum_i[beat];
+            bin_sum_q = held_sum_q[beat];
+            expect_beat(held_index[beat], held_edge[beat]);
+        end
+        bin_x_i = keep_x_i;
+        bin_x_q = keep_x_q;
+        bin_sum_i = keep_sum_i;
+        bin_sum_q = keep_sum_q;
+        held_count = 0;
+    endfunction
+
+    // One block of a running engine. The pending image takes effect at the first block of an integration.
+    task automatic send_running_block();
+        if (block_index == 0 && !outcome_open) begin
+            engine_image = pending_image;
+        end
+        if (!outcome_open) begin
+            plan_block(engine_image, block_index);
+        end
+        send_block();
+        if (outcome_open) begin
+            fail("testbench: a block ended with its image still open");
+        end
+        if (plan.update) begin
+            updates++;
+            block_index = 0;
+        end else begin
+            block_index++;
+        end
+    endtask
+
+    // Shifts of 9 and 10 keep every product and tap of this stimulus clear of saturation, so bit 9 reads 0.
+    task automatic read_status_in_block(int blocks_before, string when);
+        logic [31:0] status;
+        logic [31:0] want;
+        wait (blocks_begun > blocks_before);
+        idle(16);
+        want = make_status(1, 0, block_index, updates);
+        ring_frame(engine_image, 1, status);
+        if (strobe_time < block_start_time + 7.0 * ring_period_ns
+            || strobe_time > block_start_time + real'(BEATS - 8) * period_ns) begin
+            fail("testbench: the status read spans a block boundary");
+        end
+        if (status !== want) begin
+            fail($sformatf("status %s read back as %h, want %h", when, status, want));
+        end
+    endtask
+
+    // Rising ring_clk edges after a fall up to and including the strobe's, 0 for a fall after the strobe
+    function automatic int ring_edges_to(realtime fall, realtime strobe_at);
+        if (fall > strobe_at) begin
+            return 0;
+        end
+        return int'($floor((strobe_at - next_rise(fall, ring_phase_ns, ring_period_ns)) / ring_period_ns + 0.5)) + 1;
+    endfunction
+
+    // A strobe on the first or second ring_clk edge after the fall loads the frame, and one on the fourth
+    // is ignored. Either is allowed on the third edge, because the synchronizer can resolve one edge late.
+    function automatic outcome_t ring_reset_outcome(int edges);
+        case (edges)
+            0, 1, 2: return OUTCOME_NEW;
+            3: return OUTCOME_EITHER;
+            4: return OUTCOME_OLD;
+            default: begin
+                fail($sformatf("testbench: a ring reset %0d edges before the strobe overlaps the frame's shift", edges));
+                return OUTCOME_OLD;
+            end
+        endcase
+    endfunction
+
+    // The reset falls 0.1 ns before or after the clk edge that lies cycle edges from the one nearest the strobe,
+    // or around the ring_clk edge nearest that time.
+    task automatic frame_with_ring_reset(int blocks_before, logic [31:0] image, output outcome_t outcome);
+        logic [31:0] unused;
+        realtime     strobe_at;
+        realtime     nearest_clk;
+        realtime     ring_edge;
+        realtime     fall;
+        int          edges;
+        wait (blocks_begun > blocks_before);
+        strobe_at = next_rise($realtime, ring_phase_ns + ring_period_ns / 2.0, ring_period_ns) + 32.5 * ring_period_ns;
+        nearest_clk = period_ns / 2.0 + period_ns * $floor((strobe_at - period_ns / 2.0) / period_ns + 0.5);
+        ring_edge = strobe_at + ring_period_ns * $floor(real'(cycle) * period_ns / ring_period_ns + 0.5);
+        case (point)
+            "clk_before": fall = nearest_clk + real'(cycle) * period_ns - 0.1;
+            "clk_after": fall = nearest_clk + real'(cycle) * period_ns + 0.1;
+            "ring_before": fall = ring_edge - 0.1;
+            "ring_after": fall = ring_edge + 0.1;
+            default: begin
+                fail($sformatf("unknown reset point %s", point));
+                fall = strobe_at;
+            end
+        endcase
+        edges = ring_edges_to(fall, strobe_at);
+        outcome = ring_reset_outcome(edges);
+        fork
+            ring_frame(image, 0, unused);
+            ring_reset_at(fall);
+        join
+        if (strobe_time < strobe_at - 0.001 || strobe_time > strobe_at + 0.001) begin
+            fail($sformatf("testbench: strobe at %0.3f ns, predicted %0.3f ns", strobe_time, strobe_at));
+        end
+        $display("strobe at %0.3f ns, nearest clk edge %0.3f ns, ring reset from %0.3f to %0.3f ns, %0d ring edges to the strobe, %s",
+                 strobe_time, nearest_clk, fall, ring_release_time, edges, outcome.name());
+    endtask
+
+    task automatic test_ring_reset_crossing();
+        int       old_masked;
+        int       new_masked[2];
+        int       blocks_before;
+        int       taps_before;
+        outcome_t outcome;
+        apply_resets("together");
+        repeat (3) @(posedge ring_clk);
+        align_to_clk();
+
+        // three different elements, one masked by each image
+        old_masked = random_range(0, ELEMENTS - 1);
+        new_masked[0] = (old_masked + random_range(1, ELEMENTS - 2)) % ELEMENTS;
+        do begin
+            new_masked[1] = random_range(0, ELEMENTS - 1);
+        end while (new_masked[1] == old_masked || new_masked[1] == new_masked[0]);
+        old_image = make_image(1, OLD_SHIFT, OLD_STEP, 1, 1 << old_masked);
+        new_image = make_image(1, NEW_SHIFT, NEW_STEP, 2, (1 << new_masked[0]) | (1 << new_masked[1]));
+        $display("old image %h, new image %h", old_image, new_image);
+
+        // start block and two updates under the old image
+        pending_image = old_image;
+        configure(old_image);
+        plan.kind = KIND_START;
+        plan.mask = int'(old_image[31:16]);
+        send_block();
+        block_index = 0;
+        updates = 0;
+        blocks_before = blocks_begun;
+        fork
+            send_running_block();
+            read_status_in_block(blocks_before, "before the ring reset");
+        join
+        send_running_block();
+
+        // the new image's frame inside an update block, with the ring reset around its strobe
+        blocks_before = blocks_begun;
+        fork
+            send_running_block();
+            frame_with_ring_reset(blocks_before, new_image, outcome);
+        join
+        check_copied_in_time();
+        case (outcome)
+            OUTCOME_NEW: pending_image = new_image;
+            OUTCOME_EITHER: outcome_open = 1;
+            default: begin
+            end
+        endcase
+
+        // four blocks after the frame, the status read in the first and last
+        taps_before = taps_checked;
+        blocks_before = blocks_begun;
+        fork
+            send_running_block();
+            read_status_in_block(blocks_before, "after the ring reset");
+        join
+        send_running_block();
+        send_running_block();
+        blocks_before = blocks_begun;
+        fork
+            send_running_block();
+            read_status_in_block(blocks_before, "after the ring reset");
+        join
+        idle(20);
+        coverage_needs(taps_checked - taps_before >= 2 * BEATS, "two blocks of taps after the ring reset");
+    endtask
+
     // watchdog
     initial begin
         void'($value$plusargs("limit_us=%f", limit_us));
@@ -731,6 +996,13 @@ module hatysa_eq_order_tb;
             "cut_blocks": begin
                 $display("test cut_blocks, sequence %s, seed %0d, clk period %0.3f ns", sequence_name, seed, period_ns);
                 test_cut_blocks();
+            end
+            "ring_reset_crossing": begin
+                void'($value$plusargs("cycle=%d", cycle));
+                void'($value$plusargs("point=%s", point));
+                $display("test ring_reset_crossing, cycle %0d, point %s, seed %0d, clk period %0.3f ns",
+                         cycle, point, seed, period_ns);
+                test_ring_reset_crossing();
             end
             default: fail($sformatf("unknown test %s", test));
         endcase
