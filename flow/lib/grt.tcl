@@ -84,7 +84,12 @@ route_again $build/reports/grt_congestion_timing.rpt
 report_stage grt_repaired
 
 # Antennas
-repair_antennas -iterations 5 -ratio_margin 20
+# Jumpers only here. The diode step reroutes the nets around the diodes that
+# it places, and in this OpenROAD version that stopped with GRT-0183 (heap
+# underflow in the 3D maze router) with no overflow anywhere (run 42), after
+# which the router could not route the block again (GRT-0187). The route
+# stage gives diodes to the antennas that remain on the detailed routes.
+repair_antennas -iterations 5 -ratio_margin 20 -jumper_only
 check_placement -verbose
 check_antennas -report_file $build/reports/grt_antennas.rpt
 

@@ -114,14 +114,20 @@ proc check_race {} {
     puts "Corner $corner: [llength [get_cells *]] instances of $::env(NETLIST), Liberty $::env(LIBERTY)"
 
     # Functional constraints without the exceptions on ring_rst_n
-    # Both exceptions name rst_n with it, which keeps them. Any other mention of
-    # ring_rst_n stops the run, since we could not tell what it would hide.
+    # Both exceptions name rst_n with it, which keeps them. The input delay
+    # against ring_clk stays, since the sweep below sets it anyway. Any other
+    # mention of ring_rst_n stops the run, since we could not tell what it
+    # would hide.
     set source [open $::env(FUNC_SDC)]
     set lines [split [read $source] "\n"]
     close $source
     set removed 0
     set copy {}
     foreach line $lines {
+        if {[regexp {^set_input_delay [0-9.]+ -clock ring_clk \[get_ports ring_rst_n\]$} $line]} {
+            lappend copy $line
+            continue
+        }
         if {![regexp {^\s*#} $line] && [string match *ring_rst_n* $line]} {
             if {![regexp {^set_(max_delay [0-9.]+ -ignore_clock_latency|false_path -hold) -from \[get_ports \{rst_n ring_rst_n\}\]$} $line]} {
                 error "unexpected constraint on ring_rst_n in $::env(FUNC_SDC): $line"
