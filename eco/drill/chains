@@ -8,4 +8,4 @@ chain 4: 662
 chain 5: 663
 chain 6: 663
 chain 7: 663
-chain 8: 104
+chain 8: 106
