@@ -53,6 +53,7 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 39  :doc:`39_closure_2_0`            sign-off     +0.033     0          +0.017     0          0       761,426       +0.033 / +0.017
 40  :doc:`39_closure_2_0`            sign-off     +0.033     0          +0.017     0          0       761,426       +0.033 / +0.017
 41  :doc:`41_faults_2_0`             sign-off     +0.073     0          +0.028     0          0       761,790       +0.073 / +0.028
+42  :doc:`42_ring_reset_2_0`         sign-off     +0.062     0          +0.012     0          0       764,494       +0.062 / +0.012
 === ================================ ============ ========== ========== ========== ========== ======= ============= ==================
 
 The floorplan and grid decisions that runs 2 to 4 share are in
@@ -131,3 +132,10 @@ Run 41 is the layout of the RTL with the configuration crossing and the
 masked elements' taps mended (:doc:`41_faults_2_0`). Its figures are the
 final database's, judged by ``make signoff`` at ce56a6e in the working
 checkout, which ended in SIGNOFF OPEN on the locked bench's config run.
+
+Run 42 is the layout of the RTL in which the ring reset reaches the
+configuration image only through a synchronizer (:doc:`42_ring_reset_2_0`).
+Its figures are the final database's, judged by ``make signoff`` at
+599bd4d in the working checkout, which ended in SIGNOFF FAIL on one
+driver's capacitance and one spare tie net's parasitics, both listed
+afterwards.
