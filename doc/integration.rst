@@ -167,15 +167,15 @@ derated, and so brackets these means.
 ========== ============ ============ ============
 Clock      Slow         Typical      Fast
 ========== ============ ============ ============
-clk        1.566 ns     0.983 ns     0.652 ns
-ring_clk   0.794 ns     0.492 ns     0.325 ns
+clk        1.609 ns     1.008 ns     0.667 ns
+ring_clk   0.847 ns     0.524 ns     0.346 ns
 ========== ============ ============ ============
 
 The SRAM clock pins are tapped from the clk tree about 0.5 ns ahead of the
 register leaves, which the SRAMs' read path uses. The skew between
-register leaves of clk is 0.833 ns at the slow corner, and it is inside
+register leaves of clk is 1.090 ns at the slow corner, and it is inside
 the block's own timing. The transition at the register clock pins is at
-most 141.9 ps at the typical corner.
+most 149.1 ps at the typical corner.
 
 ``rst_n`` and ``ring_rst_n`` may be asserted at any time, independently
 and asynchronously. Each must stay low for at least two cycles of its own
@@ -208,7 +208,7 @@ The requirements' 3% static drop per rail is shared between the levels:
 at most 1.5% for the block, from the crossings to its cells, and the rest
 for the chip's grid down to the crossings. ``make ir-feeds`` computes the
 block's share with OpenROAD's grid analysis and the workload's power
-(88.3 mW at the typical corner), with the supply fed only at the crossings
+(88.6 mW at the typical corner), with the supply fed only at the crossings
 of a chip grid of 2.2-um TopMetal2 rails running east-west, ``VDD`` and
 ``VSS`` alternating, each net at the platform's pitch of 75.6 um, with one
 TopVia2 at each crossing:
@@ -216,15 +216,15 @@ TopVia2 at each crossing:
 ======================================= ========= =========
 Feeds                                   VDD       VSS
 ======================================= ========= =========
-Whole straps, for reference             0.114%    0.102%
-Rails at 75.6 um per net                0.173%    0.148%
-Rails at 151.2 um per net               0.230%    0.198%
+Whole straps, for reference             0.110%    0.117%
+Rails at 75.6 um per net                0.174%    0.159%
+Rails at 151.2 um per net               0.229%    0.199%
 ======================================= ========= =========
 
-At 75.6 um the block takes at most 0.173% and leaves 2.8% per rail to the
+At 75.6 um the block takes at most 0.174% and leaves 2.8% per rail to the
 chip's grid, and a grid at twice that pitch adds about 0.06 point.
 Sign-off's own IR check is fed at the same 75.6-um crossings
-(signoff/hatysa_eq.feeds.toml) and reads 0.10% with ideal feeds and its
+(signoff/hatysa_eq.feeds.toml) and reads 0.11% with ideal feeds and its
 own power figure. Current density at the
 feeds is not checked. The first rails are assumed 13.6 um above the
 block's south edge, as the platform places them. A chip grid on other
@@ -232,10 +232,10 @@ positions or at another pitch should be checked with ``make ir-feeds``,
 whose feed file is written from the database's straps.
 
 Power at the typical corner from the workload's gate-level activity
-(``make power-ratio``) is 88.3 mW, 31.6 mW of it in the four SRAMs. The
-standard cells alone draw 56.7 mW. Their idle power is 7.0% of that, and
+(``make power-ratio``) is 88.6 mW, 31.6 mW of it in the four SRAMs. The
+standard cells alone draw 57.0 mW. Their idle power is 7.2% of that, and
 with eight elements masked 60.1%, both at the typical corner. Sign-off's
-own workload figure is 75.1 mW, with 25.2 mW in the SRAMs and 11.8 mW in
+own workload figure is 75.4 mW, with 25.2 mW in the SRAMs and 12.0 mW in
 the clock network from its own activity. The SRAM figures rest on the
 memory's Liberty power tables and are estimates.
 
@@ -280,15 +280,15 @@ over the whole die. The block's share is below the global minimum on
 Activ and Metal1 to Metal5, so the chip's fill outside the block must be
 denser to meet them. Sign-off's release run leaves density out for that
 reason, and the density run is recorded in runs/13_fill_and_density.rst.
-On the final layout the thinnest window margin is 0.64 point. The kit's
+On the final layout the thinnest window margin is 0.63 point. The kit's
 density deck itself, run on release 1.3's layout, flags no window rule.
 
 The fill is in the database and the GDS that sign-off judged. OpenRCX does
 not extract it, so sign-off's timing leaves it out. Extracted as a grounded
 net, which bounds floating fill from above (``make fill-bound``), it takes
-the worst setup slack from +0.073 to +0.017 ns, so the real slack with
+the worst setup slack from +0.062 to -0.015 ns, so the real slack with
 floating fill lies between the two, and hold at the fast corner from
-+0.028 to +0.030 ns.
++0.012 to +0.008 ns. The negative bound is listed as open.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -340,7 +340,7 @@ There are nine chains, stitched by location after placement:
 Chain    Input           Output           Registers
 ======== =============== ================ ========================
 0 to 7   ``scan_in[n]``  ``scan_out[n]``  663 each, on ``clk``
-8        ``scan_in[8]``  ``scan_out[8]``  104, on ``ring_clk``
+8        ``scan_in[8]``  ``scan_out[8]``  106, on ``ring_clk``
 ======== =============== ================ ========================
 
 Shift runs at 25 MHz on both clocks, with ``test_mode`` held at 1.

@@ -160,8 +160,11 @@ clears the flag, and a synchronizer on ``ring_clk`` releases it, so both
 ends of the flag start from 0 whatever state they powered up in. The
 ring's reset state crosses to the core through one more synchronizer, and
 while the ring is in reset the core clears the pending image of an engine
-that is not running. Status goes back the same way as the image, with a
-toggle and an acknowledge.
+that is not running. Inside the node the ring reset reaches the shift
+register and the image's load only through a two-flop synchronizer, as a
+synchronous clear, so a reset at a frame strobe's edge cannot leave the
+configuration register half loaded. Status goes back the same way as the
+image, with a toggle and an acknowledge.
 
 The core applies the pending image only at a block's first beat, and only
 at the boundaries that the interface specification lists. Every beat then

@@ -16,12 +16,14 @@ which leaves 3.13 ns inside after the uncertainty, against 4.15 ns in 1.x.
 1.4's saturation flag is now in the RTL instead of in metal, as 1.4's patch
 defined it, and its 28 hand mutants run against the RTL.
 
-Two functional faults of the first 2.0 layout are mended in the RTL, and the
-block was laid out again (run 41). A core reset released before the ring's
-first reset could start the engine on the ring's power-up state, and after a
-block cut short by a framing error a newly unmasked element read a zero tap
-where the filter bank held another. The interface specification's sections
-Resets, Ring to core handshake and Masks give the behaviour now.
+Three faults of the first 2.0 layout are mended in the RTL, and the block
+was laid out again (run 42). A core reset released before the ring's first
+reset could start the engine on the ring's power-up state, after a block cut
+short by a framing error a newly unmasked element read a zero tap where the
+filter bank held another, and a ring reset that fell at a frame strobe's
+edge could leave the configuration image partly cleared. The interface
+specification's sections Resets, Ring to core handshake, Requests that meet
+and Masks give the behaviour now. Run 41 laid out the first two mends.
 
 What changed
 ~~~~~~~~~~~~
@@ -56,8 +58,10 @@ What changed
   on start and update blocks, so the memory always holds the filter bank's
   taps, and lane 1 carries its control for masked beats as lane 0 does.
 - The global-route stage repairs on placement estimates, makes one setup
-  round without taking out its buffer chains, and routes the whole block
-  again after each repair, which avoids two faults of the router.
+  round without taking out its buffer chains, routes the whole block again
+  after each repair and repairs antennas with jumpers alone, which avoids
+  three faults of the router. The route stage gives the remaining antennas
+  diodes.
 - The ECO stage on the routed database sizes the reset trees, slow buffers
   and slow clock buffers up, buffers the bank inputs, far loads and drivers
   still over their limits, and delays the clocks of the two free-running
@@ -68,34 +72,40 @@ What changed
 Figures
 ~~~~~~~
 
-All figures are run 41's, ``make signoff`` of commit ce56a6e on the
+All figures are run 42's, ``make signoff`` of commit 599bd4d on the
 databases that its stages built, from sign-off unless the table names a
-project target. Run 40 is the first 2.0 layout, before the two mends.
+project target. Run 41 laid out the first two mends, and run 40 was the
+first 2.0 layout (runs/39_closure_2_0.rst).
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 28 16 18 19 19
 
    * - Figure
      - 1.4 (run 33)
      - 2.0 target
-     - 2.0 (run 40)
      - 2.0 (run 41)
+     - 2.0 (run 42)
    * - Sign-off of ``hatysa_eq`` at the locked limits
      - PASS at 7.27 ns
      - SIGNOFF PASS at 6.25 ns
-     - SIGNOFF PASS, 29 checks
      - SIGNOFF OPEN, 25 passed, the locked bench's config run open
+     - SIGNOFF FAIL, 27 passed, capacitance and parasitics failed (listed)
    * - Worst setup ``func`` and ``shift``, hold
      - +0.370, +1.709, +0.031 ns
      - at least 0 each
-     - +0.033, +1.800, +0.017 ns
      - +0.073, +1.984, +0.028 ns
+     - +0.062, +1.845, +0.012 ns
    * - Fill bound (setup with the fill as ground)
      - +0.326 ns
      - at least 0
-     - -0.022 ns, missed
      - +0.017 ns
+     - -0.015 ns, missed
+   * - Capacitance, worst driver, slow
+     - within limits
+     - at most 300 fF
+     - within limits
+     - 304.8 fF, missed
    * - Tap latency, block cycles
      - 10, 512
      - 10, 512
@@ -104,66 +114,71 @@ project target. Run 40 is the first 2.0 layout, before the two mends.
    * - Outline, pins and pin order against 1.4's
      - \-
      - equal
-     - equal (``make views-compare``)
+     - same floorplan and pin files, not compared again
      - same floorplan and pin files, not compared again
    * - Port-register skew
      - 0.29 ns
      - within 500 ps
-     - 0.437 ns
      - 0.449 ns
+     - 0.492 ns
+   * - Clock transition at register pins, typical
+     - \-
+     - at most 150 ps
+     - 141.9 ps
+     - 149.1 ps
    * - Standard cells at full load, typical
      - 45.1 mW
      - at most 60 mW
-     - 56.5 mW
      - 56.7 mW
+     - 57.0 mW
    * - Idle and eight masked against full load, typical
      - 6.8%, 59.7%
      - at most 12%, 60%
-     - 6.8%, 59.7%
      - 7.0%, 60.1% (masked missed)
+     - 7.2%, 60.1% (masked missed)
    * - Block's IR at the chip's feeds, VDD and VSS
      - 0.15%, 0.14%
      - at most 1.5%
-     - 0.16%, 0.20%
      - 0.173%, 0.148%
+     - 0.174%, 0.159%
    * - Spares, share of area and register to a whole cluster
      - 3.43%, 126.4 um
      - at least 2%, at most 150 um
-     - 3.29%, 126.9 um
      - 3.32%, 127.5 um
+     - 3.27%, 125.3 um
    * - Drill with ``[frozen]``
      - PASS
      - PASS
-     - SIGNOFF PASS, 30 checks
      - frozen passed; crossings passed once listed; the bench's four checks open
+     - frozen passed; SIGNOFF FAIL on the base's two checks, 28 passed
    * - Density windows, DRC, LVS, antennas
      - pass
      - pass
-     - pass, thinnest window by 0.51 point
      - pass, thinnest window by 0.64 point
+     - pass, thinnest window by 0.63 point
    * - Coverage and mutants, saturation hand mutants
      - 100% / 99.4%, 30 of 30, 28 of 28
      - 90%, all caught
-     - pass, 100% and 95% (control) of the draw, 28 of 28
      - not measured, 28 of 28 hand mutants
+     - 100% / 99.4%, 29 of 30 and 19 of 20, 28 of 28
    * - ``clk`` mean arrival, slow
      - 1.597 ns
      - reported
-     - 1.600 ns
      - 1.566 ns
+     - 1.609 ns
    * - Skew between ``clk`` register leaves, slow
      - 0.520 ns
      - at most 0.52 ns (the plan's budget)
-     - 0.730 ns, missed
      - 0.833 ns, missed
+     - 1.090 ns, missed
 
-Release 2.0 is delivered from run 41's database and is not signed off by
-the project's rule: sign-off ends in SIGNOFF OPEN because the locked
-bench's config run expects the fresh-element behaviour that the mend
-removed, and the skew budget, the eight-masked target of 1.2 and release
+Release 2.0 is delivered from run 42's database and is not signed off by
+the project's rule: sign-off fails on one write-data driver's capacitance
+(304.8 fF against 300 fF) and on the extraction of one spare tie net, and
+the skew budget, the fill bound, the eight-masked target of 1.2 and release
 1.2's clock rows are missed (``signoff/pending``). runs/34_trial_2_0.rst,
-runs/35_timing_2_0.rst, runs/39_closure_2_0.rst and runs/41_faults_2_0.rst
-give the path of each change.
+runs/35_timing_2_0.rst, runs/39_closure_2_0.rst, runs/41_faults_2_0.rst and
+runs/42_ring_reset_2_0.rst give the path of each change.
 
 Release 1.4
 -----------

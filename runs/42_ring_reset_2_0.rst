@@ -182,3 +182,14 @@ Fill bound (ns)                  +0.017       -0.015
 
 The skew and the transition moved against run 41 with a tree built on a
 different placement, and the leaves were not traced.
+
+The drill was picked again on run 42's netlist (``make drill-patch``). Its
+build passed, and its sign-off passed the frozen table and failed the same
+two checks as the base. Its record (``make eco-record ECO=drill``) agrees
+with sign-off on clk (+0.060 ns) and differs on ring_clk, as listed, and
+reads a fill bound of -0.016 ns. ``make eco-fails`` stopped at its case
+long_net as on run 40's base. The other parts of ``make signoff`` passed,
+among them the order bench (1,304 runs), the ring reset's timing check and
+its failing case, the lane's own bench, the 28 saturation mutants, scan
+shift, the power ratios, IR at the chip's feeds, density and the spare
+report (runs/signoff_run42_parts.txt).
