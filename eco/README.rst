@@ -226,6 +226,11 @@ residual register and a beam-power gate with at least 1 ns of setup slack
 and a spare of their kind 50 to 80 um away, and writes ``patch.tcl``,
 ``chains`` and ``leaf_registers``.
 
+``eco/retired/drill_run41`` keeps the drill as it was picked for run 41's
+base, which the current layout no longer uses. It lies outside the
+``eco/NAME`` pattern, so neither make nor CI builds it. It runs as
+``eco/drill`` at commit 52a0ddc, whose flow rebuilds run 41's base.
+
 Release 1.4's saturation flag was a change of function made this way on
 release 1.3's base, in ``eco/saturation``. Release 2.0 has the flag in its
 RTL, so that folder is no longer kept. Release 1.4 stays buildable from

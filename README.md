@@ -183,7 +183,10 @@ Open and weak points:
 - The ECO engine's failing case long_net passes on the 2.0 bases, run
   42's included: its long net routes without an antenna violation there,
   so the engine's antenna stop is not shown, and `make eco-fails` stops at
-  that case (`signoff/pending`). @ECO_K@
+  that case (`signoff/pending`).
+  With `make -k` on run 42's base the cases after long_net were started
+  and had not all finished when this was written; run 40's base passed
+  them.
 - The drill's record (`make eco-record ECO=drill`) finds the engine's own
   ring_clk figure apart from sign-off's functional mode, since the
   engine's constraints time `scan_en`, and its fill bound below 0 as the
@@ -268,7 +271,7 @@ sign-off's LVS runs, crashes without it.
 | tests/sta/ | the timing check of the ring reset against the configuration register's capture |
 | constraints/ | SDC for the `func` and `shift` modes and the standalone SDC writer |
 | flow/ | the Tcl flow library with the metal-only ECO engine, the block's setup, floorplan, grid, clock, scan, spare, capture-enable and ECO files, and the view writers |
-| eco/ | metal-only ECOs, each with its netlist patch and sign-off configuration (the drill) |
+| eco/ | metal-only ECOs, each with its netlist patch and sign-off configuration (the drill); eco/retired/ keeps the drill of run 41's base, which runs as eco/drill at commit `52a0ddc` and is built by neither make nor CI |
 | scripts/ | the project's own checks, the drill's generator and the timing reports by path class |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | plan, interface specification, design review, integration notes and release notes |
