@@ -36,8 +36,9 @@ capacitance limit of 300 fF is exceeded by 4.8 fF at one write-data driver
 (`_21698_/Y`, an `inv_1` on `bank_write_data[102]`) at the slow corner, and
 sign-off's extraction of one spare tie net (`spare_c14_tielo_6_net`) falls
 into two parts, which the layout joins, since LVS passes. Both are listed in
-`signoff/pending` after the run. Release 2.0 is therefore **not signed
-off**. The drill's sign-off (`hatysa_eq-drill`, picked again for run 42's
+`signoff/pending` after the run, and `signoff run --only
+parasitics,electrical` then read them as open. Release 2.0 is therefore
+**not signed off**. The drill's sign-off (`hatysa_eq-drill`, picked again for run 42's
 base) passed its frozen table and failed the same two checks, with 28
 passed. The flow ran once from synthesis at a fixed thread count of eight.
 It was not repeated from a fresh clone.
@@ -184,9 +185,9 @@ Open and weak points:
   42's included: its long net routes without an antenna violation there,
   so the engine's antenna stop is not shown, and `make eco-fails` stops at
   that case (`signoff/pending`).
-  With `make -k` on run 42's base the cases after long_net were started
-  and had not all finished when this was written; run 40's base passed
-  them.
+  A `make -k` run of the cases after long_net on run 42's base was
+  stopped unfinished in fill_no_metal5, so they were not judged there; on
+  run 40's base they passed.
 - The drill's record (`make eco-record ECO=drill`) finds the engine's own
   ring_clk figure apart from sign-off's functional mode, since the
   engine's constraints time `scan_en`, and its fill bound below 0 as the
@@ -251,7 +252,7 @@ Verilog, KLayout, ImageMagick and Python 3, with the IHP SG13G2 kit under
 
 `.ci/run` installs what it needs and runs the test command, `make ci`, one
 prerequisite at a time, so that it can count the steps that passed. A fresh
-clone of `457a13a` with an empty HOME passed all 14 steps. `make signoff
+clone of `97d53c5` with an empty HOME passed all 14 steps. `make signoff
 THREADS=8` of run 42 ran its parts in 112 minutes in the working
 checkout, with the flow's stages already built (sign-off itself 61 minutes
 beside the other chains); the flow's stages took 86 minutes at eight
