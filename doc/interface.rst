@@ -322,10 +322,11 @@ Bits    Field              Meaning
 ======= ================== ===============================================
 
 The status is refreshed continuously over the handshake below. A frame on
-a rising ``ring_clk`` edge loads a status that the core took 2 to 3 clk
-cycles after the fourth, fifth or sixth rising ``ring_clk`` edge before it,
-or one clk cycle later where a synchronizer resolves late. At 20 and
-160 MHz the status is therefore between 3.5 and 5.75 ring cycles old.
+a rising ``ring_clk`` edge loads a status that the core took no earlier
+than 2 clk cycles after the sixth rising ``ring_clk`` edge before it, or
+one clk cycle later where a synchronizer resolves late. At 20 and 160 MHz
+the status is therefore at most 5.75 ring cycles old. Resets gives the one
+exception, after a ring reset.
 
 ``ring_clk`` may stop between frames. The bound above counts ring edges,
 so it holds across a stop. While ``ring_clk`` is stopped the ring answers
@@ -366,7 +367,7 @@ its status into a holding register and toggles a flag. The ring copies the
 holding register on the third rising ``ring_clk`` edge after the toggle and
 returns the flag on the same edge, and the core loads the next status 2 to
 3 clk cycles after that edge. With both clocks running the ring takes a new
-copy on every third ``ring_clk`` edge.
+copy on every first to third ``ring_clk`` edge.
 
 Resets
 ------
@@ -467,7 +468,9 @@ First access after a reset:
 * ``ring_rst_n``: the node shifts from the third rising ``ring_clk`` edge
   after ``ring_rst_n`` rises. A frame strobe on that edge loads the image.
   A frame on the third to fifth ``ring_clk`` edge after the release loads
-  status 0, and from the sixth edge on a frame loads the core's status.
+  status 0, one on the sixth to eighth the status that the core held when
+  ``ring_rst_n`` fell, and from the ninth edge on a frame loads the core's
+  status, within the bound of The register ring.
 
 Ring edges are counted here for a release that meets the setup time of the
 first ``ring_clk`` edge. A release that misses it moves each of them one
