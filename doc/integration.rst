@@ -344,7 +344,8 @@ Chain    Input           Output           Registers
 ======== =============== ================ ========================
 
 Shift runs at 25 MHz on both clocks, with ``test_mode`` held at 1.
-``test_mode`` also bypasses both reset synchronizers, so that the tester
+``test_mode`` also bypasses both reset synchronizers (not the ring reset's
+clear synchronizer), so that the tester
 controls the resets directly. ``scan_en`` is 1 in shift cycles and 0 in
 capture cycles. It is timed in the shift mode like the scan ports, with
 half the shift period (20 ns) outside the block, counted from the mean

@@ -376,7 +376,10 @@ Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own clock domain. ``rst_n`` also clears the ring's
 image flag, which is released through a second two-flop synchronizer on
 ``ring_clk`` after the core's own release. ``test_mode`` bypasses every
-reset synchronizer. Each reset must stay low for at least two cycles of its
+reset synchronizer except the ring reset's clear synchronizer. With
+``test_mode`` as well, the node shifts and loads frames from the third
+rising ``ring_clk`` edge after ``ring_rst_n`` rises, and ``ring_out_data``
+is undefined on the first. Each reset must stay low for at least two cycles of its
 own clock, with that clock running. Nothing longer is needed, because every
 crossing is a level that the other side samples until it is served.
 
@@ -468,9 +471,11 @@ First access after a reset:
 * ``ring_rst_n``: the node shifts from the third rising ``ring_clk`` edge
   after ``ring_rst_n`` rises. A frame strobe on that edge loads the image.
   A frame on the third to fifth ``ring_clk`` edge after the release loads
-  status 0, one on the sixth to eighth the status that the core held when
-  ``ring_rst_n`` fell, and from the ninth edge on a frame loads the core's
-  status, within the bound of The register ring.
+  status 0, one on the sixth to eighth a status that the core took between
+  2 clk cycles after the sixth rising ``ring_clk`` edge before
+  ``ring_rst_n`` fell and the fifth edge after the release, also where
+  ``rst_n`` was applied meanwhile, and from the ninth edge on a frame loads
+  the core's status, within the bound of The register ring.
 
 Ring edges are counted here for a release that meets the setup time of the
 first ``ring_clk`` edge. A release that misses it moves each of them one

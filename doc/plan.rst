@@ -260,7 +260,8 @@ Scan
 
 Every register is on a scan chain. The core has eight chains on ``clk``
 and the ring one on ``ring_clk``, stitched in placement order. In scan
-test ``test_mode`` is 1 and bypasses both reset synchronizers. ``scan_en``
+test ``test_mode`` is 1 and bypasses both reset synchronizers (not the
+ring reset's clear synchronizer). ``scan_en``
 is 1 in shift cycles, where it selects the chains and opens every clock
 gate through its test enable, and 0 in capture cycles.
 

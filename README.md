@@ -177,8 +177,9 @@ Open and weak points:
 - The ring reset's timing check runs on the synthesized netlist with ideal
   clocks, not on the routed one. A status word that a frame strobe loads
   as the ring reset falls can still be part zeros, since the status copy
-  keeps its asynchronous clear; that word only leaves on the ring and never
-  reaches the image.
+  keeps its asynchronous clear. The shift register is cleared before the
+  output flops leave reset, so that word never leaves the node, and it
+  never reaches the image.
 - A frame strobe on the first two ring edges of a ring reset now loads
   its image, where 1.x ignored it; the specification says so.
 - The ECO engine's failing case long_net passes on the 2.0 bases, run
