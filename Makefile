@@ -26,7 +26,7 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 TOOLS = $(shell yosys -V) $(shell openroad -version)
 
-.PHONY: all sram-libs synth floorplan place place-report place-picture cts grt route eco final final-modes gds signoff-full ci ci-flow \
+.PHONY: all sram-libs synth floorplan place place-report place-picture cts grt route eco eco-close final final-modes gds signoff-full ci ci-flow \
         check-flow check-floorplan check-floorplan-fails signoff-early pin-order clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -136,10 +136,34 @@ $(OUT)/eco.odb: $(OUT)/eco.digest
 	$(OPENROAD) -log $(OUT)/logs/eco_extract.log $(FLOW_LIB)/eco_extract.tcl
 	$(OPENROAD) -log $(OUT)/logs/eco.log $(FLOW_LIB)/eco.tcl
 
+# Closing rounds of the ECO stage on its routed and extracted database: each
+# round repairs loads and transitions near their limits, nets whose
+# extraction is open and setup under the fill's margin, routes the changed
+# nets and extracts again, until a round finds nothing or the last round
+# ends (settings in the block's eco_close.tcl). The loop ends when a round
+# writes eco_close.odb, and the round limit in the script ends it.
+eco-close: $(OUT)/eco_close.odb
+
+$(OUT)/eco_close.digest: $(OUT)/eco.odb FORCE
+	$(call digest,$< $(OUT)/eco.spef $(VIEW_DIR)/*.lib $(FLOW_LIB)/common.tcl $(FLOW_LIB)/eco_close.tcl \
+	    $(BLOCK_DIR)/setup.tcl $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/eco_close.tcl $(SDC) $(FUNC_SDC))
+
+$(OUT)/eco_close.odb: $(OUT)/eco_close.digest
+	rm -f $(OUT)/eco_close.odb $(OUT)/eco_round_* $(OUT)/reports/eco_close_*
+	input=eco; round=1; \
+	while [ ! -e $(OUT)/eco_close.odb ]; do \
+	    ECO_INPUT=$$input ECO_ROUND=$$round $(OPENROAD) -log $(OUT)/logs/eco_close_$$round.log \
+	        $(FLOW_LIB)/eco_close.tcl || exit 1; \
+	    test -e $(OUT)/eco_close.odb -o -e $(OUT)/eco_round_$$round.odb || \
+	        { echo "round $$round wrote no database"; exit 1; }; \
+	    input=eco_round_$$round; round=$$((round + 1)); \
+	done
+	cat $(OUT)/reports/eco_close_*.rpt
+
 # Fill and the final database
 final: $(OUT)/final.odb
 
-$(OUT)/final.digest: $(OUT)/eco.odb FORCE
+$(OUT)/final.digest: $(OUT)/eco_close.odb FORCE
 	$(call digest,$< $(FLOW_LIB)/common.tcl $(FLOW_LIB)/finish.tcl $(BLOCK_DIR)/setup.tcl)
 
 $(OUT)/final.odb: $(OUT)/final.digest

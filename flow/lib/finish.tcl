@@ -1,6 +1,6 @@
 # Fill, final database and its DEF, then timing on extracted parasitics
 source $::env(FLOW_LIB)/common.tcl
-load_stage eco
+load_stage eco_close
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
