@@ -66,6 +66,13 @@ What changed
   and slow clock buffers up, buffers the bank inputs, far loads and drivers
   still over their limits, and delays the clocks of the two free-running
   tap port registers by one buffer each.
+- Closing rounds follow the ECO stage, each on the extraction of the round
+  before: drivers at 90% of a load or transition limit are sized up or
+  buffered, the loads that a spare tie net's extraction leaves out get a
+  tie cell of their own, and a register under 0.15 ns of setup at the slow
+  corner, which leaves room for the metal fill, gets up to two buffers in
+  front of its clock pin where its own paths have room. The changed nets
+  are routed and extracted again until a round finds nothing.
 - The drill is picked again for the 2.0 netlist by a generator, and the ECO
   engine's failing cases find their cells by query.
 

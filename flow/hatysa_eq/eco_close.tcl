@@ -21,9 +21,17 @@ set eco_close_slew_share 0.90
 # out until the next extraction.
 set eco_close_setup_ns 0.15
 
-# Hold slack at the fast corner under which a round repairs hold again, in
-# case its setup repair took some
-set eco_close_hold_ns 0.0
+# Hold slack, at either corner, under which a round repairs hold. The ECO
+# stage repairs hold to its own margin. The flow's constraints leave
+# test_mode and scan_en free, which leaves -0.005 ns at the fast corner on
+# run 42's snap_elem1_q[4] to gen_lane_1.u_lane_1.x_q[4], a path whose
+# hold both sign-off modes fix by case analysis (+0.008 ns in func). A
+# trial that repaired it to 0.03 ns buffered the snapshot port's inputs
+# beside the clk port, and the rerouted wires raised the clk port net's
+# load by 2.4 fF and every register's clock arrival by 5 ps. The rounds
+# therefore repair hold only where one of their own changes takes it below
+# this bound.
+set eco_close_hold_ns -0.010
 
 # A register under the setup margin gets a buffer in front of its clock pin
 # when the paths from it keep this much setup slack and every input this
@@ -32,3 +40,4 @@ set eco_close_hold_ns 0.0
 set eco_close_clock_buffer sg13g2_buf_2
 set eco_close_clock_setup_room 1.0
 set eco_close_clock_hold_room 0.25
+set eco_close_clock_buffers 2

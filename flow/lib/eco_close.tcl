@@ -302,8 +302,8 @@ dict for {name loads} $open_loads {
 # the root, 0.64 ns before the gated lane leaf that launched its worst path,
 # and the resizer's pin swaps on that path gained nothing once routed. The
 # buffer goes in only where the register's own paths keep room for the
-# delay: setup from its clock pin and hold at each of its inputs. The next
-# round repairs any hold that it takes.
+# delay: setup from its clock pin and hold at each of its inputs, and each
+# round adds at most one buffer to a register, up to eco_close_clock_buffers.
 set delayed_clocks 0
 if {$repair_setup} {
     # The timer frees its paths at the next search, so names and slacks are
@@ -324,9 +324,16 @@ if {$repair_setup} {
         if {![regexp {^sg13g2_s?df} [get_property $inst ref_name]] || [dict exists $seen $name]} continue
         set clock_pin [get_pins $name/CLK]
         dict set seen $name 1
+        # insert_buffer appends a number to the name it is given
         set buffer_name eco_close_clock_[regsub -all {[^A-Za-z0-9]} $name _]
-        if {[$block findInst $buffer_name] ne "NULL"} {
-            note "left alone: $name already has a clock delay"
+        set earlier 0
+        foreach other [$block getInsts] {
+            if {[string match ${buffer_name}* [$other getName]]} {
+                incr earlier
+            }
+        }
+        if {$earlier >= $eco_close_clock_buffers} {
+            note "left alone: $name has $earlier clock delay buffers"
             continue
         }
         set room_setup 1e9
@@ -348,8 +355,8 @@ if {$repair_setup} {
         set dbu [$block getDbUnitsPerMicron]
         insert_buffer -buffer_cell $eco_close_clock_buffer -load_pins $clock_pin -buffer_name $buffer_name \
             -net_name ${buffer_name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        note [format "clock of %s delayed by %s (slack %.3f ns, %.3f ns of setup after it, %.3f ns of hold)" \
-            $name $buffer_name $slack $room_setup $room_hold]
+        note [format "clock of %s delayed by buffer %d, %s* (slack %.3f ns, %.3f ns of setup after it, %.3f ns of hold)" \
+            $name [expr {$earlier + 1}] $buffer_name $slack $room_setup $room_hold]
         incr delayed_clocks
     }
 }

@@ -135,9 +135,11 @@ Closed:
   the designed floorplan, scan chains, capture enables placed at their
   gates, a clock tree built by branch, setup repair without the resizer's
   buffer chains before global route, global routing with antenna jumpers,
-  detailed routing with antenna diodes, and an ECO stage on the routed
+  detailed routing with antenna diodes, an ECO stage on the routed
   database that closes recovery, slew, clock transition and port skew by
-  script.
+  script, and closing rounds that repair, route and extract again until
+  their own extraction finds no load or transition within 10% of its
+  limit, no net with a partial network and setup of at least 0.15 ns.
 - The trial at 6.25 ns and every change from its paths, in runs/34 to 42.
 - `make signoff` in chains side by side, with the drill and the ECO
   engine's failing cases, on run 42's base.
@@ -228,12 +230,13 @@ Verilog, KLayout, ImageMagick and Python 3, with the IHP SG13G2 kit under
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, the lane's own bench, four-state simulation, the random-start bench, the project's own order bench, the ring reset's timing check, sign-off's lock, design, bench, coverage and mutants checks, then the flow through placement with its checks and `signoff run --early`, each check that the project writes with its failing case |
-| `make signoff THREADS=8` | the flow to GDS with its ECO stage and fill, `signoff run signoff/hatysa_eq.toml`, then the floorplan check, scan shift, four-state, power ratios, IR drop at the chip's feeds, the fill bound, density windows, spare report, the saturation mutants and their failing cases, the random-start bench, the order bench and the ring reset's timing check with their failing cases, the lane's own bench, the ECO engine's failing cases, and the drill with its sign-off and record checks, all on the same database, in chains side by side; fails at the end if any part failed (`SIGNOFF_ARGS=--record` writes runs/signoff.csv, `SIGNOFF_SERIAL=1` runs one part at a time, `make signoff-chains` lists the chains). The flow's results repeat exactly at a fixed thread count, and the figures here were made at eight. |
+| `make signoff THREADS=8` | the flow to GDS with its ECO stage, closing rounds and fill, `signoff run signoff/hatysa_eq.toml`, then the floorplan check, scan shift, four-state, power ratios, IR drop at the chip's feeds, the fill bound, density windows, spare report, the saturation mutants and their failing cases, the random-start bench, the order bench and the ring reset's timing check with their failing cases, the lane's own bench, the ECO engine's failing cases, and the drill with its sign-off and record checks, all on the same database, in chains side by side; fails at the end if any part failed (`SIGNOFF_ARGS=--record` writes runs/signoff.csv, `SIGNOFF_SERIAL=1` runs one part at a time, `make signoff-chains` lists the chains). The flow's results repeat exactly at a fixed thread count, and the figures here were made at eight. |
 | `make views` | the hand-off views of the final database, each read back (`make views-fails` shows every readback refusing a damaged copy) |
 | `make views-compare` | the LEF and pin order against an earlier release's, byte for byte and but for the pin order's header (`RELEASE_VIEWS=` names that release's folder; `make views-compare-fails` shows it refusing a moved pin) |
 | `make saturation-mutants` | the 28 hand mutants of the saturation flag, each built and run through every bench run (`make saturation-mutants-fails` shows a survivor refused) |
 | `make drill-patch BASE=...` | the drill's patch, picked again on a base database |
 | `make place`, `make gds` | the flow through placement, or to GDS, in `build/flow/hatysa_eq/` |
+| `make eco-close` | the closing rounds after the ECO stage, each round's findings and repairs in `build/flow/hatysa_eq/reports/eco_close_N.rpt` |
 | `make final-modes` | the final database timed in each sign-off mode on the flow's own extraction |
 | `make bench` | every bench run on the RTL with the project's own Verilator build, judged by the bench's verdict line (`make bench-fails`) |
 | `make bench-random` | the review and reset runs from eight random power-up states |
