@@ -79,9 +79,10 @@ What changed
 Figures
 ~~~~~~~
 
-All figures are run 42's, ``make signoff`` of commit 599bd4d on the
-databases that its stages built, from sign-off unless the table names a
-project target. Run 41 laid out the first two mends, and run 40 was the
+All figures are run 43's, ``make signoff`` of commit 3b81bc4 on the
+databases that its stages built (run 42's to the ECO stage, then the
+closing rounds), from sign-off unless the table names a project target.
+Run 42 laid out the three mends, run 41 the first two, and run 40 was the
 first 2.0 layout (runs/39_closure_2_0.rst).
 
 .. list-table::
@@ -91,28 +92,28 @@ first 2.0 layout (runs/39_closure_2_0.rst).
    * - Figure
      - 1.4 (run 33)
      - 2.0 target
-     - 2.0 (run 41)
      - 2.0 (run 42)
+     - 2.0 (run 43)
    * - Sign-off of ``hatysa_eq`` at the locked limits
      - PASS at 7.27 ns
      - SIGNOFF PASS at 6.25 ns
-     - SIGNOFF OPEN, 25 passed, the locked bench's config run open
      - SIGNOFF FAIL, 27 passed, capacitance and parasitics failed (listed)
+     - SIGNOFF PASS, 29 passed
    * - Worst setup ``func`` and ``shift``, hold
      - +0.370, +1.709, +0.031 ns
      - at least 0 each
-     - +0.073, +1.984, +0.028 ns
      - +0.062, +1.845, +0.012 ns
+     - +0.222, +1.845, +0.012 ns
    * - Fill bound (setup with the fill as ground)
      - +0.326 ns
      - at least 0
-     - +0.017 ns
      - -0.015 ns, missed
+     - +0.152 ns
    * - Capacitance, worst driver, slow
      - within limits
      - at most 300 fF
-     - within limits
      - 304.8 fF, missed
+     - within limits
    * - Tap latency, block cycles
      - 10, 512
      - 10, 512
@@ -126,66 +127,67 @@ first 2.0 layout (runs/39_closure_2_0.rst).
    * - Port-register skew
      - 0.29 ns
      - within 500 ps
-     - 0.449 ns
+     - 0.492 ns
      - 0.492 ns
    * - Clock transition at register pins, typical
      - \-
      - at most 150 ps
-     - 141.9 ps
+     - 149.1 ps
      - 149.1 ps
    * - Standard cells at full load, typical
      - 45.1 mW
      - at most 60 mW
-     - 56.7 mW
+     - 57.0 mW
      - 57.0 mW
    * - Idle and eight masked against full load, typical
      - 6.8%, 59.7%
      - at most 12%, 60%
-     - 7.0%, 60.1% (masked missed)
      - 7.2%, 60.1% (masked missed)
+     - 7.2%, 60.2% (masked missed)
    * - Block's IR at the chip's feeds, VDD and VSS
      - 0.15%, 0.14%
      - at most 1.5%
-     - 0.173%, 0.148%
+     - 0.174%, 0.159%
      - 0.174%, 0.159%
    * - Spares, share of area and register to a whole cluster
      - 3.43%, 126.4 um
      - at least 2%, at most 150 um
-     - 3.32%, 127.5 um
+     - 3.27%, 125.3 um
      - 3.27%, 125.3 um
    * - Drill with ``[frozen]``
      - PASS
      - PASS
-     - frozen passed; crossings passed once listed; the bench's four checks open
      - frozen passed; SIGNOFF FAIL on the base's two checks, 28 passed
+     - SIGNOFF PASS, 30 passed
    * - Density windows, DRC, LVS, antennas
      - pass
      - pass
-     - pass, thinnest window by 0.64 point
      - pass, thinnest window by 0.63 point
+     - pass, thinnest window by 0.60 point
    * - Coverage and mutants, saturation hand mutants
      - 100% / 99.4%, 30 of 30, 28 of 28
      - 90%, all caught
-     - not measured, 28 of 28 hand mutants
+     - 100% / 99.4%, 29 of 30 and 19 of 20, 28 of 28
      - 100% / 99.4%, 29 of 30 and 19 of 20, 28 of 28
    * - ``clk`` mean arrival, slow
      - 1.597 ns
      - reported
-     - 1.566 ns
+     - 1.609 ns
      - 1.609 ns
    * - Skew between ``clk`` register leaves, slow
      - 0.520 ns
      - at most 0.52 ns (the plan's budget)
-     - 0.833 ns, missed
+     - 1.090 ns, missed
      - 1.090 ns, missed
 
-Release 2.0 is delivered from run 42's database and is not signed off by
-the project's rule: sign-off fails on one write-data driver's capacitance
-(304.8 fF against 300 fF) and on the extraction of one spare tie net, and
-the skew budget, the fill bound, the eight-masked target of 1.2 and release
-1.2's clock rows are missed (``signoff/pending``). runs/34_trial_2_0.rst,
-runs/35_timing_2_0.rst, runs/39_closure_2_0.rst, runs/41_faults_2_0.rst and
-runs/42_ring_reset_2_0.rst give the path of each change.
+Release 2.0 is delivered from run 43's database, and sign-off passes at
+``hatysa_eq`` and at the drill. The project's own targets that stay missed
+are the skew budget, release 1.2's clock rows and its eight-masked target
+(60.2%, against 60.1% on run 42), and two checks of the ECO engine and the
+drill (``signoff/pending``). runs/34_trial_2_0.rst,
+runs/35_timing_2_0.rst, runs/39_closure_2_0.rst, runs/41_faults_2_0.rst,
+runs/42_ring_reset_2_0.rst and runs/43_closing_2_0.rst give the path of
+each change.
 
 Release 1.4
 -----------

@@ -54,6 +54,7 @@ Run Record                           Stage        WNS (ns)   TNS (ns)   Hold (ns
 40  :doc:`39_closure_2_0`            sign-off     +0.033     0          +0.017     0          0       761,426       +0.033 / +0.017
 41  :doc:`41_faults_2_0`             sign-off     +0.073     0          +0.028     0          0       761,790       +0.073 / +0.028
 42  :doc:`42_ring_reset_2_0`         sign-off     +0.062     0          +0.012     0          0       764,494       +0.062 / +0.012
+43  :doc:`43_closing_2_0`            sign-off     +0.222     0          +0.013     0          0       764,548       +0.222 / +0.012
 === ================================ ============ ========== ========== ========== ========== ======= ============= ==================
 
 The floorplan and grid decisions that runs 2 to 4 share are in
@@ -139,3 +140,8 @@ Its figures are the final database's, judged by ``make signoff`` at
 599bd4d in the working checkout, which ended in SIGNOFF FAIL on one
 driver's capacitance and one spare tie net's parasitics, both listed
 afterwards.
+
+Run 43 is run 42's layout through closing rounds after its ECO stage
+(:doc:`43_closing_2_0`), which mend run 42's two sign-off failures and its
+fill bound. Its figures are the final database's, judged by ``make
+signoff`` at 3b81bc4 in the working checkout.

@@ -7,20 +7,20 @@ hatysa_eq,bench_masked8_start_ns,5181.2
 hatysa_eq,bench_tap_latency,10
 hatysa_eq,bench_workload_end_ns,56456.2
 hatysa_eq,bench_workload_start_ns,5181.2
-hatysa_eq,cell_area_um2,764494
+hatysa_eq,cell_area_um2,764548
 hatysa_eq,core_area_um2,1.81435e+06
 hatysa_eq,core_aspect_ratio,1.59676
 hatysa_eq,die_area_um2,1.8749e+06
 hatysa_eq,excepted_endpoints,4470
 hatysa_eq,exceptions,15
-hatysa_eq,hold_slack_ns,0.012127
+hatysa_eq,hold_slack_ns,0.012065
 hatysa_eq,max_delays_ns,6.25
 hatysa_eq,period_ns,6.25
-hatysa_eq,power_mw,75.4222
-hatysa_eq,setup_slack_ns,0.061632
+hatysa_eq,power_mw,75.4299
+hatysa_eq,setup_slack_ns,0.222489
 hatysa_eq,synth_cells,28788
 hatysa_eq,timed_endpoints,32458
-hatysa_eq,wire_length_um,2.30208e+06
+hatysa_eq,wire_length_um,2.3021e+06
 hatysa_eq-drill,bench_block_cycles,512
 hatysa_eq-drill,bench_idle_end_ns,30275
 hatysa_eq-drill,bench_idle_start_ns,5275
@@ -29,20 +29,20 @@ hatysa_eq-drill,bench_masked8_start_ns,5181.2
 hatysa_eq-drill,bench_tap_latency,10
 hatysa_eq-drill,bench_workload_end_ns,56456.2
 hatysa_eq-drill,bench_workload_start_ns,5181.2
-hatysa_eq-drill,cell_area_um2,764494
+hatysa_eq-drill,cell_area_um2,764548
 hatysa_eq-drill,core_area_um2,1.81435e+06
 hatysa_eq-drill,core_aspect_ratio,1.59676
 hatysa_eq-drill,die_area_um2,1.8749e+06
 hatysa_eq-drill,excepted_endpoints,4470
 hatysa_eq-drill,exceptions,15
-hatysa_eq-drill,hold_slack_ns,0.012154
+hatysa_eq-drill,hold_slack_ns,0.012084
 hatysa_eq-drill,max_delays_ns,6.25
 hatysa_eq-drill,period_ns,6.25
-hatysa_eq-drill,power_mw,75.4234
-hatysa_eq-drill,setup_slack_ns,0.059948
+hatysa_eq-drill,power_mw,75.4312
+hatysa_eq-drill,setup_slack_ns,0.220783
 hatysa_eq-drill,synth_cells,28788
 hatysa_eq-drill,timed_endpoints,32458
-hatysa_eq-drill,wire_length_um,2.30274e+06
+hatysa_eq-drill,wire_length_um,2.30277e+06
 hatysa_eq-saturation,bench_block_cycles,512
 hatysa_eq-saturation,bench_idle_end_ns,34903.3
 hatysa_eq-saturation,bench_idle_start_ns,5823.3

@@ -35,8 +35,8 @@ set eco_close_hold_ns -0.010
 
 # A register under the setup margin gets a buffer in front of its clock pin
 # when the paths from it keep this much setup slack and every input this
-# much hold, at either corner. One buffer delays the clock by about 0.2 ns at
-# the slow corner and 0.1 ns at the fast one.
+# much hold, at either corner. One buffer delayed run 43's
+# u_lane_0.tap_saturated by about 0.08 ns at the slow corner.
 set eco_close_clock_buffer sg13g2_buf_2
 set eco_close_clock_setup_room 1.0
 set eco_close_clock_hold_room 0.25
