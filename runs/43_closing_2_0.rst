@@ -36,8 +36,8 @@ the three inputs of ``spare_c14_oai21_0``. OpenSTA's
 annotated drivers with those four loads. The route joins the parts through
 a Metal2 wire from a via in the middle of the Metal3 trunk down to the
 ``o21ai``'s pins, and the extracted network has a resistor for the via but
-none for that wire; why OpenRCX leaves it out was not traced. A reroute of that net alone
-(its wire destroyed and routed again from its own guides, in a scratch
+none for that wire; why OpenRCX leaves it out was not traced. A reroute
+of that net alone (its wire destroyed and routed again from its own guides, in a scratch
 session on run 42's ECO database) gave the same route and the same two
 parts.
 
@@ -72,7 +72,9 @@ margin gets a ``buf_2`` in front of its clock pin, one a round and at most
 two, where the paths from it keep 1.0 ns of setup and each of its inputs
 0.25 ns of hold; the resizer's own setup repair follows. The round then
 routes the changed nets, repairs antennas as the route stage does, saves
-and extracts. A round that finds nothing ends the stage.
+and extracts. A round that finds nothing, or whose repairs change
+nothing, ends the stage; after three rounds the stage keeps the last
+database and its report lists what remains, for sign-off to judge.
 
 The resizer sees a changed net without its wires until the next
 extraction. In a trial of the rounds, its pin swaps on
