@@ -273,7 +273,7 @@ Verilog, KLayout, ImageMagick and Python 3, with the IHP SG13G2 kit under
 
 `.ci/run` installs what it needs and runs the test command, `make ci`, one
 prerequisite at a time, so that it can count the steps that passed. A fresh
-clone of `97d53c5` with an empty HOME passed all 14 steps. `make signoff
+clone of `ba13fbf` with an empty HOME passed all 14 steps. `make signoff
 THREADS=8` of run 43 ran its parts in 116 minutes in the working
 checkout, with the flow's stages already built (sign-off itself 68 minutes
 beside the other chains); the flow's stages took 86 minutes at eight
