@@ -76,17 +76,29 @@ and extracts. A round that finds nothing, or whose repairs change
 nothing, ends the stage; after three rounds the stage keeps the last
 database and its report lists what remains, for sign-off to judge.
 
-The resizer sees a changed net without its wires until the next
-extraction. In a trial of the rounds, its pin swaps on
-``tap_saturated``'s path raised its estimate from +0.061 to +0.166 ns, and
-the routed and extracted result was +0.062 ns. The same trial repaired the
-flow's -0.005 ns of hold on ``snap_elem1_q[4]`` to
-``gen_lane_1.u_lane_1.x_q[4]``, a path that sign-off reads at +0.008 ns
-in ``func``, since the flow's constraints leave ``test_mode`` and
-``scan_en`` free. Its 20 hold buffers on the snapshot port's inputs
-rerouted wires beside the ``clk`` port, whose net gained 2.4 fF, and
-sign-off's mean ``clk`` arrival rose from 1.609 to 1.614 ns. The rounds
-now leave hold alone above -0.010 ns.
+Two trials of the rounds came before run 43, each on run 42's ECO
+database, and decided two of the settings.
+
+- The first ran a draft of the script that found no larger cell size (it
+  named the Liberty library wrongly) and so buffered every driver, and
+  that had no clock delay; it ended in a script error after its first
+  round had routed. The resizer sees a changed net without its wires until
+  the next extraction: its pin swaps on ``tap_saturated``'s path raised
+  its estimate from +0.061 to +0.166 ns, and the routed and extracted
+  result was +0.062 ns. That is why the rounds delay an early register's
+  clock instead.
+- The second was the script of 0f3488d, with a hold bound of 0 ns. Its
+  three rounds reached the same setup as run 43, and sign-off's
+  parasitics, electrical, slack and clocks checks, run alone on its final
+  database (``signoff run --only``), passed with setup +0.222 ns and hold
+  +0.027 ns. But its first round also repaired the flow's -0.005 ns of
+  hold on ``snap_elem1_q[4]`` to ``gen_lane_1.u_lane_1.x_q[4]``, a path
+  that sign-off reads at +0.008 ns in ``func``, since the flow's
+  constraints leave ``test_mode`` and ``scan_en`` free. Its 20 hold
+  buffers on the snapshot port's inputs rerouted wires beside the ``clk``
+  port, whose net gained 2.4 fF, and sign-off's mean ``clk`` arrival rose
+  from 1.609 to 1.614 ns, over run 42's listed figure; skew stayed at
+  1.090 ns. The rounds now leave hold alone above -0.010 ns (3b81bc4).
 
 Three rounds ran at eight threads, about 24 minutes in all, and the
 detailed router ended each with no violation and no antenna. The rounds'

@@ -144,4 +144,8 @@ afterwards.
 Run 43 is run 42's layout through closing rounds after its ECO stage
 (:doc:`43_closing_2_0`), which mend run 42's two sign-off failures and its
 fill bound. Its figures are the final database's, judged by ``make
-signoff`` at 3b81bc4 in the working checkout.
+signoff`` at 3b81bc4 in the working checkout, which ended in SIGNOFF PASS
+at ``hatysa_eq`` and the drill. Two trials of the rounds before it, judged
+on the flow's extraction and by sign-off's parasitics, electrical, slack
+and clocks checks alone, set its clock delay and hold bound; the record
+gives their figures and has no row of its own for them.
